@@ -1,0 +1,370 @@
+Event builder specification
+===========================
+
+The event builder is the digital core of an eight-channel list-mode readout chip for scintillator detectors, in IHP SG13G2. It takes 15-bit samples from eight external ADCs on the 125 MHz sample clock, finds pulses, measures their energy and time in each channel, and writes one 64-bit hit record per pulse into a channel FIFO. The builder merges the channels oldest-first into coincidence events, and accepted events leave as 16-bit words for a 2.5 Gb/s link transmitter on its own 125 MHz word clock. An AHB-Lite slave on the 50 MHz fabric clock holds the settings and the counters.
+
+The block is one flat level, ``event_builder``, with ``CHANNELS`` identical channel instances (8 planned, 4 to 9 accepted) and ``CHANNELS`` + 2 SRAM macros. Ports, registers and the behaviour seen at them are given in the event builder interface manual. This document gives the internal design and derives its sizes and margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - unit
+     - clock
+     - function
+   * - ``adc_port``
+     - clk_smp
+     - sample input registers, trigger and offset output registers, in the strip along the south edge
+   * - ``baseline_restorer``
+     - clk_smp
+     - tracks the baseline while no pulse is present and subtracts it
+   * - ``fast_trigger``
+     - clk_smp
+     - difference filter against a threshold, with hold-off
+   * - ``decimator``
+     - clk_smp
+     - sums eight samples into one decimated sample
+   * - ``energy_filter``
+     - clk_smp
+     - trapezoid with pole-zero correction on decimated samples
+   * - ``pileup_inspector``
+     - clk_smp
+     - flags triggers closer than the pile-up interval
+   * - ``cfd_timing``
+     - clk_smp
+     - constant-fraction zero crossing, interpolated to 1/256 sample by a sequential divider
+   * - ``hit_assembler``
+     - clk_smp
+     - pending-hit queue, record assembly, FIFO writes, counters
+   * - ``channel_fifo``
+     - both
+     - dual-clock FIFO on the two-port SRAM, Gray pointers, Gray watermark, read side and credit loop
+   * - ``channel``
+     - both
+     - one channel's units, placed in its slice
+   * - ``timestamp_counter``
+     - clk_smp
+     - ``ts_sync`` port register, 48-bit sample counter and flush sequence
+   * - ``merge_unit``
+     - clk_link
+     - head buffers and oldest-first selection of the channel heads and the time marker
+   * - ``coincidence_unit``
+     - clk_link
+     - window, multiplicity and pattern, accept or reject
+   * - ``event_buffer``
+     - clk_link
+     - circular buffer of 1024 records in two single-port SRAMs
+   * - ``link_formatter``
+     - clk_link
+     - records as four words, idle words, link timeout, output registers at the east edge
+   * - ``ahb_regs``
+     - hclk
+     - AHB-Lite slave and register file
+   * - ``config_sync``, ``status_sync``
+     - both
+     - handshakes from hclk into each fast domain and back
+   * - ``reset_control``
+     - each
+     - reset synchronizer, test bypass and ready indicator of one domain
+   * - ``clock_controller``
+     - each fast domain
+     - glitch-free switch between scan_clk and the functional clock, capture pulses
+
+The wrappers ``sram_2p_512x32``, ``sram_1p_512x64``, ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux``, ``clock_or``, ``sync_cell``, ``reset_sync`` and ``gray_sync`` hold every kit cell and macro that the RTL names.
+
+Channel
+-------
+
+Samples
+~~~~~~~
+
+The port register captures ``adc_sample`` at every edge. The sample x[n] carries the timestamp of that edge. The timestamp counter is shared by all channels and is aligned with the port registers, so that every pipeline stage carries its sample's timestamp implicitly.
+
+Fast trigger
+~~~~~~~~~~~~
+
+The difference filter is d[n] = x[n] - x[n-G], with the gap G from 1 to 7 samples. A trigger fires on sample n when d[n] >= THRESHOLD, the channel is enabled, the sample domain is not flushing and no hold-off runs. The hold-off then runs for HOLDOFF samples (at least 16). The baseline cancels in d, so the trigger path does not wait for the baseline restorer.
+
+The strobe path has three register stages between the input and output port registers: the difference, the threshold compare, and the hold-off decision. The ``adc_trigger`` register thus loads at the fourth edge after the edge that captured x[n].
+
+Baseline restorer
+~~~~~~~~~~~~~~~~~
+
+The baseline b is an average with 8 fraction bits, updated while no pulse is present as b += ((x << 8) - b) >> SHIFT. A pulse is present from a trigger until the later end of the hold-off and the pile-up interval. The first sample after a reset or flush loads b directly. The output is y[n] = x[n] - round(b), a signed 16-bit value.
+
+Decimator and energy filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decimator sums eight consecutive y into v[j], a signed 19-bit value, and raises a strobe every eighth cycle. The decimation phase is free-running from reset or flush.
+
+The energy filter runs once per strobe and is pipelined like the rest, with no multicycle exception. With rise k and flat top m (k + m at most 32) and l = k + m:
+
+* d[j] = v[j] - v[j-k] - v[j-l] + v[j-k-l]
+* p[j] = p[j-1] + d[j]
+* r[j] = p[j] + ((M x d[j]) >> 8), with M = POLE_ZERO
+* s[j] = s[j-1] + r[j]
+
+The delayed samples come from a 64-entry line of decimated samples (64 x 19 flip-flops, since k + l is at most 64), clocked through a clock gate on the decimation strobe. For a step of height A per sample that decays with time constant tau samples, and M = 256 / (exp(8/tau) - 1), s is a trapezoid whose flat top is 8 x A x k x (1 + M/256). With M = 0 a step that does not decay gives 8 x A x k.
+
+The energy of a hit is s sampled at decimated step j_t + k + floor(m/2) + 1, where j_t is the step in which the trigger fired, shifted right by SHIFT and limited to 0 to 65535. The sample point lies on the flat top for m >= 2. The accumulators p and s are wide enough (36 bits) not to wrap over any input. They are cleared at reset and flush.
+
+Pile-up inspection
+~~~~~~~~~~~~~~~~~~
+
+A trigger that follows the previous trigger of the channel by fewer than PILEUP samples sets pileup in the records of both hits. A hit whose record has been written before the second trigger keeps pileup clear.
+
+Constant-fraction timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+c[n] = (f x y[n-D]) >> 3 - y[n], with f = FRACTION from 1 to 7 and D from 1 to 15. After a trigger on sample n_t, the search looks for the first n from n_t - 2 to n_t + 13 with c[n-1] < 0 and c[n] >= 0. If one is found, coarse is the timestamp of sample n-1 and fine = floor(256 x -c[n-1] / (c[n] - c[n-1])), which is 0 to 255, and cfd_valid is set. Otherwise coarse is the timestamp of n_t, fine is 0 and cfd_valid is clear. The quotient comes from an 8-step restoring divider that finishes before the next trigger that the hold-off of 16 samples allows.
+
+Hit assembly
+~~~~~~~~~~~~
+
+Each trigger enters a pending-hit queue of 8 entries with its timestamp, CFD result and pile-up flag. A trigger that finds the queue full is counted in LOST and sets the next record's lost bit. The head entry takes its energy at its sample point and becomes a record. A record is written into the FIFO as two 32-bit words in consecutive cycles, low word at the even address. It is written only if the FIFO, as seen on clk_smp, has room for it when its first word is due; otherwise it is counted in LOST. The write pointer advances once the second word is written.
+
+Every record is written at most LATENCY_LIMIT = 352 sample cycles after the sample of its coarse timestamp. The longest setting (k + m = 32, sample point at step j_t + 33) puts the energy 8 x 33 + 8 = 272 cycles after the trigger, and the CFD crossing lies at most 2 samples before the trigger. The pipeline adds less than 40 cycles, which leaves 40 cycles of margin.
+
+A channel is drained when it is disabled, its queue is empty and no record is being written. Channel settings are applied only while it is drained, so a channel's latency is fixed while it runs and its records leave the FIFO in timestamp order.
+
+Channel FIFO and watermark
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 256 records in one two-port 512 x 32 SRAM, port A written on clk_smp and port B read on clk_link. The write and read pointers count records (8 address bits and a wrap bit) and cross as Gray counts.
+
+The watermark of a channel is its timestamp minus WATERMARK_LAG = 384, the coarse timestamp below which it will write no more records. It advances by one every sample cycle and crosses to clk_link as a 48-bit Gray count. The lag exceeds LATENCY_LIMIT by 32 cycles, which covers the difference between the watermark's and the write pointer's crossing by a wide margin. Both Gray counts cross through four stages, two more than the ready indicators, so that the link side always sees a reset or flush before the counts that it clears (see Clocks and resets).
+
+The read side reads a record as two words in consecutive cycles, whenever the FIFO as seen on clk_link is not empty and the merge unit's head buffer has a credit. The read data is captured in a flip-flop at the macro pins, then carried to the head buffer in the north band by a transport register. The channel is empty, as seen on clk_link, when the crossed write pointer equals the read pointer and no read is in the credit loop. The read side presents that flag in the same cycle as the record that ends the credit loop, so a record is never both in flight and missing from the flag.
+
+Builder
+-------
+
+Keys and selection
+~~~~~~~~~~~~~~~~~~
+
+The merge unit keeps a head buffer of HEAD_DEPTH = 4 records for each channel, filled by the credit loop. Every channel offers a key while both domains are ready and no flush runs. The key is its oldest head's coarse timestamp. With an empty head buffer it is the low 32 bits of the channel's crossed watermark, but only while the channel is empty as seen on clk_link; otherwise the channel offers no key and the selection waits. The enable bit does not remove a channel from the merge: a disabled channel delivers what it holds and then offers its watermark, which advances like every other.
+
+A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After reset or flush B is set from channel 0's crossed watermark as the next multiple of 2^31 above it.
+
+The selection compares every pair of keys modulo 2^32 at once (a < b when bit 31 of a - b is set), breaks ties by the lower source with the marker lowest, and registers the winner. In the next cycle it pops the winner if it is a head. A selection and its pop take two link cycles, which gives one record every two cycles. Pops fall on even cycles of a free-running phase bit, matching the event buffer's write slots.
+
+Windows
+~~~~~~~
+
+With no window open, a winning head opens a window at T0 = its key, with end E = T0 + WINDOW, and becomes the event's first record. With a window open:
+
+* a winner whose key is at or above E closes the window (every key is then at or above E, since the winner is the least), and nothing is popped in that cycle;
+* a winning head below E joins the event;
+* a winning watermark below E waits.
+
+At the close the event is accepted when the number of distinct channels lies in [MIN, MAX], it holds every REQUIRED_MASK channel and no VETO_MASK channel. Hit records beyond 255 are popped and dropped (RECORDS_TRUNCATED) but count for the pattern.
+
+A marker that wins while no window is open is written and committed alone. A marker that wins inside a window is written in stream order into the event, which remembers it. If the event is rejected, the write pointer returns to the commit pointer and the marker is written there again and committed.
+
+Event buffer
+~~~~~~~~~~~~
+
+The buffer holds 1024 records in two single-port 512 x 64 SRAMs, interleaved by address bit 0. Each SRAM gives even link cycles to the writer and odd ones to the reader, so a write and a read never meet on one macro. It keeps three pointers: the write pointer, the commit pointer (accepted or marker records end here) and the free pointer (records sent or expired end here). An accept moves the commit pointer to the write pointer, and a reject moves the write pointer back to the commit pointer. The writer stalls while the buffer is full. Since an event holds at most 256 records including one marker, and committed records always leave by the link or the timeout, a full buffer with a window open cannot deadlock.
+
+Link formatter
+~~~~~~~~~~~~~~
+
+The formatter reads up to the commit pointer, keeps the record being sent and the next one, and sends each as four words. ``link_ready`` is registered at the pin and reaches the word choice two cycles late. The formatter keeps, for each word on the pins, whether it was taken. When a word was not taken, it sends idle words until ``link_ready`` has been seen high again, and restarts from the oldest record not yet confirmed. A record is confirmed, and the free pointer advances, when its fourth word was taken. With ``link_ready`` low for LINK_TIMEOUT cycles as seen by the formatter, committed records are discarded one per cycle and counted until ``link_ready`` rises.
+
+The one-cycle late view means that words of the next record may be taken after an untaken word. The interface manual therefore requires ``link_ready`` to stay low at least four cycles: the next record's first words are then never taken, and the receiver sees a short group, which it drops.
+
+Throughput
+~~~~~~~~~~
+
+The link takes one record every four cycles, 31.25 M records/s at 125 MHz. Eight channels at 3.9 M hits/s offer 31.2 M records/s, 99.8% of the link, with no header record. The merge drains a record every two cycles, twice the link rate, so a backlog after ``link_ready`` low or a burst clears. The sustained bench run measures the rate at the link.
+
+Settings and counters across clocks
+-----------------------------------
+
+The hclk register file is the master copy of every setting. ``config_sync`` sends each fast domain its settings by a toggle handshake: the hclk side holds the registers stable and toggles a request, the fast domain sees the toggle through a synchronizer and loads its shadow registers, and toggles an acknowledgement back. A write to a domain's register during a handshake waits (wait states) until it ends, and a handshake starts after every write and whenever the domain becomes ready, so every domain holds the latest settings after a reset of either side.
+
+In the sample domain each channel keeps two copies: the received settings, and the applied settings, which follow the received ones only while the channel is drained. ENABLE and OFFSET use the received copy directly.
+
+``status_sync`` copies the counters and status flags of each fast domain to hclk in a continuous toggle loop: the hclk side toggles a request, the fast domain loads its hold registers and toggles back, and hclk copies the hold registers. One loop takes at most 16 hclk cycles.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - clk_smp
+     - 8.000 ns
+     - ADC sample clock from a chip pad through the analog section
+   * - clk_link
+     - 7.999 ns
+     - transmitter word clock, 125 MHz + 100 ppm, asynchronous to clk_smp
+   * - hclk
+     - 20 ns
+     - fabric clock, asynchronous to both
+   * - scan_clk
+     - 40 ns
+     - test pad
+
+Each fast domain's tree starts at its ``clock_controller``, next to its clock pin. The hclk tree starts at a ``clock_mux`` that selects scan_clk while ``test_mode`` is high.
+
+Clock controller
+~~~~~~~~~~~~~~~~
+
+The controller gates the functional clock and scan_clk with one ``clock_gate`` each and combines them in a ``clock_or``. With ``test_mode`` low only the functional gate is open. With ``test_mode`` high:
+
+* the scan gate's enable is ``scan_en`` and not busy, so it follows ``scan_en`` directly while scan_clk is held low;
+* a sequencer on the functional clock takes ``scan_en`` through a two-stage synchronizer. When it sees ``scan_en`` low it waits two cycles, then, if its domain is selected, opens the functional gate for one cycle or, with ``test_occ_double``, two consecutive cycles, and holds it closed until ``scan_en`` is seen high again. Busy is high from the first cycle it sees ``scan_en`` low until it sees it high.
+
+The sequence ends within 8 functional cycles of ``scan_en`` falling, well within the 100 ns for which scan_clk stays low, and the scan gate reopens within 4 cycles of ``scan_en`` rising. Pulses are whole functional clock periods (4 ns high), so the output has no high or low phase under 3.6 ns. The sequencer flip-flops are not scanned and are cleared while ``test_mode`` is low. The gates' test enables are tied low, because a test enable would open both gates in shift.
+
+Resets and ready indicators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. A domain's ``reset_control`` raises its ready indicator 32 of its own cycles after release, so a reset of any length at or above its minimum is seen by the other domains as at least 32 cycles of not-ready (256 ns for a fast domain, 640 ns for hclk). Each other domain takes the indicator through a two-stage synchronizer, asserted and released synchronously in the receiving domain, and holds every FIFO side, handshake and head buffer of that crossing cleared while it is low.
+
+The Gray counts from the sample domain to the link domain have four stages, two more than the ready indicator. When the sample domain resets, the link domain therefore stops merging, clears the open event and the head buffers at least one cycle before any cleared count arrives, and can neither close a window on a cleared watermark nor read a record at a cleared pointer.
+
+The minimum lengths in the interface manual cover the reset synchronizer (2 cycles) and the reset recovery of the flip-flops, with margin. The stretch of 32 cycles covers the other domains' synchronizers and the hclk handshakes, which need at most 3 hclk cycles = 60 ns to see a change, against 256 ns.
+
+``hresetn`` is released on an hclk edge, so the AHB bus interface takes it directly and captures an address phase in the first cycle after release. The rest of the hclk logic uses the synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until that copy is released.
+
+With ``test_mode`` high, each synchronized or crossed reset is taken from its reset pin through a mux after the synchronizer, so the tester holds every domain out of reset while it shifts and captures.
+
+Flush
+~~~~~
+
+A ``ts_sync`` flush is a four-phase handshake between the sample and link domains:
+
+1. The sample domain loads the timestamp, clears the pending hits (counted LOST), stops FIFO writes with the write pointers held, and raises flush request.
+2. The link domain sees the request, stops merging, waits six cycles so that the held write pointers have crossed, adds the records in the FIFOs, the credit loop, the head buffers and the open event to RECORDS_FLUSHED, clears them, resets the marker source and raises flush acknowledge.
+3. The sample domain sees the acknowledge, or the link domain not ready, clears the FIFO write pointers, waits 32 cycles and drops the request.
+4. The link domain sees the request low, drops the acknowledge and resumes with the new watermarks.
+
+The watermark jumps with the timestamp in step 1. Its four-stage crossing delivers the jump after the link domain has stopped using it, and the 32 cycles of step 3 let it settle before merging resumes.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - FIFO write pointer and watermark to clk_link
+     - Gray count, four stages
+   * - FIFO read pointer to clk_smp
+     - Gray count, four stages
+   * - ready indicators, flush request and acknowledge
+     - two-stage synchronizer
+   * - settings from hclk
+     - shadow registers loaded by a toggle handshake (qualified)
+   * - counters to hclk
+     - hold registers copied by a toggle handshake (qualified)
+   * - resets, ``test_occ_*``, ``scan_en`` into the controllers
+     - synchronizers
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` at the faster clock's period, with the hold check cut. No clock group or blanket false path is used.
+
+Timing budgets
+--------------
+
+The targets are at the slow corner (1.08 V, 125 C) with 5% OCV derates, setup uncertainty 240 ps and hold uncertainty 50 ps, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - budget
+   * - register to register
+     - 8.0 - 0.24 uncertainty - 5% derate - setup - clock-to-output leaves about 6.6 ns for logic and wire
+   * - SRAM read
+     - the macro's clock-to-output of 6.3 to 6.7 ns plus derate leaves under 1 ns, so the capture flip-flop stands at the pins and may be clocked up to 0.4 ns late
+   * - ``adc_trigger``, ``adc_offset``
+     - 8.0 - 5.2 - 0.24 = 2.56 ns for clock arrival, clock-to-output and wire, so those registers need a clock arrival of 1.83 ns or less
+   * - ``adc_sample``, ``link_ready``, ``ts_sync``, AHB inputs
+     - setup is easy against the pin; hold at the fast corner against the 0.5 ns minimum input delay needs delay cells
+   * - ``link_data``, ``link_kchar``
+     - 8.0 - 3.6 - 0.24 = 4.16 ns
+   * - AHB outputs
+     - 20 - 10 - 0.24 = 9.76 ns
+   * - merge selection
+     - one cycle for the pairwise compare and the winner register, one for the pop
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+The front end samples its integrator within 50 ns, so a strobe must leave within six sample cycles (48 ns) of its sample reaching the pin. A sample reaches the pin at least 0.5 ns after one edge (the minimum input delay) and is captured at the next, at most 7.5 ns later. The strobe register loads at the fourth edge after capture, 32 ns later, and the strobe reaches the pin at most 2.56 ns after that. The worst case from pin to pin is 7.5 + 32 + 2.56 = 42.1 ns, 5.9 ns inside the limit. A fifth register stage would give 50.1 ns and miss it.
+
+Clock windows
+~~~~~~~~~~~~~
+
+Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain, in every mode. Gated and free branches drift apart, so each domain is built to a 0.45 ns window: clk_smp 1.45 to 1.9 ns and clk_link 1.5 to 1.95 ns from the clock port, controller included, and hclk within 0.45 ns below 2.0 ns. The ``adc_`` port registers sit at the early end of the sample window (1.83 ns at most, from the output budget above). The SRAM read capture flip-flops sit at the late end of their window. In the shift mode scan_clk is one domain over all three trees, so its branches to the controllers are delayed to line the three windows up within 0.15 ns.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - reason
+   * - channel FIFO
+     - 256 records
+     - the lag of 384 cycles holds 12 records at 3.9 M hits/s, and the rest absorbs bursts and a link outage of 65 us at full rate
+   * - head buffer
+     - 4 records
+     - covers the credit loop of five cycles at one record every two cycles
+   * - event buffer
+     - 1024 records
+     - four events of the largest size, so a maximal event always fits behind committed records
+   * - pending-hit queue
+     - 8 entries
+     - the longest latency of 272 cycles over the shortest trigger spacing of 32 cycles at the full rate
+   * - watermark lag
+     - 384 cycles
+     - LATENCY_LIMIT of 352 plus 32 cycles for the crossings
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge to the south, sized for 62% starting utilization from the placed area and fixed with the RTL. No macro is rotated, because the SRAMs' Metal4 supply bars must cross the horizontal Metal5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - place
+   * - channel band
+     - the south band, about 850 um high, one slice of width W/CHANNELS per channel, channel 0 at the west
+   * - ``adc_port`` strips
+     - along the south edge under each slice, with the pins of channel c inside its slice
+   * - channel SRAMs
+     - one stack for each pair of channels (2p, 2p+1) above the pair's slices. Channel 2p's SRAM is R0 with its pins facing south onto the channel band, and channel 2p+1's is MX with its pins facing north onto the north band, so the two stand back to back with no pins in the gap between them
+   * - head buffers, merge, coincidence
+     - the north band, about 600 um high, centred
+   * - event SRAMs
+     - north-east corner, side by side, flush with the north edge, MX with pins facing south
+   * - formatter and link registers
+     - east end of the north band, below the event SRAMs, pins on the east edge
+   * - ``ahb_regs``
+     - north band, west of centre, below the AHB pins
+
+Macros that face each other's pins stand at least 40 um apart, with soft blockages only in those spacings. Each region has a target density, none above 70% at the start. The grid uses Metal1 rails, horizontal Metal5 straps that cross the SRAMs' Metal4 bars, vertical TopMetal1 and horizontal TopMetal2. Signals route on Metal1 to Metal5, and only Metal5 passes over a macro. The block's supply pins are its TopMetal2 straps, and the static IR drop is computed with the grid fed only at their east and west ends, within 3% of the supply on each rail.
+
+Test
+----
+
+Every flip-flop is scanned except the controllers' sequencers and the first stages of synchronizers, and no chain ends on a first stage. Sixteen chains each stay inside one clock domain, so no lockup latch is needed, and chains of one domain differ in length by at most 10%. Flip-flops are swapped for sg13g2_sdfrbp_1 after the floorplan and stitched by location after global placement. Every functional clock gate is sg13g2_slgcp_1 with its test enable on ``scan_en``, and ``scan_en`` gets a buffer tree. Shift is timed at scan_clk with 20 ns port budgets.

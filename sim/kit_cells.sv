@@ -1,0 +1,41 @@
+// behavioural models of the kit cells that the rtl instantiates, for own simulations only
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+module sg13g2_or2_2 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+
+  assign X = A | B;
+
+endmodule
