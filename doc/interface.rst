@@ -153,7 +153,7 @@ While the sample domain is in reset, ``adc_trigger`` is low and ``adc_offset`` h
 Timestamp synchronisation
 -------------------------
 
-``ts_sync`` is sampled at every ``clk_smp`` edge. A high level at an edge gives the sample captured at the next edge the timestamp TS_PRESET, and starts a flush. ``ts_sync`` may stay high for several cycles, and then the last high edge counts. The flush discards every hit that is pending in the channel pipelines (counted in each channel's LOST counter), every record in the channel FIFOs, head buffers and the credit loop, and every hit record of the open event (counted in RECORDS_FLUSHED). Committed records in the event buffer are kept and sent. No trigger strobe is issued during the flush, which lasts 48 sample cycles at most after the last high level of ``ts_sync``. Samples taken during the flush reach the filters, so filters keep their state. A ``ts_sync`` during a flush loads the timestamp again and restarts the flush.
+``ts_sync`` is sampled at every ``clk_smp`` edge. A high level at an edge gives the sample captured at the next edge the timestamp TS_PRESET, and starts a flush. ``ts_sync`` may stay high for several cycles, and then the last high edge counts. The flush discards every hit that is pending in the channel pipelines (counted in each channel's LOST counter), every record in the channel FIFOs, head buffers and the credit loop, and every hit record of the open event (counted in RECORDS_FLUSHED). Committed records in the event buffer are kept and sent. No trigger strobe is issued during the flush, which ends 44 to 46 sample cycles after the last high level of ``ts_sync``, and at most 56 when that level falls while the previous flush is still being acknowledged. Samples taken during the flush reach the filters, so filters keep their state. A ``ts_sync`` during a flush loads the timestamp again and restarts the flush.
 
 Link
 ----

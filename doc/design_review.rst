@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second pass over the same plan added cases 13 to 17. Every case below was checked against the plan and the kit, and the specification carries the fix. The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Channel 0 at k + m = 32 and channel 1 at k + m = 2, W = 10, MIN = 2, hits at t = 800 on channel 0 and t = 1000 on channel 1. Channel 1's record reaches its head first, a window opens at 1000, and channel 0's older record joins it 40 cycles later, so two hits 200 cycles apart are accepted as a coincidence.
+     - high
+     - Every channel offers a key, its head or, only while it is empty as seen on clk_link, its watermark; with no key the selection waits. A window opens only on a head that is the least key.
+     - bench run with both settings side by side, expecting two rejected windows; merge pipeline model, order property
+   * - 2
+     - After ``link_ready`` low, channel 2 holds 1000, 1005 and 1010, W = 16, all watermarks far ahead. After two pops its head buffer is empty while 1010 is still being read, the window closes without it, and 1010 then opens a false event with channel 5's 1020.
+     - high
+     - A channel counts as empty only with the crossed write pointer equal to the read pointer and no read in the credit loop. The window closes when the least key is at or above T0 + W.
+     - bench backlog run; merge pipeline model
+   * - 3
+     - ``ts_sync`` at timestamp 0x2000_0000 makes every watermark jump by many Gray bits, and the open window reads as unpassed for 2^29 cycles, so all later records pile into it. A change of k + m on a live channel moves its watermark by up to 224 cycles.
+     - high
+     - The watermark lags by the longest latency of any setting. Settings apply only to a disabled, drained channel. ``ts_sync`` runs a flush handshake that clears pipelines, FIFOs, head buffers, the open window and the crossings on both sides, and counts what it discards.
+     - bench ``ts_sync`` runs below and above 2^31, and a setting change on a disabled channel; watermark protocol model
+   * - 4
+     - ``link_ready`` falls while word 1 of a record is on the pins. It reaches the word choice two cycles late, words 1 and 2 are lost, and the receiver stays two words out of step.
+     - medium
+     - A record counts as sent only after its fourth word was taken. A cut record is sent again whole, and receivers align on the first data word after an idle word.
+     - bench run dropping ``link_ready`` at each word position, with a receiver that checks framing and every record once
+   * - 5
+     - Only 32 timestamp bits reach the link, so a gap of over 34.4 s between events loses absolute time, and a 20 s link outage leaves records 2^31 cycles old, after which the modulo compares fail.
+     - medium
+     - A time-marker record (channel 15, timestamp bits 47 to 32) whenever bit 31 of the watermark changes. Committed records are discarded and counted once ``link_ready`` has been low for LINK_TIMEOUT cycles (2^20 by default).
+     - bench marker run with the timestamp preset just below a bit-31 change; outage run with a short LINK_TIMEOUT
+   * - 6
+     - In shift, the second stage of each reset synchronizer is a scan flip-flop whose output drives its domain's resets. The first 0 shifted into it clears the domain, so every chain unloads zeros.
+     - high
+     - With ``test_mode`` high each synchronized or crossed reset comes from its reset pin through a mux after the synchronizer.
+     - scan shift simulation through every chain with resets held inactive; crossing check with a reset entry for each mode
+   * - 7
+     - An AHB address phase in the first cycle after ``hresetn`` rises finds the slave still in its synchronized reset with ``ahb_hreadyout`` high, so the transfer completes OKAY and is lost. Pin-registered AHB inputs would also leave the response register unable to answer the transfer captured at the same edge.
+     - high
+     - AHB inputs are not registered at the pins. The bus interface takes ``hresetn`` directly, the rest uses a synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until that copy is released.
+     - bench access in the first cycle after each reset, zero-wait IDLE and back-to-back NONSEQ
+   * - 8
+     - A strobe loaded six cycles after its sample's capture leaves the pin 52 to 58 ns after the sample reaches it, against the 48 ns limit.
+     - high
+     - The ``adc_trigger`` register loads at the fourth edge after the capture edge, so pin to pin is at most 42.1 ns.
+     - bench assertion counting edges from sample to strobe on every trigger; port budgets in sign-off timing
+   * - 9
+     - Clock windows of 1.4 to 2.0 ns (clk_smp) and 1.2 to 2.0 ns (clk_link) are 0.6 and 0.8 ns wide, at or over the 0.6 ns skew target, and in shift the three trees form one domain spanning at least 0.8 ns.
+     - high
+     - Each domain is built to a 0.45 ns window (clk_smp 1.45 to 1.9 ns, clk_link 1.5 to 1.95 ns). In shift the scan_clk branches to the controllers are delayed to line the windows up within 0.15 ns.
+     - own skew and insertion script per domain and mode after the clock tree
+   * - 10
+     - The kit's Metal5 and TopMetal2 run horizontally and TopMetal1 vertically. Channel SRAMs rotated to 220 x 685 um turn their Metal4 supply bars horizontal, parallel to Metal5, so they never reach the grid. TopMetal2 straps meet only the east and west edges, so a feed at the north and south edges is not possible.
+     - medium
+     - No macro is rotated. Channel SRAMs stand in back-to-back pairs, pins facing outward. The drop is computed with feeds at the east and west ends of the TopMetal2 straps.
+     - sign-off macro and grid checks; the IR-drop check with sources at those strap ends
+   * - 11
+     - A north band of 290 um would hold the builder, formatter, registers and both event SRAMs at 75 to 100% density while the south band sits at 63%.
+     - medium
+     - Channel band about 850 um, north band about 600 um, and a target density for every region, none above 70% at the start.
+     - floorplan check script, densities by region at placement
+   * - 12
+     - The locked ceiling of 210,000 cells lets a synthesized netlist of 315,000 cells pass the size check, twice the plan and beyond what sign-off runs on this machine.
+     - medium
+     - None in the limits, because the limit is a ceiling and synthesis settings alone move the count by half. The planned size is held by choosing CHANNELS against the placed count at the first synthesis.
+     - cell counts at synthesis and at every placement in the runs table
+   * - 13
+     - A disabled channel offers no key, so its pending records never leave, its new settings never apply, and enabling it again releases old records after much later ones.
+     - high
+     - The enable bit gates triggers only. Every channel stays in the merge with its head or watermark while both domains are ready, so a disabled channel drains, and its settings apply once it is drained.
+     - bench run disabling a channel with records pending
+   * - 14
+     - A window opens at 0xFFFF_FFF0 with W = 100 and takes a hit at 0x0000_0010. The time marker between them lies inside the event, and a reject erases it, so later records are misdated by 2^32 cycles.
+     - high
+     - A rejected event that held a marker writes the marker again at the restored write pointer and commits it. Markers do not count toward the limit or the pattern.
+     - bench marker run with a rejected event across the boundary
+   * - 15
+     - A sample-domain reset as a window closes. Cleared asynchronously on the link side, the commit pointer can capture a changing value. Crossed synchronously, the cleared watermarks can arrive a cycle before the reset and close the window early on a partial event.
+     - high
+     - Crossed resets are asserted synchronously in the receiving domain, and the Gray counts cross through four stages, two more than the ready indicators, so merging stops before any cleared count arrives. The event buffer's pointers belong to the link domain alone.
+     - bench sample-domain reset during a window close; watermark protocol model with a reset that outruns the counts
+   * - 16
+     - ``link_ready`` low for one cycle while word 3 of record A is on the pins. The formatter reacts two cycles late, so word 0 of record B is taken and the receiver sees A0, A1, A2, B0 as a record.
+     - medium
+     - The interface manual requires ``link_ready``, once low, to stay low for at least four link cycles. The receiver then sees a short group and drops it.
+     - bench drops of four cycles from each word position; the bench checks the minimum low time
+   * - 17
+     - After a capture, scan_en rises 20 ns before the next scan_clk edge, and the controller needs 36 to 44 ns to switch back, so depending on the phase of the functional clock a fast domain's chains take or miss the first shift edge.
+     - high
+     - scan_clk is held low for at least 100 ns after every change of scan_en, and the controller completes both switches within that time.
+     - controller netlist simulation from several clock phases

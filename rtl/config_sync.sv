@@ -1,0 +1,81 @@
+module config_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             hclk,
+  input  logic             rst_hclk_n,
+  input  logic             peer_ready,
+  input  logic             start,
+  input  logic [WIDTH-1:0] settings,
+  output logic             busy,
+  input  logic             clk_fast,
+  input  logic             rst_fast_n,
+  input  logic             hclk_ready,
+  output logic [WIDTH-1:0] shadow
+);
+
+  logic pending;
+  logic request;
+  logic acknowledge;
+  logic acknowledge_seen;
+  logic request_seen;
+
+  // hclk side
+  // the request toggles one cycle after the last write, so the settings are stable before it crosses
+  always_ff @(posedge hclk or negedge rst_hclk_n) begin
+    if (!rst_hclk_n) begin
+      pending <= 1'b0;
+      request <= 1'b0;
+    end else if (!peer_ready) begin
+      pending <= 1'b0;
+      request <= 1'b0;
+    end else if (start) begin
+      pending <= 1'b1;
+    end else if (pending && request == acknowledge_seen) begin
+      pending <= 1'b0;
+      request <= ~request;
+    end
+  end
+
+  assign busy = pending | (request ^ acknowledge_seen);
+
+  sync_cell #(
+    .WIDTH(1),
+    .STAGES(event_builder_pkg::SYNC_STAGES)
+  ) u_acknowledge_sync (
+    .clk(hclk),
+    .rst_n(rst_hclk_n),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  // fast side
+  sync_cell #(
+    .WIDTH(1),
+    .STAGES(event_builder_pkg::SYNC_STAGES)
+  ) u_request_sync (
+    .clk(clk_fast),
+    .rst_n(rst_fast_n),
+    .d(request),
+    .q(request_seen)
+  );
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      acknowledge <= 1'b0;
+    end else if (!hclk_ready) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      shadow <= RESET_VALUE;
+    end else if (hclk_ready && request_seen != acknowledge) begin
+      shadow <= settings;
+    end
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+module status_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk_fast,
+  input  logic             rst_fast_n,
+  input  logic             hclk_ready,
+  input  logic [WIDTH-1:0] status,
+  input  logic             hclk,
+  input  logic             rst_hclk_n,
+  input  logic             peer_ready,
+  output logic [WIDTH-1:0] copy
+);
+
+  logic request;
+  logic request_seen;
+  logic acknowledge;
+  logic acknowledge_seen;
+  logic [WIDTH-1:0] hold;
+
+  // fast side
+  sync_cell #(
+    .WIDTH(1),
+    .STAGES(event_builder_pkg::SYNC_STAGES)
+  ) u_request_sync (
+    .clk(clk_fast),
+    .rst_n(rst_fast_n),
+    .d(request),
+    .q(request_seen)
+  );
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      acknowledge <= 1'b0;
+    end else if (!hclk_ready) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      hold <= '0;
+    end else if (hclk_ready && request_seen != acknowledge) begin
+      hold <= status;
+    end
+  end
+
+  // hclk side
+  sync_cell #(
+    .WIDTH(1),
+    .STAGES(event_builder_pkg::SYNC_STAGES)
+  ) u_acknowledge_sync (
+    .clk(hclk),
+    .rst_n(rst_hclk_n),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  // the hold registers are stable whenever the loop is closed, so the copy is taken then
+  always_ff @(posedge hclk or negedge rst_hclk_n) begin
+    if (!rst_hclk_n) begin
+      request <= 1'b0;
+      copy <= '0;
+    end else if (!peer_ready) begin
+      request <= 1'b0;
+      copy <= '0;
+    end else if (request == acknowledge_seen) begin
+      request <= ~request;
+      copy <= hold;
+    end
+  end
+
+endmodule
