@@ -107,9 +107,9 @@ The energy filter runs once per strobe and is pipelined like the rest, with no m
 * r[j] = p[j] + ((M x d[j]) >> 8), with M = POLE_ZERO
 * s[j] = s[j-1] + r[j]
 
-The delayed samples come from a 64-entry line of decimated samples (64 x 19 flip-flops, since k + l is at most 64), clocked through a clock gate on the decimation strobe. For a step of height A per sample that decays with time constant tau samples, and M = 256 / (exp(8/tau) - 1), s is a trapezoid whose flat top is 8 x A x k x (1 + M/256). With M = 0 a step that does not decay gives 8 x A x k.
+The delayed samples come from a 64-entry line of decimated samples (64 x 19 flip-flops, since k + l is at most 64), clocked through a clock gate on the decimation strobe. For a pulse of height A per sample that decays with time constant tau samples, and M = 256 / (exp(8/tau) - 1), s rises by a trapezoid whose flat top is 8 x A x k x (1 + M/256).
 
-The energy of a hit is s sampled at decimated step j_t + k + floor(m/2) + 1, where j_t is the step in which the trigger fired, shifted right by SHIFT and limited to 0 to 65535. The sample point lies on the flat top for m >= 2. The accumulators p and s are wide enough (36 bits) not to wrap over any input. They are cleared at reset and flush.
+The energy of a hit is the rise of s from step j_t - 2 to step j_t + k + floor(m/2), where j_t is the step whose sum holds the trigger sample, shifted right by SHIFT and limited to 0 to 65535. The pulse starts in step j_t or j_t - 1, so the first point lies before it, and for m >= 3 the second lies on the flat top. Taking the difference removes the offset that s gathers from earlier pulses, from the truncation of M x d and from a pole-zero setting that does not match the pulses, so s may wrap freely. The accumulators p and s are 36 bits wide and are cleared at reset and flush.
 
 Pile-up inspection
 ~~~~~~~~~~~~~~~~~~
@@ -119,14 +119,14 @@ A trigger that follows the previous trigger of the channel by fewer than PILEUP 
 Constant-fraction timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-c[n] = (f x y[n-D]) >> 3 - y[n], with f = FRACTION from 1 to 7 and D from 1 to 15. After a trigger on sample n_t, the search looks for the first n from n_t - 2 to n_t + 13 with c[n-1] < 0 and c[n] >= 0. If one is found, coarse is the timestamp of sample n-1 and fine = floor(256 x -c[n-1] / (c[n] - c[n-1])), which is 0 to 255, and cfd_valid is set. Otherwise coarse is the timestamp of n_t, fine is 0 and cfd_valid is clear. The quotient comes from an 8-step restoring divider that finishes before the next trigger that the hold-off of 16 samples allows.
+c[n] = y[n-D] - ((f x y[n]) >> 3), with f = FRACTION from 1 to 7 and D from 1 to 15. On the leading edge c first goes negative with the attenuated prompt sample and then crosses to positive as the delayed sample overtakes it. After a trigger on sample n_t, the search looks for the first n from n_t - 2 to n_t + 13 with c[n-1] < 0 and c[n] >= 0. If one is found, coarse is the timestamp of sample n-1 and fine = floor(256 x -c[n-1] / (c[n] - c[n-1])), which is 0 to 255, and cfd_valid is set. Otherwise coarse is the timestamp of n_t, fine is 0 and cfd_valid is clear. The quotient comes from an 8-step restoring divider that finishes before the next trigger that the hold-off of 16 samples allows.
 
 Hit assembly
 ~~~~~~~~~~~~
 
 Each trigger enters a pending-hit queue of 8 entries with its timestamp, CFD result and pile-up flag. A trigger that finds the queue full is counted in LOST and sets the next record's lost bit. The head entry takes its energy at its sample point and becomes a record. A record is written into the FIFO as two 32-bit words in consecutive cycles, low word at the even address. It is written only if the FIFO, as seen on clk_smp, has room for it when its first word is due; otherwise it is counted in LOST. The write pointer advances once the second word is written.
 
-Every record is written at most LATENCY_LIMIT = 352 sample cycles after the sample of its coarse timestamp. The longest setting (k + m = 32, sample point at step j_t + 33) puts the energy 8 x 33 + 8 = 272 cycles after the trigger, and the CFD crossing lies at most 2 samples before the trigger. The pipeline adds less than 40 cycles, which leaves 40 cycles of margin.
+Every record is written at most LATENCY_LIMIT = 352 sample cycles after the sample of its coarse timestamp. The longest setting (k + m = 32, sample point at step j_t + 32) puts the energy at most 8 x 33 + 8 = 272 cycles after the trigger, and the CFD crossing lies at most 2 samples before the trigger. The pipeline adds less than 40 cycles, which leaves 40 cycles of margin.
 
 A channel is drained when it is disabled, its queue is empty and no record is being written. Channel settings are applied only while it is drained, so a channel's latency is fixed while it runs and its records leave the FIFO in timestamp order.
 

@@ -33,11 +33,11 @@ module gray_sync #(
     .q(gray_target)
   );
 
-  // gray to binary
+  // gray to binary as a log-depth suffix xor, since a 48-bit chain would not fit in one cycle
   always_comb begin
-    binary_target[WIDTH-1] = gray_target[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) begin
-      binary_target[i] = binary_target[i+1] ^ gray_target[i];
+    binary_target = gray_target;
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      binary_target = binary_target ^ (binary_target >> span);
     end
   end
 

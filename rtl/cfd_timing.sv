@@ -1,0 +1,214 @@
+module cfd_timing (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               flushing,
+  input  logic signed [15:0] restored,
+  input  logic [3:0]         delay,
+  input  logic [2:0]         fraction,
+  input  logic [31:0]        timestamp_low,
+  input  logic               start,
+  input  logic               start_tag,
+  output logic               result_valid,
+  output logic               result_tag,
+  output logic               result_found,
+  output logic [7:0]         result_fine,
+  output logic [31:0]        result_coarse
+);
+
+  logic signed [15:0] history [15];
+  logic signed [15:0] delayed_sample;
+  logic signed [15:0] delayed;
+  logic signed [15:0] current;
+  logic signed [15:0] current_late;
+  logic signed [15:0] scaled;
+  logic signed [18:0] product;
+  logic signed [16:0] fraction_signal;
+  logic signed [16:0] fraction_previous;
+  logic [31:0]        sample_time;
+  logic               crossing;
+  logic [16:0]        crossing_numerator;
+  logic [16:0]        crossing_denominator;
+
+  logic               start_late;
+  logic               start_late_tag;
+  logic               searching;
+  logic [3:0]         search_count;
+  logic               search_tag;
+  logic               found;
+  logic [16:0]        numerator;
+  logic [16:0]        denominator;
+  logic [31:0]        coarse;
+  logic               search_end;
+
+  logic               dividing;
+  logic [2:0]         divide_count;
+  logic [16:0]        remainder;
+  logic [17:0]        remainder_doubled;
+  logic [16:0]        divisor;
+  logic [7:0]         quotient;
+  logic               divide_found;
+  logic               divide_tag;
+  logic [31:0]        divide_coarse;
+
+  // restored-sample history for the delay D
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 15; i++) begin
+        history[i] <= '0;
+      end
+    end else begin
+      history[0] <= restored;
+      for (int i = 1; i < 15; i++) begin
+        history[i] <= history[i-1];
+      end
+    end
+  end
+
+  always_comb begin
+    delayed_sample = history[0];
+    for (int i = 1; i < 15; i++) begin
+      if (delay == 4'(i + 1)) begin
+        delayed_sample = history[i];
+      end
+    end
+  end
+
+  // c[n] = (f x y[n-D]) >> 3 - y[n], c[n] ready 7 cycles after the port captured x[n]
+  assign product = delayed * $signed({1'b0, fraction});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed <= '0;
+      current <= '0;
+      scaled <= '0;
+      current_late <= '0;
+      fraction_signal <= '0;
+      fraction_previous <= '0;
+      sample_time <= '0;
+    end else begin
+      delayed <= delayed_sample;
+      current <= restored;
+      scaled <= 16'(product >>> 3);
+      current_late <= current;
+      fraction_signal <= 17'(scaled) - 17'(current_late);
+      fraction_previous <= fraction_signal;
+      sample_time <= timestamp_low - 32'd7;
+    end
+  end
+
+  // sample_time is the timestamp of sample n-1 while c[n] is presented
+  assign crossing = fraction_previous[16] && !fraction_signal[16];
+  assign crossing_numerator = 17'(-fraction_previous);
+  assign crossing_denominator = 17'(fraction_signal - fraction_previous);
+
+  // search window n_t-2 to n_t+13, counts 0 to 15
+  assign search_end = searching && (search_count == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_late <= 1'b0;
+      start_late_tag <= 1'b0;
+      searching <= 1'b0;
+      search_count <= '0;
+      search_tag <= 1'b0;
+      found <= 1'b0;
+      numerator <= '0;
+      denominator <= '0;
+      coarse <= '0;
+    end else if (flushing) begin
+      start_late <= 1'b0;
+      start_late_tag <= 1'b0;
+      searching <= 1'b0;
+      search_count <= '0;
+      found <= 1'b0;
+    end else begin
+      start_late <= start;
+      start_late_tag <= start_tag;
+      if (start_late) begin
+        searching <= 1'b1;
+        search_count <= '0;
+        search_tag <= start_late_tag;
+        found <= 1'b0;
+      end else if (searching) begin
+        search_count <= search_count + 4'd1;
+        if (search_end) begin
+          searching <= 1'b0;
+        end
+        if (!found && crossing) begin
+          found <= 1'b1;
+          numerator <= crossing_numerator;
+          denominator <= crossing_denominator;
+          coarse <= sample_time;
+        end else if (!found && search_count == 4'd3) begin
+          coarse <= sample_time;
+        end
+      end
+    end
+  end
+
+  // 8-step restoring divider, fine = 256 x -c[n-1] / (c[n] - c[n-1])
+  assign remainder_doubled = {remainder, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dividing <= 1'b0;
+      divide_count <= '0;
+      remainder <= '0;
+      divisor <= '0;
+      quotient <= '0;
+      divide_found <= 1'b0;
+      divide_tag <= 1'b0;
+      divide_coarse <= '0;
+      result_valid <= 1'b0;
+      result_tag <= 1'b0;
+      result_found <= 1'b0;
+      result_coarse <= '0;
+    end else if (flushing) begin
+      dividing <= 1'b0;
+      divide_count <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= 1'b0;
+      if (search_end) begin
+        dividing <= 1'b1;
+        divide_count <= '0;
+        divide_tag <= search_tag;
+        if (found) begin
+          remainder <= numerator;
+          divisor <= denominator;
+          divide_found <= 1'b1;
+          divide_coarse <= coarse;
+        end else if (crossing) begin
+          remainder <= crossing_numerator;
+          divisor <= crossing_denominator;
+          divide_found <= 1'b1;
+          divide_coarse <= sample_time;
+        end else begin
+          remainder <= '0;
+          divisor <= 17'd1;
+          divide_found <= 1'b0;
+          divide_coarse <= coarse;
+        end
+      end else if (dividing) begin
+        divide_count <= divide_count + 3'd1;
+        if (remainder_doubled >= {1'b0, divisor}) begin
+          remainder <= 17'(remainder_doubled - {1'b0, divisor});
+          quotient <= {quotient[6:0], 1'b1};
+        end else begin
+          remainder <= remainder_doubled[16:0];
+          quotient <= {quotient[6:0], 1'b0};
+        end
+        if (divide_count == 3'd7) begin
+          dividing <= 1'b0;
+          result_valid <= 1'b1;
+          result_tag <= divide_tag;
+          result_found <= divide_found;
+          result_coarse <= divide_coarse;
+        end
+      end
+    end
+  end
+
+  assign result_fine = result_found ? quotient : 8'd0;
+
+endmodule

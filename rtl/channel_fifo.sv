@@ -1,0 +1,207 @@
+module channel_fifo
+  import event_builder_pkg::*;
+(
+  input  logic        clk_smp,
+  input  logic        rst_smp_n,
+  input  logic        fifo_clear,
+  input  logic        write_valid,
+  input  logic        write_odd,
+  input  logic [31:0] write_word,
+  input  logic        write_commit,
+  output logic        fifo_room,
+  input  logic [47:0] timestamp,
+  input  logic        clk_link,
+  input  logic        rst_link_n,
+  input  logic        read_clear,
+  input  logic        pop,
+  output record_t     head_record,
+  output logic        head_valid,
+  output logic        fifo_empty,
+  output logic [8:0]  fifo_count,
+  output logic [47:0] watermark
+);
+
+  // write side
+  logic [8:0]  write_pointer;
+  logic [8:0]  freed_pointer_smp;
+  logic        memory_write;
+  logic [8:0]  memory_write_address;
+  logic [31:0] memory_write_data;
+  logic [47:0] watermark_count;
+
+  // read side
+  logic [8:0]  write_pointer_link;
+  logic [8:0]  write_pointer_seen;
+  logic [8:0]  read_pointer;
+  logic [8:0]  read_pointer_next;
+  logic [8:0]  freed_pointer;
+  logic [2:0]  credits;
+  logic [1:0]  in_flight;
+  logic [1:0]  in_flight_next;
+  logic        read_start;
+  logic        memory_read;
+  logic [8:0]  memory_read_address;
+  logic [31:0] read_data;
+  logic [31:0] read_capture;
+  logic        read_odd;
+  logic        read_late;
+  logic        capture_low;
+  logic        capture_high;
+
+  // macro pins are registered on both sides
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      memory_write <= 1'b0;
+      memory_write_address <= '0;
+      memory_write_data <= '0;
+      write_pointer <= '0;
+      watermark_count <= '0;
+    end else begin
+      memory_write <= write_valid;
+      memory_write_address <= {write_pointer[7:0], write_odd};
+      memory_write_data <= write_word;
+      if (fifo_clear) begin
+        write_pointer <= '0;
+      end else if (write_commit) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+      watermark_count <= timestamp - 48'(WATERMARK_LAG);
+    end
+  end
+
+  assign fifo_room = (write_pointer[8] == freed_pointer_smp[8])
+                  || (write_pointer[7:0] != freed_pointer_smp[7:0]);
+
+  sram_2p_512x32 u_memory (
+    .clk_write(clk_smp),
+    .write_enable(memory_write),
+    .write_address(memory_write_address),
+    .write_data(memory_write_data),
+    .clk_read(clk_link),
+    .read_enable(memory_read),
+    .read_address(memory_read_address),
+    .read_data(read_data)
+  );
+
+  // pointer and watermark crossings
+  gray_sync #(
+    .WIDTH(9),
+    .STAGES(GRAY_STAGES)
+  ) u_write_pointer_sync (
+    .clk_source(clk_smp),
+    .rst_source_n(rst_smp_n),
+    .count(write_pointer),
+    .clk_target(clk_link),
+    .rst_target_n(rst_link_n),
+    .count_target(write_pointer_link)
+  );
+
+  gray_sync #(
+    .WIDTH(9),
+    .STAGES(GRAY_STAGES)
+  ) u_read_pointer_sync (
+    .clk_source(clk_link),
+    .rst_source_n(rst_link_n),
+    .count(freed_pointer),
+    .clk_target(clk_smp),
+    .rst_target_n(rst_smp_n),
+    .count_target(freed_pointer_smp)
+  );
+
+  gray_sync #(
+    .WIDTH(TIMESTAMP_BITS),
+    .STAGES(GRAY_STAGES)
+  ) u_watermark_sync (
+    .clk_source(clk_smp),
+    .rst_source_n(rst_smp_n),
+    .count(watermark_count),
+    .clk_target(clk_link),
+    .rst_target_n(rst_link_n),
+    .count_target(watermark)
+  );
+
+  // empty and count are registered from the same view that starts a read
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      write_pointer_seen <= '0;
+    end else begin
+      write_pointer_seen <= write_pointer_link;
+    end
+  end
+
+  // read a record while a head-buffer credit is free, one every two cycles
+  assign read_start = !read_clear && !read_odd && (credits != '0)
+                   && (write_pointer_seen != read_pointer);
+  assign read_pointer_next = read_clear ? '0 : read_pointer + 9'(read_start);
+  assign in_flight_next = read_clear ? '0 : in_flight + 2'(read_start) - 2'(head_valid);
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      read_pointer <= '0;
+      freed_pointer <= '0;
+      credits <= 3'(HEAD_DEPTH);
+      in_flight <= '0;
+      memory_read <= 1'b0;
+      memory_read_address <= '0;
+      read_odd <= 1'b0;
+      read_late <= 1'b0;
+      capture_low <= 1'b0;
+      capture_high <= 1'b0;
+      fifo_empty <= 1'b1;
+      fifo_count <= '0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      in_flight <= in_flight_next;
+      fifo_empty <= (write_pointer_link == read_pointer_next) && (in_flight_next == '0);
+      fifo_count <= (write_pointer_link - read_pointer_next) + 9'(in_flight_next);
+      memory_read <= read_start || read_odd;
+      if (read_start) begin
+        memory_read_address <= {read_pointer[7:0], 1'b0};
+      end else if (read_odd) begin
+        memory_read_address <= {memory_read_address[8:1], 1'b1};
+      end
+      if (read_clear) begin
+        freed_pointer <= '0;
+        credits <= 3'(HEAD_DEPTH);
+        read_odd <= 1'b0;
+        read_late <= 1'b0;
+        capture_low <= 1'b0;
+        capture_high <= 1'b0;
+      end else begin
+        credits <= credits - 3'(read_start) + 3'(pop);
+        read_odd <= read_start;
+        read_late <= read_odd;
+        capture_low <= read_late;
+        capture_high <= capture_low;
+        if (read_late) begin
+          freed_pointer <= freed_pointer + 9'd1;
+        end
+      end
+    end
+  end
+
+  // capture flip-flop at the macro pins, then the transport register
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      read_capture <= '0;
+    end else begin
+      read_capture <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      head_record <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= capture_high && !read_clear;
+      if (capture_low) begin
+        head_record[31:0] <= read_capture;
+      end
+      if (capture_high) begin
+        head_record[63:32] <= read_capture;
+      end
+    end
+  end
+
+endmodule
