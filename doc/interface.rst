@@ -158,7 +158,7 @@ Timestamp synchronisation
 Link
 ----
 
-A record leaves as four 16-bit words, most significant word first, with ``link_kchar`` low. Between records, and whenever nothing is committed, the idle word 0x50BC is sent with ``link_kchar`` high. The transmitter takes a word when ``link_ready`` is high at the ``clk_link`` edge that ends the word's cycle.
+A record leaves as four 16-bit words, most significant word first, with ``link_kchar`` low, and committed records follow each other with no gap. Whenever nothing is committed, the idle word 0x50BC is sent with ``link_kchar`` high. The transmitter takes a word when ``link_ready`` is high at the ``clk_link`` edge that ends the word's cycle.
 
 ``link_ready``, once low, must stay low for at least four link cycles. A record counts as sent when all four of its words were taken. A record of which any word was not taken is sent again whole once ``link_ready`` is high again, and the words already taken of the next record, if any, are followed by an idle word before any other data. A receiver therefore aligns on the first data word after an idle word and drops any group of fewer than four data words. With ``link_ready`` low for LINK_TIMEOUT link cycles, committed records are discarded and counted in RECORDS_EXPIRED until ``link_ready`` rises again.
 

@@ -147,7 +147,7 @@ Keys and selection
 
 The merge unit keeps a head buffer of HEAD_DEPTH = 4 records for each channel, filled by the credit loop. Every channel offers a key while both domains are ready and no flush runs. The key is its oldest head's coarse timestamp. With an empty head buffer it is the low 32 bits of the channel's crossed watermark, but only while the channel is empty as seen on clk_link; otherwise the channel offers no key and the selection waits. The enable bit does not remove a channel from the merge: a disabled channel delivers what it holds and then offers its watermark, which advances like every other.
 
-A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After reset or flush B is set from channel 0's crossed watermark as the next multiple of 2^31 above it.
+A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After reset or flush B is set, on the first merging cycle, to the first multiple of 2^31 above channel 0's crossed watermark minus 64, so that a boundary that channel 0 has only just passed, while another channel's watermark may still lie below it, is not skipped. The marker source is a candidate only while B lies less than 2^30 above channel 0's watermark. Every other key then lies within 2^30 + 2^20 of B (a head is never older than the link timeout), so no two keys are ever 2^31 apart, where the modulo compare would be ambiguous.
 
 The selection compares every pair of keys modulo 2^32 at once (a < b when bit 31 of a - b is set), breaks ties by the lower source with the marker lowest, and registers the winner. In the next cycle it pops the winner if it is a head. A selection and its pop take two link cycles, which gives one record every two cycles. Pops fall on even cycles of a free-running phase bit, matching the event buffer's write slots.
 
@@ -174,7 +174,7 @@ Link formatter
 
 The formatter reads up to the commit pointer, keeps the record being sent and the next one, and sends each as four words. ``link_ready`` is registered at the pin and reaches the word choice two cycles late. The formatter keeps, for each word on the pins, whether it was taken. When a word was not taken, it sends idle words until ``link_ready`` has been seen high again, and restarts from the oldest record not yet confirmed. A record is confirmed, and the free pointer advances, when its fourth word was taken. With ``link_ready`` low for LINK_TIMEOUT cycles as seen by the formatter, committed records are discarded one per cycle and counted until ``link_ready`` rises.
 
-The one-cycle late view means that words of the next record may be taken after an untaken word. The interface manual therefore requires ``link_ready`` to stay low at least four cycles: the next record's first words are then never taken, and the receiver sees a short group, which it drops.
+The late view means that words of the next record may be taken after an untaken word. The interface manual therefore requires ``link_ready`` to stay low at least four cycles: the next record's first words are then never taken, and the receiver sees a short group, which it drops.
 
 Throughput
 ~~~~~~~~~~
@@ -248,7 +248,9 @@ A ``ts_sync`` flush is a four-phase handshake between the sample and link domain
 1. The sample domain loads the timestamp, clears the pending hits (counted LOST), stops FIFO writes with the write pointers held, and raises flush request.
 2. The link domain sees the request, stops merging, waits six cycles so that the held write pointers have crossed, adds the records in the FIFOs, the credit loop, the head buffers and the open event to RECORDS_FLUSHED, clears them, resets the marker source and raises flush acknowledge.
 3. The sample domain sees the acknowledge, or the link domain not ready, clears the FIFO write pointers, waits 32 cycles and drops the request.
-4. The link domain sees the request low, drops the acknowledge and resumes with the new watermarks.
+4. The link domain sees the request low, drops the acknowledge and resumes with the new watermarks on the next cycle, and only if it still sees the sample domain ready.
+
+Two rules close the cases in which a sample-domain reset meets a flush. The link domain's request synchronizer can resolve a reset's falling request one edge before its ready synchronizer resolves the falling ready, so the link domain resumes merging only a cycle after the request falls and only while ready is still high. An acknowledge from a flush that a reset cut short can still be high when the next ``ts_sync`` comes, so the sample domain ignores the acknowledge and holds the request low while its own ready is low, and raises a new request only after it has seen the acknowledge of the previous handshake low. FIFO writes stay stopped in the meantime. Both cases were found by the watermark protocol model. The same model shows that the ready stretch must exceed the Gray count's stages plus the synchronizer and selection stages (4 + 2 + 1), which the stretch of 32 cycles does with a wide margin.
 
 The watermark jumps with the timestamp in step 1. Its four-stage crossing delivers the jump after the link domain has stopped using it, and the 32 cycles of step 3 let it settle before merging resumes.
 
