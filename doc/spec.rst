@@ -119,7 +119,7 @@ A trigger that follows the previous trigger of the channel by fewer than PILEUP 
 Constant-fraction timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-c[n] = y[n-D] - ((f x y[n]) >> 3), with f = FRACTION from 1 to 7 and D from 1 to 15. On the leading edge c first goes negative with the attenuated prompt sample and then crosses to positive as the delayed sample overtakes it. After a trigger on sample n_t, the search looks for the first n from n_t - 2 to n_t + 13 with c[n-1] < 0 and c[n] >= 0. If one is found, coarse is the timestamp of sample n-1 and fine = floor(256 x -c[n-1] / (c[n] - c[n-1])), which is 0 to 255, and cfd_valid is set. Otherwise coarse is the timestamp of n_t, fine is 0 and cfd_valid is clear. The quotient comes from an 8-step restoring divider that finishes before the next trigger that the hold-off of 16 samples allows.
+c[n] = y[n-D] - ((f x y[n]) >> 3), with f = FRACTION from 1 to 7 and D from 1 to 15. On the leading edge c first goes negative with the attenuated prompt sample and then crosses to positive as the delayed sample overtakes it. After a trigger on sample n_t, the search looks for the first n from n_t - 2 to n_t + 13 with c[n-1] < 0 and c[n] >= 0. If one is found, coarse is the timestamp of sample n-1 and fine = floor(256 x -c[n-1] / (c[n] - c[n-1])), limited to 255, and cfd_valid is set. Otherwise coarse is the timestamp of n_t, fine is 0 and cfd_valid is clear. The quotient comes from an 8-step restoring divider that finishes before the next trigger that the hold-off of 16 samples allows.
 
 Hit assembly
 ~~~~~~~~~~~~

@@ -18,8 +18,6 @@ module cfd_timing (
   logic signed [15:0] history [15];
   logic signed [15:0] delayed_sample;
   logic signed [15:0] delayed;
-  logic signed [15:0] current;
-  logic signed [15:0] current_late;
   logic signed [15:0] scaled;
   logic signed [18:0] product;
   logic signed [16:0] fraction_signal;
@@ -29,8 +27,6 @@ module cfd_timing (
   logic [16:0]        crossing_numerator;
   logic [16:0]        crossing_denominator;
 
-  logic               start_late;
-  logic               start_late_tag;
   logic               searching;
   logic [3:0]         search_count;
   logic               search_tag;
@@ -73,26 +69,22 @@ module cfd_timing (
     end
   end
 
-  // c[n] = (f x y[n-D]) >> 3 - y[n], c[n] ready 7 cycles after the port captured x[n]
-  assign product = delayed * $signed({1'b0, fraction});
+  // c[n] = y[n-D] - (f x y[n]) >> 3, c[n] ready 6 cycles after the port captured x[n]
+  assign product = restored * $signed({1'b0, fraction});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delayed <= '0;
-      current <= '0;
       scaled <= '0;
-      current_late <= '0;
       fraction_signal <= '0;
       fraction_previous <= '0;
       sample_time <= '0;
     end else begin
       delayed <= delayed_sample;
-      current <= restored;
       scaled <= 16'(product >>> 3);
-      current_late <= current;
-      fraction_signal <= 17'(scaled) - 17'(current_late);
+      fraction_signal <= 17'(delayed) - 17'(scaled);
       fraction_previous <= fraction_signal;
-      sample_time <= timestamp_low - 32'd7;
+      sample_time <= timestamp_low - 32'd6;
     end
   end
 
@@ -106,8 +98,6 @@ module cfd_timing (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_late <= 1'b0;
-      start_late_tag <= 1'b0;
       searching <= 1'b0;
       search_count <= '0;
       search_tag <= 1'b0;
@@ -116,18 +106,14 @@ module cfd_timing (
       denominator <= '0;
       coarse <= '0;
     end else if (flushing) begin
-      start_late <= 1'b0;
-      start_late_tag <= 1'b0;
       searching <= 1'b0;
       search_count <= '0;
       found <= 1'b0;
     end else begin
-      start_late <= start;
-      start_late_tag <= start_tag;
-      if (start_late) begin
+      if (start) begin
         searching <= 1'b1;
         search_count <= '0;
-        search_tag <= start_late_tag;
+        search_tag <= start_tag;
         found <= 1'b0;
       end else if (searching) begin
         search_count <= search_count + 4'd1;

@@ -44,7 +44,7 @@ module channel
   // sample path
   logic [14:0]        sample;
   logic [14:0]        sample_delayed;
-  logic [31:0]        timestamp_low;
+  logic [47:0]        sample_time;
   logic               fire;
   logic               holdoff_active;
   logic               pileup_close;
@@ -56,9 +56,9 @@ module channel
   logic               strobe;
   logic               filter_restart;
   logic [6:0]         step;
-  logic               energy_valid;
-  logic [15:0]        energy;
-  logic [6:0]         energy_step;
+  logic               sum_valid;
+  logic [34:0]        sum_low;
+  logic [6:0]         sum_step;
 
   // timing and records
   logic               cfd_tag;
@@ -106,11 +106,12 @@ module channel
   );
 
   // timestamp of the sample in the port register
+  // the counter arrives from the north edge over a long route, so it is registered once here and used only through this copy
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
-      timestamp_low <= '0;
+      sample_time <= '0;
     end else begin
-      timestamp_low <= timestamp[31:0];
+      sample_time <= timestamp;
     end
   end
 
@@ -174,11 +175,10 @@ module channel
     .tap_length(tap_length),
     .tap_total(tap_total),
     .pole_zero(pole_zero),
-    .shift(energy_shift),
     .step(step),
-    .energy_valid(energy_valid),
-    .energy(energy),
-    .energy_step(energy_step)
+    .sum_valid(sum_valid),
+    .sum_low(sum_low),
+    .sum_step(sum_step)
   );
 
   cfd_timing u_cfd (
@@ -188,7 +188,7 @@ module channel
     .restored(restored),
     .delay(cfd_delay),
     .fraction(cfd_fraction),
-    .timestamp_low(timestamp_low),
+    .timestamp_low(sample_time[31:0]),
     .start(fire),
     .start_tag(cfd_tag),
     .result_valid(cfd_valid),
@@ -211,9 +211,10 @@ module channel
     .step(step),
     .step_ending(strobe),
     .energy_offset(energy_offset),
-    .energy_valid(energy_valid),
-    .energy(energy),
-    .energy_step(energy_step),
+    .energy_shift(energy_shift),
+    .sum_valid(sum_valid),
+    .sum_low(sum_low),
+    .sum_step(sum_step),
     .cfd_tag(cfd_tag),
     .cfd_valid(cfd_valid),
     .cfd_result_tag(cfd_result_tag),
@@ -221,7 +222,7 @@ module channel
     .cfd_fine(cfd_fine),
     .cfd_coarse(cfd_coarse),
     .fifo_room(fifo_room),
-    .timestamp_low(timestamp[31:0]),
+    .sample_time(sample_time[31:0]),
     .write_valid(write_valid),
     .write_odd(write_odd),
     .write_word(write_word),
@@ -238,7 +239,7 @@ module channel
     .write_word(write_word),
     .write_commit(write_commit),
     .fifo_room(fifo_room),
-    .timestamp(timestamp),
+    .sample_time(sample_time),
     .clk_link(clk_link),
     .rst_link_n(rst_link_n),
     .read_clear(read_clear),

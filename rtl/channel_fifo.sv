@@ -9,7 +9,7 @@ module channel_fifo
   input  logic [31:0] write_word,
   input  logic        write_commit,
   output logic        fifo_room,
-  input  logic [47:0] timestamp,
+  input  logic [47:0] sample_time,
   input  logic        clk_link,
   input  logic        rst_link_n,
   input  logic        read_clear,
@@ -49,6 +49,7 @@ module channel_fifo
   logic        capture_high;
 
   // macro pins are registered on both sides
+  // sample_time is one sample behind the counter, so the watermark subtracts one less to stay at timestamp - WATERMARK_LAG
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       memory_write <= 1'b0;
@@ -65,7 +66,7 @@ module channel_fifo
       end else if (write_commit) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      watermark_count <= timestamp - 48'(WATERMARK_LAG);
+      watermark_count <= sample_time - 48'(WATERMARK_LAG - 1);
     end
   end
 

@@ -10,11 +10,10 @@ module energy_filter (
   input  logic [5:0]         tap_length,
   input  logic [5:0]         tap_total,
   input  logic [15:0]        pole_zero,
-  input  logic [3:0]         shift,
   output logic [6:0]         step,
-  output logic               energy_valid,
-  output logic [15:0]        energy,
-  output logic [6:0]         energy_step
+  output logic               sum_valid,
+  output logic [34:0]        sum_low,
+  output logic [6:0]         sum_step
 );
 
   logic               line_clk;
@@ -31,7 +30,6 @@ module energy_filter (
   logic signed [35:0] trapezoid;
   logic [6:0]         trapezoid_step;
   logic               trapezoid_ready;
-  logic signed [35:0] scaled;
 
   // decimated delay line, one shift per strobe
   clock_gate u_line_gate (
@@ -150,27 +148,9 @@ module energy_filter (
     end
   end
 
-  // energy is s shifted and limited to 16 bits
-  assign scaled = trapezoid >>> shift;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      energy_valid <= 1'b0;
-      energy <= '0;
-      energy_step <= '0;
-    end else begin
-      energy_valid <= trapezoid_ready && !restart;
-      if (trapezoid_ready) begin
-        energy_step <= trapezoid_step;
-        if (scaled < 0) begin
-          energy <= '0;
-        end else if (scaled > 36'sd65535) begin
-          energy <= '1;
-        end else begin
-          energy <= scaled[15:0];
-        end
-      end
-    end
-  end
+  // a rise of s over at most 34 steps stays below 2^34 in magnitude, so 35 bits give it without wrapping
+  assign sum_valid = trapezoid_ready;
+  assign sum_low = trapezoid[34:0];
+  assign sum_step = trapezoid_step;
 
 endmodule

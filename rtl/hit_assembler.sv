@@ -13,9 +13,10 @@ module hit_assembler
   input  logic [6:0]      step,
   input  logic            step_ending,
   input  logic [5:0]      energy_offset,
-  input  logic            energy_valid,
-  input  logic [15:0]     energy,
-  input  logic [6:0]      energy_step,
+  input  logic [3:0]      energy_shift,
+  input  logic            sum_valid,
+  input  logic [34:0]     sum_low,
+  input  logic [6:0]      sum_step,
   output logic            cfd_tag,
   input  logic            cfd_valid,
   input  logic            cfd_result_tag,
@@ -23,7 +24,7 @@ module hit_assembler
   input  logic [7:0]      cfd_fine,
   input  logic [31:0]     cfd_coarse,
   input  logic            fifo_room,
-  input  logic [31:0]     timestamp_low,
+  input  logic [31:0]     sample_time,
   output logic            write_valid,
   output logic            write_odd,
   output logic [31:0]     write_word,
@@ -35,6 +36,7 @@ module hit_assembler
 
   // pending-hit queue
   logic [6:0]  entry_target [DEPTH];
+  logic [34:0] entry_base [DEPTH];
   logic [31:0] entry_coarse [DEPTH];
   logic [7:0]  entry_fine [DEPTH];
   logic [15:0] entry_energy [DEPTH];
@@ -62,7 +64,16 @@ module hit_assembler
   logic [2:0]  timing_index;
   logic [2:0]  energy_index;
   logic        timing_write;
-  logic        energy_write;
+  logic        measure;
+
+  // energy
+  logic               base_write;
+  logic [2:0]         base_index;
+  logic               rise_valid;
+  logic [2:0]         rise_index;
+  logic signed [34:0] rise;
+  logic signed [34:0] rise_scaled;
+  logic [15:0]        energy;
 
   // record being written
   record_t     record;
@@ -79,14 +90,45 @@ module hit_assembler
   assign timing_index = timing_pointer[2:0];
   assign energy_index = energy_pointer[2:0];
 
-  // admission and sample point, j_t + k + floor(m/2) + 1 counted from the step before y[n_t]
+  // admission and sample point j_t + k + floor(m/2)
+  // y[n_t] enters the step after the current one, or the one after that if the current step ends with the trigger
   assign accept = fire && !flushing && (count != 4'(DEPTH));
   assign cfd_tag = accept;
   assign target = step + 7'd1 + 7'(step_ending) + 7'(energy_offset);
 
   assign timing_write = cfd_valid && cfd_result_tag && (timing_pointer != tail);
-  assign energy_write = energy_valid && (energy_pointer != tail)
-                     && (entry_target[energy_index] == energy_step);
+  assign measure = sum_valid && (energy_pointer != tail)
+                && (entry_target[energy_index] == sum_step);
+
+  // s is at step j_t - 2 the cycle after the trigger, because a step that ends with the trigger completes that sum at the same edge
+  // the energy is the rise of s from there, so offsets left in s by earlier pulses cancel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_write <= 1'b0;
+      base_index <= '0;
+      rise_valid <= 1'b0;
+      rise_index <= '0;
+      rise <= '0;
+    end else begin
+      base_write <= accept;
+      base_index <= tail_index;
+      rise_valid <= measure && !flushing;
+      rise_index <= energy_index;
+      rise <= $signed(sum_low - entry_base[energy_index]);
+    end
+  end
+
+  assign rise_scaled = rise >>> energy_shift;
+
+  always_comb begin
+    if (rise_scaled < 0) begin
+      energy = '0;
+    end else if (rise_scaled > 35'sd65535) begin
+      energy = '1;
+    end else begin
+      energy = rise_scaled[15:0];
+    end
+  end
 
   // head leaves the queue once timed and measured
   assign writing = write_phase != 2'd0;
@@ -100,6 +142,7 @@ module hit_assembler
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         entry_target[i] <= '0;
+        entry_base[i] <= '0;
         entry_coarse[i] <= '0;
         entry_fine[i] <= '0;
         entry_energy[i] <= '0;
@@ -124,9 +167,12 @@ module hit_assembler
         entry_found[timing_index] <= cfd_found;
         entry_timed[timing_index] <= 1'b1;
       end
-      if (energy_write) begin
-        entry_energy[energy_index] <= energy;
-        entry_measured[energy_index] <= 1'b1;
+      if (base_write) begin
+        entry_base[base_index] <= sum_low;
+      end
+      if (rise_valid) begin
+        entry_energy[rise_index] <= energy;
+        entry_measured[rise_index] <= 1'b1;
       end
     end
   end
@@ -156,7 +202,7 @@ module hit_assembler
       if (timing_write) begin
         timing_pointer <= timing_pointer + 4'd1;
       end
-      if (energy_write) begin
+      if (measure) begin
         energy_pointer <= energy_pointer + 4'd1;
       end
       count <= count + 4'(accept) - 4'(take);
@@ -235,9 +281,10 @@ module hit_assembler
   end
 
   // every record leaves within the latency limit of its coarse sample
+  // sample_time is one behind the counter, hence the strict compare
   latency_limit : assert property (
     @(posedge clk) disable iff (!rst_n || flushing)
-    write_commit |-> (timestamp_low - record.coarse) <= 32'(LATENCY_LIMIT)
+    write_commit |-> (sample_time - record.coarse) < 32'(LATENCY_LIMIT)
   );
 
 endmodule
