@@ -1,0 +1,296 @@
+module merge_unit
+  import event_builder_pkg::*;
+#(
+  parameter int CHANNELS = 8
+) (
+  input  logic                clk_link,
+  input  logic                rst_link_n,
+  input  logic                sample_ready,
+  input  logic                flush_request,
+  output logic                flush_acknowledge,
+  input  record_t             head_record [CHANNELS],
+  input  logic [CHANNELS-1:0] head_valid,
+  input  logic [CHANNELS-1:0] fifo_empty,
+  input  logic [8:0]          fifo_count [CHANNELS],
+  input  logic [47:0]         watermark [CHANNELS],
+  output logic [CHANNELS-1:0] pop,
+  output logic                read_clear,
+  input  logic                write_slot,
+  input  logic [31:0]         window_end,
+  input  logic [7:0]          event_hits,
+  input  logic                take,
+  output logic                winner_valid,
+  output logic                winner_head,
+  output logic                winner_marker,
+  output logic                winner_below_end,
+  output logic [CHANNELS-1:0] winner_channel,
+  output record_t             winner_record,
+  output logic [31:0]         records_flushed
+);
+
+  localparam int SOURCES = CHANNELS + 1;
+  localparam int FLUSH_WAIT = 6;
+
+  typedef enum logic [1:0] {
+    RUN,
+    SETTLE,
+    ACKNOWLEDGE
+  } flush_state_t;
+
+  // flush control
+  flush_state_t flush_state;
+  flush_state_t flush_state_next;
+  logic [2:0]   settle_count;
+  logic         settle_clean;
+  logic         flush_counted;
+  logic [11:0]  flush_sum;
+  logic [11:0]  flush_sum_next;
+  logic         merging;
+
+  // head buffers
+  record_t      head_buffer [CHANNELS][HEAD_DEPTH];
+  logic [2:0]   head_count [CHANNELS];
+
+  // time-marker source, the boundary is kept as bits 47 to 31
+  logic [16:0]  boundary;
+  logic [16:0]  boundary_start;
+  logic [17:0]  boundary_distance;
+  logic         marker_valid;
+  logic         marker_armed;
+  logic         marker_candidate;
+  logic         marker_advance;
+  record_t      marker_record;
+
+  // selection
+  logic [31:0]       key [SOURCES];
+  logic [SOURCES-1:0] candidate;
+  logic [SOURCES-1:0] has_head;
+  logic [SOURCES-1:0] below_end;
+  logic [SOURCES-1:0] win;
+  logic [31:0]       below_difference [SOURCES];
+  logic [CHANNELS-1:0] key_ready;
+  logic              select;
+  record_t           source_record [SOURCES];
+  record_t           winner_record_next;
+  logic              winner_loaded;
+
+  // later source strictly before the earlier one, for every pair
+  logic [SOURCES-1:0] later_first [SOURCES];
+  logic [31:0]       pair_difference [SOURCES][SOURCES];
+
+  // flush handshake
+  always_comb begin
+    flush_state_next = flush_state;
+    case (flush_state)
+      RUN: begin
+        if (flush_request) begin
+          flush_state_next = SETTLE;
+        end
+      end
+      SETTLE: begin
+        if (!flush_request) begin
+          flush_state_next = RUN;
+        end else if (settle_count == 3'(FLUSH_WAIT)) begin
+          flush_state_next = ACKNOWLEDGE;
+        end
+      end
+      default: begin
+        if (!flush_request) begin
+          flush_state_next = RUN;
+        end
+      end
+    endcase
+  end
+
+  assign flush_counted = flush_state == SETTLE && flush_state_next == ACKNOWLEDGE && settle_clean && sample_ready;
+
+  always_comb begin
+    flush_sum_next = 12'(event_hits);
+    for (int c = 0; c < CHANNELS; c++) begin
+      flush_sum_next = flush_sum_next + 12'(fifo_count[c]) + 12'(head_count[c]);
+    end
+  end
+
+  // the held write pointers cross within the settle time, so the sum is taken on its last cycle
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      flush_state <= RUN;
+      settle_count <= '0;
+      settle_clean <= 1'b0;
+      flush_sum <= '0;
+      flush_acknowledge <= 1'b0;
+      read_clear <= 1'b1;
+      records_flushed <= '0;
+    end else begin
+      flush_state <= flush_state_next;
+      if (flush_state == SETTLE) begin
+        settle_count <= settle_count + 3'd1;
+        settle_clean <= settle_clean && sample_ready && !read_clear;
+      end else begin
+        settle_count <= '0;
+        settle_clean <= 1'b1;
+      end
+      flush_sum <= flush_sum_next;
+      flush_acknowledge <= flush_state_next == ACKNOWLEDGE;
+      read_clear <= !sample_ready || flush_state_next == ACKNOWLEDGE;
+      if (flush_counted) begin
+        records_flushed <= records_flushed + 32'(flush_sum);
+      end
+    end
+  end
+
+  assign merging = sample_ready && !flush_request && flush_state == RUN && !read_clear;
+
+  // pops come from the winner of the previous cycle
+  assign winner_valid = winner_loaded && merging && write_slot;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      pop[c] = winner_valid && take && winner_head && winner_channel[c];
+    end
+  end
+
+  assign marker_advance = winner_valid && take && winner_marker;
+
+  // head buffers, oldest record in entry 0
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_head
+    logic [2:0] fill_index;
+
+    assign fill_index = head_count[c] - 3'(pop[c]);
+
+    always_ff @(posedge clk_link or negedge rst_link_n) begin
+      if (!rst_link_n) begin
+        head_count[c] <= '0;
+        for (int i = 0; i < HEAD_DEPTH; i++) begin
+          head_buffer[c][i] <= '0;
+        end
+      end else if (read_clear) begin
+        head_count[c] <= '0;
+      end else begin
+        head_count[c] <= head_count[c] + 3'(head_valid[c]) - 3'(pop[c]);
+        for (int i = 0; i < HEAD_DEPTH; i++) begin
+          if (head_valid[c] && fill_index == 3'(i)) begin
+            head_buffer[c][i] <= head_record[c];
+          end else if (pop[c] && i < HEAD_DEPTH - 1) begin
+            head_buffer[c][i] <= head_buffer[c][(i + 1) % HEAD_DEPTH];
+          end
+        end
+      end
+    end
+  end
+
+  // marker source
+  assign boundary_start = 17'((watermark[0] - 48'd64) >> 31) + 17'd1;
+  assign boundary_distance = 18'(({boundary, 31'd0} - watermark[0]) >> 30);
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      boundary <= '0;
+      marker_valid <= 1'b0;
+      marker_armed <= 1'b0;
+      marker_candidate <= 1'b0;
+    end else if (read_clear) begin
+      marker_valid <= 1'b0;
+      marker_armed <= 1'b0;
+      marker_candidate <= 1'b0;
+    end else begin
+      if (merging && !marker_valid) begin
+        boundary <= boundary_start;
+        marker_valid <= 1'b1;
+      end else if (marker_advance) begin
+        boundary <= boundary + 17'd1;
+      end
+      marker_armed <= marker_valid;
+      // a boundary that has just advanced lies 2^31 ahead and is never a candidate
+      marker_candidate <= marker_valid && !marker_advance
+                       && (boundary_distance[17] || boundary_distance[16:0] == '0);
+    end
+  end
+
+  always_comb begin
+    marker_record = '0;
+    marker_record.channel = MARKER_CHANNEL;
+    marker_record.energy = boundary[16:1];
+    marker_record.coarse = {boundary[0], 31'd0};
+  end
+
+  // keys, the marker is source 0
+  assign key[0] = {boundary[0], 31'd0};
+  assign candidate[0] = marker_candidate;
+  assign has_head[0] = 1'b0;
+  assign source_record[0] = marker_record;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_key
+    assign has_head[c + 1] = head_count[c] != '0;
+    assign key[c + 1] = has_head[c + 1] ? head_buffer[c][0].coarse : watermark[c][31:0];
+    assign key_ready[c] = has_head[c + 1] || fifo_empty[c];
+    assign candidate[c + 1] = 1'b1;
+    assign source_record[c + 1] = head_buffer[c][0];
+  end
+
+  // every pair at once, ties to the lower source
+  always_comb begin
+    for (int a = 0; a < SOURCES; a++) begin
+      later_first[a] = '0;
+      for (int b = 0; b < SOURCES; b++) begin
+        pair_difference[a][b] = key[b] - key[a];
+        if (b > a) begin
+          later_first[a][b] = pair_difference[a][b][31];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      win[i] = candidate[i];
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j < i && candidate[j] && !later_first[j][i]) begin
+          win[i] = 1'b0;
+        end
+        if (j > i && candidate[j] && later_first[i][j]) begin
+          win[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      below_difference[i] = key[i] - window_end;
+      below_end[i] = below_difference[i][31];
+    end
+  end
+
+  always_comb begin
+    winner_record_next = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (win[i]) begin
+        winner_record_next = winner_record_next | source_record[i];
+      end
+    end
+  end
+
+  assign select = merging && marker_armed && !write_slot && (&key_ready);
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      winner_loaded <= 1'b0;
+      winner_head <= 1'b0;
+      winner_marker <= 1'b0;
+      winner_below_end <= 1'b0;
+      winner_channel <= '0;
+      winner_record <= '0;
+    end else begin
+      winner_loaded <= select;
+      if (select) begin
+        winner_head <= |(win & has_head);
+        winner_marker <= win[0];
+        winner_below_end <= |(win & below_end);
+        winner_channel <= win[SOURCES-1:1];
+        winner_record <= winner_record_next;
+      end
+    end
+  end
+
+endmodule
