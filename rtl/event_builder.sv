@@ -244,6 +244,7 @@ module event_builder #(
     .ts_sync(ts_sync),
     .preset(ts_preset_smp),
     .flush_acknowledge(flush_acknowledge_on_smp),
+    .sample_ready(ready_smp),
     .link_ready(ready_link_on_smp),
     .timestamp(timestamp),
     .flushing(flushing),

@@ -4,6 +4,7 @@ module timestamp_counter (
   input  logic        ts_sync,
   input  logic [47:0] preset,
   input  logic        flush_acknowledge,
+  input  logic        sample_ready,
   input  logic        link_ready,
   output logic [47:0] timestamp,
   output logic        flushing,
@@ -51,13 +52,17 @@ module timestamp_counter (
   // flush handshake
   assign settle_done = settle_count == ($clog2(SETTLE))'(SETTLE - 1);
 
-  // a ts_sync after the request has dropped waits, flushing, for the acknowledge to drop
+  // a ts_sync after the request has dropped waits, flushing, for the acknowledge to drop.
+  // an acknowledge left high by a flush that a reset cut short is ignored until this
+  // domain is ready and has seen it low, so it never answers a new request
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
-        if (sync_seen) begin
+        if (sync_seen && sample_ready && !flush_acknowledge) begin
           state_next = REQUEST;
+        end else if (sync_seen) begin
+          state_next = RESTART;
         end
       end
       REQUEST: begin
@@ -78,7 +83,7 @@ module timestamp_counter (
         end
       end
       default: begin
-        if (!flush_acknowledge || !link_ready) begin
+        if (sample_ready && (!flush_acknowledge || !link_ready)) begin
           state_next = REQUEST;
         end
       end
