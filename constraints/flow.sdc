@@ -1,0 +1,36 @@
+set constraints [file dirname [info script]]
+source [file join $constraints clocks.sdc]
+source [file join $constraints ports.sdc]
+source [file join $constraints interfaces.sdc]
+
+# Synthesis takes a bound from an input without a delay as due early in the cycle, so the flow gives
+# each asynchronous input a zero delay on the clock it enters; its set_max_delay still decides.
+set_input_delay -clock clk_smp 0.0 [get_ports {rst_smp_n test_occ_smp test_occ_double}]
+set_input_delay -clock clk_link 0.0 [get_ports {rst_link_n test_occ_link}]
+set_input_delay -clock hclk 0.0 [get_ports {hresetn test_mode}]
+
+# ahb-lite slave
+set_input_delay -clock hclk -min 0.5 [get_ports ahb_h* -filter "direction == input"]
+set_input_delay -clock hclk -max 10.0 [get_ports ahb_h* -filter "direction == input"]
+set_output_delay -clock hclk -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay -clock hclk -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# scan; scan_en stays free so that shift paths are timed and repaired for hold
+set_input_delay -clock scan_clk -min 0.5 [get_ports {scan_in* scan_en}]
+set_input_delay -clock scan_clk -max 20.0 [get_ports {scan_in* scan_en}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
+set_output_delay -clock scan_clk -max 20.0 [get_ports scan_out*]
+
+# test_mode is static; left free, it is bounded like the other asynchronous inputs
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports test_mode]
+# test_mode, no hold check
+set_false_path -hold -from [get_ports test_mode]
+
+# With both gates of each controller open here, scan_clk and the functional clocks reach the same
+# flip-flops, which they never clock together. Setup is cut between them so that the repair does not
+# chase 8 ns checks on 40 ns scan paths, and hold stays timed.
+set_false_path -setup -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_link}]
+# the same, from the functional clocks to scan_clk
+set_false_path -setup -from [get_clocks {clk_smp clk_link}] -to [get_clocks scan_clk]
+
+source [file join $constraints crossings.sdc]
