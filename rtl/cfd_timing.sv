@@ -17,9 +17,17 @@ module cfd_timing (
 
   logic signed [15:0] history [15];
   logic signed [15:0] delayed_sample;
+  logic signed [15:0] delayed_early;
   logic signed [15:0] delayed;
   logic signed [15:0] scaled;
-  logic signed [18:0] product;
+  logic signed [17:0] product_low;
+  logic signed [18:0] product_high;
+  logic               start_late;
+  logic               start_tag_late;
+  logic [15:0]        time_low;
+  logic               time_borrow;
+  logic [15:0]        time_high;
+  logic [15:0]        time_high_less;
   logic signed [16:0] fraction_signal;
   logic signed [16:0] fraction_previous;
   logic [31:0]        sample_time;
@@ -69,22 +77,44 @@ module cfd_timing (
     end
   end
 
-  // c[n] = y[n-D] - (f x y[n]) >> 3, c[n] ready 6 cycles after the port captured x[n]
-  assign product = restored * $signed({1'b0, fraction});
+  // timestamp_low - 7 with the upper half chosen by the borrow of the lower one
+  assign time_low = timestamp_low[15:0] - 16'd7;
+  assign time_borrow = (timestamp_low[15:3] == '0) && (timestamp_low[2:0] != 3'd7);
+  assign time_high = timestamp_low[31:16];
+  assign time_high_less = timestamp_low[31:16] - 16'd1;
 
+  // c[n] = y[n-D] - (f x y[n]) >> 3, c[n] ready 7 cycles after the port captured x[n]
+  // f x y[n] is summed from its shifted copies over two stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      delayed_early <= '0;
       delayed <= '0;
+      product_low <= '0;
+      product_high <= '0;
       scaled <= '0;
       fraction_signal <= '0;
       fraction_previous <= '0;
       sample_time <= '0;
     end else begin
-      delayed <= delayed_sample;
-      scaled <= 16'(product >>> 3);
+      delayed_early <= delayed_sample;
+      delayed <= delayed_early;
+      product_low <= (fraction[0] ? 18'(restored) : 18'sd0) + (fraction[1] ? 18'(restored) <<< 1 : 18'sd0);
+      product_high <= fraction[2] ? 19'(restored) <<< 2 : 19'sd0;
+      scaled <= 16'((19'(product_low) + product_high) >>> 3);
       fraction_signal <= 17'(delayed) - 17'(scaled);
       fraction_previous <= fraction_signal;
-      sample_time <= timestamp_low - 32'd6;
+      sample_time <= {time_borrow ? time_high_less : time_high, time_low};
+    end
+  end
+
+  // the search starts one cycle after the trigger to stay aligned with c
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_late <= 1'b0;
+      start_tag_late <= 1'b0;
+    end else begin
+      start_late <= start && !flushing;
+      start_tag_late <= start_tag;
     end
   end
 
@@ -110,10 +140,10 @@ module cfd_timing (
       search_count <= '0;
       found <= 1'b0;
     end else begin
-      if (start) begin
+      if (start_late) begin
         searching <= 1'b1;
         search_count <= '0;
-        search_tag <= start_tag;
+        search_tag <= start_tag_late;
         found <= 1'b0;
       end else if (searching) begin
         search_count <= search_count + 4'd1;

@@ -233,6 +233,7 @@ module channel
   channel_fifo u_fifo (
     .clk_smp(clk_smp),
     .rst_smp_n(rst_smp_n),
+    .flushing(flushing),
     .fifo_clear(fifo_clear),
     .write_valid(write_valid),
     .write_odd(write_odd),

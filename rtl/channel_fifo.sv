@@ -3,6 +3,7 @@ module channel_fifo
 (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
+  input  logic        flushing,
   input  logic        fifo_clear,
   input  logic        write_valid,
   input  logic        write_odd,
@@ -28,6 +29,13 @@ module channel_fifo
   logic [8:0]  memory_write_address;
   logic [31:0] memory_write_data;
   logic [47:0] watermark_count;
+  logic [15:0] lag_low;
+  logic        lag_borrow_low;
+  logic        lag_borrow_middle;
+  logic [15:0] lag_middle;
+  logic [15:0] lag_high;
+  logic        watermark_released;
+  logic        watermark_hold;
 
   // read side
   logic [8:0]  write_pointer_link;
@@ -48,15 +56,37 @@ module channel_fifo
   logic        capture_low;
   logic        capture_high;
 
-  // macro pins are registered on both sides
   // sample_time is one sample behind the counter, so the watermark subtracts one less to stay at timestamp - WATERMARK_LAG
+  // the upper segments are chosen by the borrows of the lower ones to keep the carry chains short
+  assign lag_low = sample_time[15:0] - 16'(WATERMARK_LAG - 1);
+  assign lag_borrow_low = sample_time[15:0] < 16'(WATERMARK_LAG - 1);
+  assign lag_borrow_middle = lag_borrow_low && (sample_time[31:16] == '0);
+  assign lag_middle = lag_borrow_low ? sample_time[31:16] - 16'd1 : sample_time[31:16];
+  assign lag_high = lag_borrow_middle ? sample_time[47:32] - 16'd1 : sample_time[47:32];
+
+  // A flush follows a timestamp preset, which would make the watermark jump while the link side
+  // still reads it. It is held from the first flushing cycle until fifo_clear rises.
+  assign watermark_hold = flushing && !fifo_clear && !watermark_released;
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      watermark_released <= 1'b0;
+      watermark_count <= '0;
+    end else begin
+      watermark_released <= flushing && (watermark_released || fifo_clear);
+      if (!watermark_hold) begin
+        watermark_count <= {lag_high, lag_middle, lag_low};
+      end
+    end
+  end
+
+  // macro pins are registered on both sides
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       memory_write <= 1'b0;
       memory_write_address <= '0;
       memory_write_data <= '0;
       write_pointer <= '0;
-      watermark_count <= '0;
     end else begin
       memory_write <= write_valid;
       memory_write_address <= {write_pointer[7:0], write_odd};
@@ -66,7 +96,6 @@ module channel_fifo
       end else if (write_commit) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      watermark_count <= sample_time - 48'(WATERMARK_LAG - 1);
     end
   end
 

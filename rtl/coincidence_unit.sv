@@ -50,8 +50,6 @@ module coincidence_unit
   logic                accept;
   logic                reject;
 
-  assign window_length = window == '0 ? 10'd1 : window;
-
   // the pattern settles a cycle before the next pop, so the verdict is registered
   always_comb begin
     multiplicity = '0;
@@ -104,11 +102,14 @@ module coincidence_unit
       marker_held <= 1'b0;
       marker_boundary <= '0;
       accept_ready <= 1'b0;
+      window_length <= 10'd1;
       events_accepted <= '0;
       events_rejected <= '0;
       records_truncated <= '0;
     end else begin
       accept_ready <= accept_next;
+      // registered to keep the settings mux off the window-end adder
+      window_length <= window == '0 ? 10'd1 : window;
       if (clear || close_event) begin
         window_open <= 1'b0;
         pattern <= '0;

@@ -21,13 +21,32 @@ module energy_filter (
   logic [6:0]         filled;
   logic [5:0]         tap_index;
   logic signed [18:0] tap;
-  logic signed [20:0] difference;
-  logic signed [35:0] ramp;
-  logic signed [29:0] product_low;
-  logic signed [29:0] product_high;
-  logic signed [37:0] product;
-  logic signed [35:0] corrected;
-  logic signed [35:0] trapezoid;
+  logic [20:0]        tap_wide;
+  logic [11:0]        difference_low;
+  logic signed [9:0]  difference_high;
+  logic [34:0]        difference;
+  logic [10:0]        product_0;
+  logic [18:0]        product_1;
+  logic signed [17:0] product_2;
+  logic signed [17:0] product_3;
+  logic [18:0]        partial_low;
+  logic signed [17:0] partial_high;
+  logic [34:0]        partial_shifted;
+  logic [17:0]        ramp_low;
+  logic               ramp_carry;
+  logic [16:0]        ramp_high;
+  logic [17:0]        scaled_low;
+  logic               scaled_carry;
+  logic [16:0]        scaled_high;
+  logic [17:0]        corrected_low;
+  logic               corrected_carry;
+  logic [16:0]        corrected_high;
+  logic [17:0]        trapezoid_low;
+  logic               trapezoid_carry;
+  logic [16:0]        trapezoid_high;
+  logic [17:0]        trapezoid_shown;
+  logic [6:0]         pending_step;
+  logic               pending;
   logic [6:0]         trapezoid_step;
   logic               trapezoid_ready;
 
@@ -88,59 +107,30 @@ module energy_filter (
     end
   end
 
-  // d = v[j] - v[j-k] - v[j-l] + v[j-k-l], complete in phase 4
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      difference <= '0;
-    end else begin
-      case (phase)
-        3'd0: difference <= 21'(decimated);
-        3'd1: difference <= difference - 21'(tap);
-        3'd2: difference <= difference - 21'(tap);
-        3'd3: difference <= difference + 21'(tap);
-        default: difference <= difference;
-      endcase
-    end
-  end
+  // d = v[j] - v[j-k] - v[j-l] + v[j-k-l], carry-save in phases 0 to 3, resolved in phase 4
+  assign tap_wide = 21'(tap);
 
-  // p, pole-zero product in two halves, r, s
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ramp <= '0;
-      product_low <= '0;
-      product_high <= '0;
-      product <= '0;
-      corrected <= '0;
-      trapezoid <= '0;
-      trapezoid_step <= '0;
-      trapezoid_ready <= 1'b0;
-    end else if (restart) begin
-      ramp <= '0;
-      product_low <= '0;
-      product_high <= '0;
-      product <= '0;
-      corrected <= '0;
-      trapezoid <= '0;
-      trapezoid_step <= '0;
-      trapezoid_ready <= 1'b0;
+      difference_low <= '0;
+      difference_high <= '0;
     end else begin
-      trapezoid_ready <= 1'b0;
       case (phase)
+        3'd0: begin
+          difference_low <= {1'b0, decimated[10:0]};
+          difference_high <= 10'($signed(decimated[18:11]));
+        end
+        3'd1, 3'd2: begin
+          difference_low <= {1'b0, difference_low[10:0]} + {1'b0, ~tap_wide[10:0]} + 12'd1;
+          difference_high <= difference_high + $signed(~tap_wide[20:11]) + $signed(10'(difference_low[11]));
+        end
+        3'd3: begin
+          difference_low <= {1'b0, difference_low[10:0]} + {1'b0, tap_wide[10:0]};
+          difference_high <= difference_high + $signed(tap_wide[20:11]) + $signed(10'(difference_low[11]));
+        end
         3'd4: begin
-          ramp <= ramp + 36'(difference);
-          product_low <= difference * $signed({1'b0, pole_zero[7:0]});
-          product_high <= difference * $signed({1'b0, pole_zero[15:8]});
-        end
-        3'd5: begin
-          product <= 38'(product_low) + (38'(product_high) <<< 8);
-        end
-        3'd6: begin
-          corrected <= ramp + 36'(product >>> 8);
-        end
-        3'd7: begin
-          trapezoid <= trapezoid + corrected;
-          trapezoid_step <= step;
-          trapezoid_ready <= 1'b1;
+          difference_low[11] <= 1'b0;
+          difference_high <= difference_high + $signed(10'(difference_low[11]));
         end
         default: begin
         end
@@ -148,9 +138,108 @@ module energy_filter (
     end
   end
 
-  // a rise of s over at most 34 steps stays below 2^34 in magnitude, so 35 bits give it without wrapping
+  assign difference = {{14{difference_high[9]}}, difference_high, difference_low[10:0]};
+
+  // floor(d x M / 256) from four partial products of the halves of d and M
+  assign partial_shifted = {{6{partial_high[17]}}, partial_high, product_2[7:0], 3'd0};
+
+  // Sums of 35 bits take two phases each, low half first with the carry registered. s only
+  // needs 35 bits because its higher bits never reach the output.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_0 <= '0;
+      product_1 <= '0;
+      product_2 <= '0;
+      product_3 <= '0;
+      partial_low <= '0;
+      partial_high <= '0;
+      ramp_low <= '0;
+      ramp_carry <= 1'b0;
+      ramp_high <= '0;
+      scaled_low <= '0;
+      scaled_carry <= 1'b0;
+      scaled_high <= '0;
+      corrected_low <= '0;
+      corrected_carry <= 1'b0;
+      corrected_high <= '0;
+      trapezoid_low <= '0;
+      trapezoid_carry <= 1'b0;
+      trapezoid_high <= '0;
+      trapezoid_shown <= '0;
+      pending_step <= '0;
+      pending <= 1'b0;
+      trapezoid_step <= '0;
+      trapezoid_ready <= 1'b0;
+    end else if (restart) begin
+      product_0 <= '0;
+      product_1 <= '0;
+      product_2 <= '0;
+      product_3 <= '0;
+      partial_low <= '0;
+      partial_high <= '0;
+      ramp_low <= '0;
+      ramp_carry <= 1'b0;
+      ramp_high <= '0;
+      scaled_low <= '0;
+      scaled_carry <= 1'b0;
+      scaled_high <= '0;
+      corrected_low <= '0;
+      corrected_carry <= 1'b0;
+      corrected_high <= '0;
+      trapezoid_low <= '0;
+      trapezoid_carry <= 1'b0;
+      trapezoid_high <= '0;
+      trapezoid_shown <= '0;
+      pending_step <= '0;
+      pending <= 1'b0;
+      trapezoid_step <= '0;
+      trapezoid_ready <= 1'b0;
+    end else begin
+      trapezoid_ready <= 1'b0;
+      if (strobe) begin
+        pending_step <= step;
+        pending <= 1'b1;
+      end
+      case (phase)
+        3'd5: begin
+          product_0 <= 11'((19'(difference_low[10:0]) * 19'(pole_zero[7:0])) >> 8);
+          product_1 <= 19'(difference_low[10:0]) * 19'(pole_zero[15:8]);
+          product_2 <= difference_high * $signed({1'b0, pole_zero[7:0]});
+          product_3 <= difference_high * $signed({1'b0, pole_zero[15:8]});
+          {ramp_carry, ramp_low} <= 19'(ramp_low) + 19'(difference[17:0]);
+        end
+        3'd6: begin
+          ramp_high <= ramp_high + difference[34:18] + 17'(ramp_carry);
+          partial_low <= product_1 + 19'(product_0);
+          partial_high <= product_3 + 18'($signed(product_2[17:8]));
+        end
+        3'd7: begin
+          {scaled_carry, scaled_low} <= 19'(partial_low[17:0]) + 19'(partial_shifted[17:0]);
+        end
+        3'd0: begin
+          scaled_high <= 17'(partial_low[18]) + partial_shifted[34:18] + 17'(scaled_carry);
+          {corrected_carry, corrected_low} <= 19'(ramp_low) + 19'(scaled_low);
+        end
+        3'd1: begin
+          corrected_high <= ramp_high + scaled_high + 17'(corrected_carry);
+          {trapezoid_carry, trapezoid_low} <= 19'(trapezoid_low) + 19'(corrected_low);
+        end
+        3'd2: begin
+          trapezoid_high <= trapezoid_high + corrected_high + 17'(trapezoid_carry);
+          trapezoid_shown <= trapezoid_low;
+          trapezoid_step <= pending_step;
+          trapezoid_ready <= pending;
+          pending <= 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // s of a step is complete at the phase 2 edge after the next strobe
   assign sum_valid = trapezoid_ready;
-  assign sum_low = trapezoid[34:0];
+  assign sum_low = {trapezoid_high, trapezoid_shown};
   assign sum_step = trapezoid_step;
 
 endmodule

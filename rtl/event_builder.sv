@@ -1,5 +1,5 @@
 module event_builder #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 5
 ) (
   input  logic                    clk_smp,
   input  logic [15*CHANNELS-1:0]  adc_sample,

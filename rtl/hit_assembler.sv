@@ -67,8 +67,15 @@ module hit_assembler
   logic        measure;
 
   // energy
+  logic [2:0]         base_delay;
+  logic [2:0]         base_delay_index [3];
   logic               base_write;
   logic [2:0]         base_index;
+  logic               rise_low_valid;
+  logic [2:0]         rise_low_index;
+  logic [17:0]        rise_low;
+  logic               rise_carry;
+  logic [16:0]        rise_high;
   logic               rise_valid;
   logic [2:0]         rise_index;
   logic signed [34:0] rise;
@@ -100,23 +107,51 @@ module hit_assembler
   assign measure = sum_valid && (energy_pointer != tail)
                 && (entry_target[energy_index] == sum_step);
 
-  // s is at step j_t - 2 the cycle after the trigger, because a step that ends with the trigger completes that sum at the same edge
+  // s is at step j_t - 2 four cycles after the trigger, because a step that ends with the trigger completes that sum three edges later
   // the energy is the rise of s from there, so offsets left in s by earlier pulses cancel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      base_delay <= '0;
+      for (int i = 0; i < 3; i++) begin
+        base_delay_index[i] <= '0;
+      end
       base_write <= 1'b0;
       base_index <= '0;
-      rise_valid <= 1'b0;
-      rise_index <= '0;
-      rise <= '0;
     end else begin
-      base_write <= accept;
-      base_index <= tail_index;
-      rise_valid <= measure && !flushing;
-      rise_index <= energy_index;
-      rise <= $signed(sum_low - entry_base[energy_index]);
+      base_delay <= flushing ? 3'd0 : {base_delay[1:0], accept};
+      base_delay_index[0] <= tail_index;
+      base_delay_index[1] <= base_delay_index[0];
+      base_delay_index[2] <= base_delay_index[1];
+      base_write <= base_delay[2] && !flushing;
+      base_index <= base_delay_index[2];
     end
   end
+
+  // rise of s in two halves, the borrow registered between them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_low_valid <= 1'b0;
+      rise_low_index <= '0;
+      rise_low <= '0;
+      rise_carry <= 1'b0;
+      rise_high <= '0;
+      rise_valid <= 1'b0;
+      rise_index <= '0;
+    end else begin
+      rise_low_valid <= measure && !flushing;
+      rise_valid <= rise_low_valid && !flushing;
+      rise_index <= rise_low_index;
+      if (measure) begin
+        rise_low_index <= energy_index;
+        {rise_carry, rise_low} <= {1'b0, sum_low[17:0]} + {1'b0, ~entry_base[energy_index][17:0]} + 19'd1;
+      end
+      if (rise_low_valid) begin
+        rise_high <= sum_low[34:18] + ~entry_base[rise_low_index][34:18] + 17'(rise_carry);
+      end
+    end
+  end
+
+  assign rise = $signed({rise_high, rise_low});
 
   assign rise_scaled = rise >>> energy_shift;
 

@@ -26,7 +26,8 @@ module link_formatter
   logic        ready_pin;
   logic        ready_seen;
   logic [20:0] low_run;
-  logic [20:0] timeout_length;
+  logic [20:0] timeout_last;
+  logic        low_long;
   logic        expiring;
 
   // records from the free pointer up to the landed pointer, each in the slot of its address
@@ -52,15 +53,19 @@ module link_formatter
   logic        expire_empty;
 
   // timeout
-  assign timeout_length = link_timeout == '0 ? 21'd1 : link_timeout;
-  assign expiring = !ready_seen && low_run >= timeout_length;
+  assign expiring = !ready_seen && low_long;
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       ready_pin <= 1'b0;
       ready_seen <= 1'b0;
       low_run <= '0;
+      timeout_last <= '0;
+      low_long <= 1'b0;
     end else begin
+      // the compare is made a cycle ahead, against the timeout less one, to keep it off the pointer paths
+      timeout_last <= link_timeout == '0 ? '0 : link_timeout - 21'd1;
+      low_long <= !ready_seen && low_run >= timeout_last;
       ready_pin <= link_ready;
       ready_seen <= ready_pin;
       if (ready_seen) begin

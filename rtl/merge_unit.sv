@@ -41,10 +41,11 @@ module merge_unit
   flush_state_t flush_state;
   flush_state_t flush_state_next;
   logic [2:0]   settle_count;
-  logic         settle_clean;
   logic         flush_counted;
   logic [11:0]  flush_sum;
   logic [11:0]  flush_sum_next;
+  logic [16:0]  flushed_low;
+  logic         flushed_update;
   logic         merging;
 
   // head buffers
@@ -54,7 +55,7 @@ module merge_unit
   // time-marker source, the boundary is kept as bits 47 to 31
   logic [16:0]  boundary;
   logic [16:0]  boundary_start;
-  logic [17:0]  boundary_distance;
+  logic [1:0]   boundary_distance;
   logic         marker_valid;
   logic         marker_armed;
   logic         marker_candidate;
@@ -78,31 +79,35 @@ module merge_unit
   logic [SOURCES-1:0] later_first [SOURCES];
   logic [31:0]       pair_difference [SOURCES][SOURCES];
 
-  // flush handshake
+  // flush handshake, held in RUN while the sample domain is not ready
   always_comb begin
     flush_state_next = flush_state;
-    case (flush_state)
-      RUN: begin
-        if (flush_request) begin
-          flush_state_next = SETTLE;
+    if (!sample_ready) begin
+      flush_state_next = RUN;
+    end else begin
+      case (flush_state)
+        RUN: begin
+          if (flush_request) begin
+            flush_state_next = SETTLE;
+          end
         end
-      end
-      SETTLE: begin
-        if (!flush_request) begin
-          flush_state_next = RUN;
-        end else if (settle_count == 3'(FLUSH_WAIT)) begin
-          flush_state_next = ACKNOWLEDGE;
+        SETTLE: begin
+          if (!flush_request) begin
+            flush_state_next = RUN;
+          end else if (settle_count == 3'(FLUSH_WAIT)) begin
+            flush_state_next = ACKNOWLEDGE;
+          end
         end
-      end
-      default: begin
-        if (!flush_request) begin
-          flush_state_next = RUN;
+        default: begin
+          if (!flush_request) begin
+            flush_state_next = RUN;
+          end
         end
-      end
-    endcase
+      endcase
+    end
   end
 
-  assign flush_counted = flush_state == SETTLE && flush_state_next == ACKNOWLEDGE && settle_clean && sample_ready;
+  assign flush_counted = flush_state == SETTLE && flush_state_next == ACKNOWLEDGE;
 
   always_comb begin
     flush_sum_next = 12'(event_hits);
@@ -116,25 +121,36 @@ module merge_unit
     if (!rst_link_n) begin
       flush_state <= RUN;
       settle_count <= '0;
-      settle_clean <= 1'b0;
       flush_sum <= '0;
       flush_acknowledge <= 1'b0;
       read_clear <= 1'b1;
-      records_flushed <= '0;
     end else begin
       flush_state <= flush_state_next;
       if (flush_state == SETTLE) begin
         settle_count <= settle_count + 3'd1;
-        settle_clean <= settle_clean && sample_ready && !read_clear;
       end else begin
         settle_count <= '0;
-        settle_clean <= 1'b1;
       end
       flush_sum <= flush_sum_next;
       flush_acknowledge <= flush_state_next == ACKNOWLEDGE;
       read_clear <= !sample_ready || flush_state_next == ACKNOWLEDGE;
+    end
+  end
+
+  // flushed count in two halves, both loaded a cycle after the sum so a read never sees half a carry
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      flushed_low <= '0;
+      flushed_update <= 1'b0;
+      records_flushed <= '0;
+    end else begin
+      flushed_update <= flush_counted;
       if (flush_counted) begin
-        records_flushed <= records_flushed + 32'(flush_sum);
+        flushed_low <= {1'b0, records_flushed[15:0]} + 17'(flush_sum);
+      end
+      if (flushed_update) begin
+        records_flushed[15:0] <= flushed_low[15:0];
+        records_flushed[31:16] <= records_flushed[31:16] + 16'(flushed_low[16]);
       end
     end
   end
@@ -181,7 +197,8 @@ module merge_unit
 
   // marker source
   assign boundary_start = 17'((watermark[0] - 48'd64) >> 31) + 17'd1;
-  assign boundary_distance = 18'(({boundary, 31'd0} - watermark[0]) >> 30);
+  // bits 31 and 30 of B - W modulo 2^32, the low 30 bits of B being zero
+  assign boundary_distance = {boundary[0], 1'b0} - watermark[0][31:30] - 2'(watermark[0][29:0] != '0);
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
@@ -201,9 +218,10 @@ module merge_unit
         boundary <= boundary + 17'd1;
       end
       marker_armed <= marker_valid;
-      // a boundary that has just advanced lies 2^31 ahead and is never a candidate
+      // a candidate only within 2^30 either side of channel 0's watermark, and never on the
+      // cycle after an advance, whose distance is still that of the old boundary
       marker_candidate <= marker_valid && !marker_advance
-                       && (boundary_distance[17] || boundary_distance[16:0] == '0);
+                       && boundary_distance[1] == boundary_distance[0];
     end
   end
 

@@ -105,7 +105,7 @@ module timestamp_counter (
         settle_count <= '0;
       end
       flushing <= state_next == REQUEST || state_next == CLEAR || state_next == RESTART;
-      fifo_clear <= state_next == CLEAR || !link_ready;
+      fifo_clear <= state_next == CLEAR || !link_ready || !sample_ready;
       flush_request <= state_next == REQUEST || state_next == CLEAR;
     end
   end
