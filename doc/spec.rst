@@ -3,7 +3,7 @@ Event builder specification
 
 The event builder is the digital core of an eight-channel list-mode readout chip for scintillator detectors, in IHP SG13G2. It takes 15-bit samples from eight external ADCs on the 125 MHz sample clock, finds pulses, measures their energy and time in each channel, and writes one 64-bit hit record per pulse into a channel FIFO. The builder merges the channels oldest-first into coincidence events, and accepted events leave as 16-bit words for a 2.5 Gb/s link transmitter on its own 125 MHz word clock. An AHB-Lite slave on the 50 MHz fabric clock holds the settings and the counters.
 
-The block is one flat level, ``event_builder``, with ``CHANNELS`` identical channel instances (8 planned, 4 to 9 accepted) and ``CHANNELS`` + 2 SRAM macros. Ports, registers and the behaviour seen at them are given in the event builder interface manual. This document gives the internal design and derives its sizes and margins.
+The block is one flat level, ``event_builder``, with ``CHANNELS`` identical channel instances and ``CHANNELS`` + 2 SRAM macros. Eight channels were planned and 4 to 9 are accepted. The first synthesis gave 160,978 cells at eight channels and about 19,500 more for every channel, so ``CHANNELS`` = 5 (100,933 cells, seven SRAMs) comes nearest the planned 105,000 cells and stays inside what the sign-off run fits on its machine. The record rate at the link is unchanged, so each channel takes 31.2 / 5 = 6.24 M hits/s. Ports, registers and the behaviour seen at them are given in the event builder interface manual. This document gives the internal design and derives its sizes and margins.
 
 Data flow
 ---------
@@ -147,7 +147,7 @@ Keys and selection
 
 The merge unit keeps a head buffer of HEAD_DEPTH = 4 records for each channel, filled by the credit loop. Every channel offers a key while both domains are ready and no flush runs. The key is its oldest head's coarse timestamp. With an empty head buffer it is the low 32 bits of the channel's crossed watermark, but only while the channel is empty as seen on clk_link; otherwise the channel offers no key and the selection waits. The enable bit does not remove a channel from the merge: a disabled channel delivers what it holds and then offers its watermark, which advances like every other.
 
-A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After reset or flush B is set, on the first merging cycle, to the first multiple of 2^31 above channel 0's crossed watermark minus 64, so that a boundary that channel 0 has only just passed, while another channel's watermark may still lie below it, is not skipped. The marker source is a candidate only while B lies less than 2^30 above channel 0's watermark. Every other key then lies within 2^30 + 2^20 of B (a head is never older than the link timeout), so no two keys are ever 2^31 apart, where the modulo compare would be ambiguous.
+A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After reset or flush B is set, on the first merging cycle, to the first multiple of 2^31 above channel 0's crossed watermark minus 64, so that a boundary that channel 0 has only just passed, while another channel's watermark may still lie below it, is not skipped. The marker source is a candidate only while B minus channel 0's watermark, modulo 2^32, lies in [-2^30, 2^30), that is, while bits 31 and 30 of the difference agree. Every other key then lies within 2^30 + 2^20 of B (a head is never older than the link timeout), so no two keys are ever 2^31 apart, where the modulo compare would be ambiguous.
 
 The selection compares every pair of keys modulo 2^32 at once (a < b when bit 31 of a - b is set), breaks ties by the lower source with the marker lowest, and registers the winner. In the next cycle it pops the winner if it is a head. A selection and its pop take two link cycles, which gives one record every two cycles. Pops fall on even cycles of a free-running phase bit, matching the event buffer's write slots.
 
@@ -172,7 +172,7 @@ The buffer holds 1024 records in two single-port 512 x 64 SRAMs, interleaved by 
 Link formatter
 ~~~~~~~~~~~~~~
 
-The formatter reads up to the commit pointer, keeps the record being sent and the next one, and sends each as four words. ``link_ready`` is registered at the pin and reaches the word choice two cycles late. The formatter keeps, for each word on the pins, whether it was taken. When a word was not taken, it sends idle words until ``link_ready`` has been seen high again, and restarts from the oldest record not yet confirmed. A record is confirmed, and the free pointer advances, when its fourth word was taken. With ``link_ready`` low for LINK_TIMEOUT cycles as seen by the formatter, committed records are discarded one per cycle and counted until ``link_ready`` rises.
+The formatter reads up to the commit pointer, keeps the record being sent and the next one, and sends each as four words. ``link_ready`` is registered at the pin and reaches the word choice two cycles late. The formatter keeps, for each word on the pins, whether it was taken. When a word was not taken, it sends idle words until an idle word has been seen taken, and restarts from the oldest record not yet confirmed. The link timeout waits for a taken idle word in the same way before it sends data again. Otherwise the receiver could take four data words of two records with no idle word between them. A record is confirmed, and the free pointer advances, when its fourth word was taken. With ``link_ready`` low for LINK_TIMEOUT cycles as seen by the formatter, committed records are discarded one per cycle and counted until ``link_ready`` rises.
 
 The late view means that words of the next record may be taken after an untaken word. The interface manual therefore requires ``link_ready`` to stay low at least four cycles: the next record's first words are then never taken, and the receiver sees a short group, which it drops.
 
@@ -249,6 +249,8 @@ A ``ts_sync`` flush is a four-phase handshake between the sample and link domain
 2. The link domain sees the request, stops merging, waits six cycles so that the held write pointers have crossed, adds the records in the FIFOs, the credit loop, the head buffers and the open event to RECORDS_FLUSHED, clears them, resets the marker source and raises flush acknowledge.
 3. The sample domain sees the acknowledge, or the link domain not ready, clears the FIFO write pointers, waits 32 cycles and drops the request.
 4. The link domain sees the request low, drops the acknowledge and resumes with the new watermarks on the next cycle, and only if it still sees the sample domain ready.
+
+The link domain starts merging only one cycle after it sees the sample domain ready, and only with the flush request low. A request seen together with ready runs the flush first. The sample domain writes into the FIFOs only while its own ready indicator is high, because a read pointer that the link side advanced just before it saw a reset would otherwise cross back after the write side was cleared. Each channel holds its watermark from the first cycle of a flush until its FIFO is cleared (step 3), so that a timestamp load whose request must wait is not seen as a jump while merging.
 
 Two rules close the cases in which a sample-domain reset meets a flush. The link domain's request synchronizer can resolve a reset's falling request one edge before its ready synchronizer resolves the falling ready, so the link domain resumes merging only a cycle after the request falls and only while ready is still high. An acknowledge from a flush that a reset cut short can still be high when the next ``ts_sync`` comes, so the sample domain ignores the acknowledge and holds the request low while its own ready is low, and raises a new request only after it has seen the acknowledge of the previous handshake low. FIFO writes stay stopped in the meantime. Both cases were found by the watermark protocol model. The same model shows that the ready stretch must exceed the Gray count's stages plus the synchronizer and selection stages (4 + 2 + 1), which the stretch of 32 cycles does with a wide margin.
 
@@ -370,3 +372,10 @@ Test
 ----
 
 Every flip-flop is scanned except the controllers' sequencers and the first stages of synchronizers, and no chain ends on a first stage. Sixteen chains each stay inside one clock domain, so no lockup latch is needed, and chains of one domain differ in length by at most 10%. Flip-flops are swapped for sg13g2_sdfrbp_1 after the floorplan and stitched by location after global placement. Every functional clock gate is sg13g2_slgcp_1 with its test enable on ``scan_en``, and ``scan_en`` gets a buffer tree. Shift is timed at scan_clk with 20 ns port budgets.
+
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model``, check the record protocol at the smallest sizes at which requests collide. The merge pipeline model follows the link domain cycle by cycle with two channels, head buffers of one record, a credit loop of two stages, an event limit of two, an event buffer of three records, the time marker and its rewrite after a reject, and the formatter with its two-cycle late view of ``link_ready`` and a timeout of four cycles. It checks the order of records, their data, the ownership of event-buffer slots, that no two keys are half the key range apart, and that the writer never stalls for good. It leaves out the crossings, resets, flushes and channel FIFOs. The watermark protocol model follows both domains edge by edge with two channels, one-record FIFOs, Gray counts with four stages and ready, request and acknowledge lines with two, a sample-domain reset and the flush handshake, and treats a message that a state does not expect as an error. It leaves out the event buffer, the formatter, the link-domain reset and hclk.
+
+The models found the rules of the Flush, Keys and selection and Link formatter sections on the ready stretch, the start of merging, the stale acknowledge, FIFO writes during the stretch, the watermark hold, the marker window and the idle word before a restart. Each seeded fault (the watermark offered with a read in the credit loop, a record confirmed after its third word, a lag equal to the latency limit, an event buffer smaller than the event limit) gives a counterexample. The merge pipeline model passes with 2,724,361 states in 147 s. The watermark protocol model had not finished within five minutes at a key range of 16 (12 million states, no error found), and at a range of 8 the keys spread over half the range, which makes the modulo compare ambiguous in the model only. It is therefore listed as open.
