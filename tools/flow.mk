@@ -1,0 +1,62 @@
+# layout flow: OpenROAD-flow-scripts run on laypnr, from the synthesized netlist
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/event_builder.v
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_THREADS ?= 8
+FLOW_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/event_builder/base
+LAYPNR = /usr/local/bin/laypnr
+
+# the synthesized netlist stands in for the flow's own synthesis; -o keeps make from redoing it
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_DIR)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+  SDC_FILE=$(abspath $(FLOW_SDC)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  PRE_FLOORPLAN_TCL=$(abspath tools/flow_settings.tcl) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# laypnr writes its own database format: hand layouts on as DEF
+define write_def
+	printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(FLOW_DIR)/write_def.tcl
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/write_def.tcl > $(FLOW_DIR)/write_def.log 2>&1
+endef
+
+.PHONY: floorplan place cts route finish final
+
+floorplan: $(FLOW_NETLIST) $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	# the constraints source their neighbours, so the flow's copy points back to them
+	echo 'source $(abspath $(FLOW_SDC))' > $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+place:
+	test -f $(FLOW_RESULTS)/2_floorplan.odb || $(MAKE) --no-print-directory floorplan
+	$(ORFS) clean_place
+	$(ORFS) place
+	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_DIR)/placed.def)
+	cp $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_DIR)/scan_chains.tsv
+
+cts:
+	test -f $(FLOW_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+route:
+	test -f $(FLOW_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory cts
+	$(ORFS) clean_route
+	$(ORFS) route
+
+finish:
+	test -f $(FLOW_RESULTS)/5_route.odb || $(MAKE) --no-print-directory route
+	$(ORFS) clean_finish
+	$(ORFS) finish
+	$(call write_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_DIR)/final.def)
+
+final: finish
