@@ -1,0 +1,52 @@
+export DESIGN_NAME = event_builder
+export DESIGN_NICKNAME = event_builder
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export SDC_FILE ?= $(FLOW_DIR)/../constraints/flow.sdc
+
+# libraries and macros
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan: a 2:1 outline for 62% utilization of the placed cells and macros
+export DIE_AREA = 0 0 4356 2178
+export CORE_AREA = 9.6 11.34 4346.4 2166.66
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
