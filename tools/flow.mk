@@ -21,11 +21,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # laypnr writes its own database format: hand layouts on as DEF
 define write_def
-	printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(FLOW_DIR)/write_def.tcl
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(1) $(2) $(basename $(2)).v > $(FLOW_DIR)/write_def.tcl
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/write_def.tcl > $(FLOW_DIR)/write_def.log 2>&1
 endef
 
-.PHONY: floorplan place cts route finish final
+.PHONY: floorplan place cts grt route finish final
 
 floorplan: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -47,6 +47,12 @@ cts:
 	test -f $(FLOW_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place
 	$(ORFS) clean_cts
 	$(ORFS) cts
+
+# global route alone, to judge congestion before the detailed router
+grt:
+	test -f $(FLOW_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory cts
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 route:
 	test -f $(FLOW_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory cts
