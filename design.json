@@ -78,13 +78,29 @@
   "bench": {
     "top": "event_builder_tb",
     "files": [
+      "model/event_model.sv",
+      "tb/bench_pkg.sv",
+      "tb/adc_source.sv",
+      "tb/trigger_monitor.sv",
+      "tb/link_receiver.sv",
+      "tb/ahb_master.sv",
       "tb/event_builder_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=backpressure",
+      "+test=link_timeout",
+      "+test=link_stall",
+      "+test=ts_sync",
+      "+test=coincidence",
+      "+test=filters"
     ]
   },
   "spec": "doc/spec.rst",

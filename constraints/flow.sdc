@@ -25,12 +25,16 @@ set_output_delay -clock scan_clk -max 20.0 [get_ports scan_out*]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports test_mode]
 # test_mode, no hold check
 set_false_path -hold -from [get_ports test_mode]
+# The and gate at each scan_out only holds the port low outside test mode. test_mode is set before the
+# shift starts, so its path to the port is cut and scan_out keeps the 20 ns output budget of the chain.
+set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 
-# With both gates of each controller open here, scan_clk and the functional clocks reach the same
-# flip-flops, which they never clock together. Setup is cut between them so that the repair does not
-# chase 8 ns checks on 40 ns scan paths, and hold stays timed.
-set_false_path -setup -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_link}]
+# With both gates of each controller and the hclk mux open here, scan_clk and the functional clocks
+# reach the same flip-flops, which they never clock together. Setup is cut between them so that the
+# repair does not chase 8 ns and 20 ns checks on 40 ns scan paths (scan_en into the scan enables of
+# the hclk flip-flops among them), and hold stays timed.
+set_false_path -setup -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_link hclk}]
 # the same, from the functional clocks to scan_clk
-set_false_path -setup -from [get_clocks {clk_smp clk_link}] -to [get_clocks scan_clk]
+set_false_path -setup -from [get_clocks {clk_smp clk_link hclk}] -to [get_clocks scan_clk]
 
 source [file join $constraints crossings.sdc]

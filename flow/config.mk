@@ -18,9 +18,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# floorplan: a 2:1 outline for 62% utilization of the placed cells and macros
-export DIE_AREA = 0 0 4356 2178
-export CORE_AREA = 9.6 11.34 4346.4 2166.66
+# floorplan: a 2:1 outline for 62% utilization of the placed cells and macros.
+# Eight channels placed 4,197,253 um2 of cells from a netlist of 3,096,460 um2 without macros (x1.356).
+# Five channels have 2,017,703 um2 without macros, so about 2,735,000 um2 placed. The first placement
+# gave 2,691,350 um2, which with 1,053,454 um2 of seven srams and 14,000 um2 of fixed cells over 0.62
+# asks for 6,062,000 um2 of rows: 459 rows of 3496.8 um.
+export DIE_AREA = 0 0 3516 1758
+export CORE_AREA = 9.6 11.34 3506.4 1746.66
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

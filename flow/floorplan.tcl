@@ -45,7 +45,7 @@ set slice_width [expr { $core_width / $channels }]
 # band heights
 set row_height 3.78
 set site_width 0.48
-set channel_band_height 1080.0
+set channel_band_height 850.0
 set macro_spacing 40.0
 set sram_master [[lindex $channel_srams 0 1] getMaster]
 set sram_width [to_um [$sram_master getWidth]]
@@ -58,10 +58,11 @@ foreach entry $channel_srams {
   lassign $entry channel inst
   set pair [expr { $channel / 2 }]
   set centre [expr { $core_left + (2 * $pair + 1) * $slice_width }]
-  if { 2 * $pair + 1 == $channels } {
-    set centre [expr { $core_left + (2 * $pair + 0.5) * $slice_width }]
-  }
   set x [expr { $core_left + round(($centre - $sram_width / 2 - $core_left) / $site_width) * $site_width }]
+  # a lone last sram stands flush with the east edge, so that its spare width joins the gap to the west
+  if { 2 * $pair + 1 == $channels } {
+    set x [expr { $core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width }]
+  }
   if { $channel % 2 == 0 } {
     place_macro -macro_name [$inst getName] -location [list $x $stack_bottom] -orientation R0 -exact
   } else {
@@ -206,6 +207,9 @@ proc clock_source { inst } {
 # channel whose sample-clock logic it touches, spreading out from the registers, also where it
 # borders the top's logic. The channel's link-clock side (fifo read port, transport registers) stays
 # out to sit at the sram pins and in the north band, and so do gates between two channels.
+# The sample-clock shadow and hold registers of the settings and counters join the channel they
+# serve in the same way. Left to the top, they sat between the bands, and each of their loads in
+# the channel crossed the row of stacks, which had not the tracks for it.
 set label [dict create]
 set source_domain [dict create]
 set unnamed {}
@@ -229,7 +233,7 @@ foreach inst [$block getInsts] {
     } else {
       dict set label [$inst getId] $channel
     }
-  } elseif { [regexp {^_[0-9]+_$} $name] } {
+  } elseif { [regexp {^_[0-9]+_$} $name] || [regexp {^u_sample_(config\.shadow|status\.hold)\\?\[} $name] } {
     lappend unnamed $inst
   } else {
     dict set label [$inst getId] top
@@ -278,13 +282,56 @@ for { set round 0 } { $round < 64 } { incr round } {
 }
 puts "floorplan: channel membership settled in $round rounds, [llength $unnamed] gates left free"
 
-# channel fences; cells at the pins of an odd channel's sram stay free, since those pins face north
+# The fifo read side of every channel is held in a strip along its sram's pins, because the
+# read data leaves the macro 7.1 ns after the clock at the slow corner and has no time for a wire.
+set strip_height [expr { 5 * $row_height }]
+set strips {}
+foreach entry $channel_srams {
+  lassign $entry channel inst
+  set box [$inst getBBox]
+  if { $channel % 2 == 0 } {
+    set bottom [expr { $stack_bottom - $strip_height }]
+  } else {
+    set bottom [to_um [$box yMax]]
+  }
+  lappend strips [list $channel [to_um [$box xMin]] $bottom [to_um [$box xMax]] [expr { $bottom + $strip_height }]]
+}
+
+# channel fences, less the strips under the stacks; cells at the pins of an odd channel's sram stay
+# free, since those pins face north
 for { set channel 0 } { $channel < $channels } { incr channel } {
   set region [odb::dbRegion_create $block channel_$channel]
   $region setRegionType INCLUSIVE
   set left [expr { $core_left + $channel * $slice_width }]
   set right [expr { $left + $slice_width }]
-  odb::dbBox_create $region [to_dbu $left] [to_dbu $core_bottom] [to_dbu $right] [to_dbu $stack_bottom]
+  set strip_bottom [expr { $stack_bottom - $strip_height }]
+  odb::dbBox_create $region [to_dbu $left] [to_dbu $core_bottom] [to_dbu $right] [to_dbu $strip_bottom]
+  set pieces [list [list $left $right]]
+  foreach strip $strips {
+    lassign $strip owner x0 y0 x1 y1
+    if { $owner % 2 == 1 } {
+      continue
+    }
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if { $x1 <= $a || $x0 >= $b } {
+        lappend cut $piece
+        continue
+      }
+      if { $a < $x0 } {
+        lappend cut [list $a $x0]
+      }
+      if { $x1 < $b } {
+        lappend cut [list $x1 $b]
+      }
+    }
+    set pieces $cut
+  }
+  foreach piece $pieces {
+    lassign $piece a b
+    odb::dbBox_create $region [to_dbu $a] [to_dbu $strip_bottom] [to_dbu $b] [to_dbu $stack_bottom]
+  }
 
   set at_pins {}
   set sram [lindex $channel_srams $channel 1]
@@ -313,5 +360,29 @@ for { set channel 0 } { $channel < $channels } { incr channel } {
   puts "floorplan: channel $channel fence holds $members cells, [dict size $at_pins] left free at the sram pins"
   if { $members == 0 } {
     error "floorplan: no cells found for channel $channel"
+  }
+}
+
+# read capture and read address registers into the strips
+set read_sides [dict create]
+foreach strip $strips {
+  lassign $strip channel x0 y0 x1 y1
+  set region [odb::dbRegion_create $block read_side_$channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  dict set read_sides $channel [list $region 0]
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [regexp {^g_channel\[([0-9]+)\]\.u_channel\.u_fifo\.(read_capture|memory_read_address|memory_read)[\[$]} $name -> channel] } {
+    lassign [dict get $read_sides $channel] region members
+    $region addInst $inst
+    dict set read_sides $channel [list $region [incr members]]
+  }
+}
+dict for {channel entry} $read_sides {
+  puts "floorplan: read side of channel $channel holds [lindex $entry 1] registers"
+  if { [lindex $entry 1] == 0 } {
+    error "floorplan: no read side registers found for channel $channel"
   }
 }

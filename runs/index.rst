@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis, with the commit of the RTL and scripts it used where one exists. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.24 ns setup uncertainty. A dash means the stage was not reached or the figure was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - CHANNELS
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - synth-c8
+     - synthesis
+     - 8
+     - 160,978
+     - -1.99 (before repair)
+     - -357
+     - \-
+     - \-
+     - \-
+     - 4.61 (1.51 macros)
+   * - synth-c4, c5, c6
+     - synthesis
+     - 4, 5, 6
+     - 82,371, 100,933, 120,427
+     - -1.92 (c5, before repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2.50, 3.01, 3.54
+   * - place-c8-run7
+     - clock tree, global route of an earlier placement
+     - 8
+     - 198,710 placed
+     - -0.37 (clk_link, SRAM read capture, ideal clocks)
+     - \-
+     - -1.46 after the tree
+     - 96,092
+     - \-
+     - 9.49 die, 4.20 cells
+   * - synth-c5-split
+     - synthesis
+     - 5
+     - 103,542
+     - -1.00 (before repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+Records:
+
+.. toctree::
+
+   sizing
+   placement_c8
