@@ -1,0 +1,1382 @@
+`timescale 1ns / 1ps
+
+module event_builder_tb;
+
+  import bench_pkg::*;
+  import event_model::*;
+
+  localparam int CHANNELS = 5;
+
+  // registers
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] TS_PRESET_LO = 12'h008;
+  localparam bit [11:0] TS_PRESET_HI = 12'h00C;
+  localparam bit [11:0] WINDOW = 12'h010;
+  localparam bit [11:0] MULTIPLICITY = 12'h014;
+  localparam bit [11:0] REQUIRED_MASK = 12'h018;
+  localparam bit [11:0] VETO_MASK = 12'h01C;
+  localparam bit [11:0] LINK_TIMEOUT = 12'h020;
+  localparam bit [11:0] EVENTS_ACCEPTED = 12'h040;
+  localparam bit [11:0] EVENTS_REJECTED = 12'h044;
+  localparam bit [11:0] RECORDS_SENT = 12'h048;
+  localparam bit [11:0] RECORDS_TRUNCATED = 12'h04C;
+  localparam bit [11:0] RECORDS_EXPIRED = 12'h050;
+  localparam bit [11:0] RECORDS_FLUSHED = 12'h054;
+  localparam bit [11:0] CONTROL = 12'h100;
+  localparam bit [11:0] TRIGGER = 12'h104;
+  localparam bit [11:0] HOLDOFF = 12'h108;
+  localparam bit [11:0] ENERGY = 12'h10C;
+  localparam bit [11:0] POLE_ZERO = 12'h110;
+  localparam bit [11:0] CFD = 12'h114;
+  localparam bit [11:0] BASELINE = 12'h118;
+  localparam bit [11:0] HITS = 12'h120;
+  localparam bit [11:0] RECORDS = 12'h124;
+  localparam bit [11:0] LOST = 12'h128;
+  localparam bit [11:0] PILEUPS = 12'h12C;
+
+  localparam bit [31:0] ID_VALUE = 32'h4542_0100 + CHANNELS;
+
+  // clocks and ports
+  logic clk_smp = 1'b0;
+  logic clk_link = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic rst_link_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic link_ready = 1'b1;
+
+  logic [15*CHANNELS-1:0] adc_sample;
+  logic [CHANNELS-1:0] adc_trigger;
+  logic [6*CHANNELS-1:0] adc_offset;
+  logic [15:0] link_data;
+  logic link_kchar;
+  logic ts_sync;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic test_occ_smp = 1'b0;
+  logic test_occ_link = 1'b0;
+  logic test_occ_double = 1'b0;
+
+  real smp_period = 8.0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", smp_period)) begin end
+    #0.3;
+    forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+  end
+
+  // 7.999 ns from alternating half periods at the 1 ps resolution
+  initial begin
+    #1.7;
+    forever begin
+      #4.000 clk_link = ~clk_link;
+      #3.999 clk_link = ~clk_link;
+    end
+  end
+
+  initial begin
+    #5.1;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  initial begin
+    #13.3;
+    forever #20.0 scan_clk = ~scan_clk;
+  end
+
+  event_builder dut (
+    .clk_smp(clk_smp),
+    .adc_sample(adc_sample),
+    .adc_trigger(adc_trigger),
+    .adc_offset(adc_offset),
+    .clk_link(clk_link),
+    .rst_link_n(rst_link_n),
+    .link_data(link_data),
+    .link_kchar(link_kchar),
+    .link_ready(link_ready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .ts_sync(ts_sync),
+    .rst_smp_n(rst_smp_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .test_occ_smp(test_occ_smp),
+    .test_occ_link(test_occ_link),
+    .test_occ_double(test_occ_double)
+  );
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  adc_source #(.CHANNELS(CHANNELS)) u_adc (
+    .clk_smp(clk_smp),
+    .adc_sample(adc_sample),
+    .ts_sync(ts_sync)
+  );
+
+  trigger_monitor #(.CHANNELS(CHANNELS)) u_monitor (
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .ts_sync(ts_sync),
+    .adc_trigger(adc_trigger)
+  );
+
+  link_receiver u_rx (
+    .clk_link(clk_link),
+    .rst_link_n(rst_link_n),
+    .link_data(link_data),
+    .link_kchar(link_kchar),
+    .link_ready(link_ready)
+  );
+
+  ahb_master u_ahb (
+    .hclk(hclk),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata)
+  );
+
+  string test_name = "workload";
+  int errors = 0;
+  int rx_base = 0;
+  bit link_reset_seen = 0;
+  int offset[CHANNELS];
+  longint preset_written = 0;
+  int stalls_expected_short = 0;
+
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL %s (at %0t)", message, $realtime);
+  endfunction
+
+  function automatic void expect_equal(string what, longint got, longint expected);
+    if (got != expected) fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, got, got, expected, expected));
+  endfunction
+
+  // bus access
+
+  // the master starts a batch at the rising edge after it is handed over
+  task automatic hand_over(input transfer_t transfers[$]);
+    @(negedge hclk);
+    batch = transfers;
+    batch_done = 0;
+    batch_go = 1;
+  endtask
+
+  task automatic collect(output response_t responses[$]);
+    while (!batch_done) @(posedge hclk);
+    responses = batch_result;
+  endtask
+
+  task automatic bus(input transfer_t transfers[$], output response_t responses[$]);
+    hand_over(transfers);
+    collect(responses);
+  endtask
+
+  task automatic write(bit [11:0] address, bit [31:0] data);
+    transfer_t t[$];
+    response_t r[$];
+    t.push_back(make(1, address, data));
+    bus(t, r);
+    if (r[0].error) fail($sformatf("write of %08h to %03h answered ERROR", data, address));
+  endtask
+
+  task automatic read(bit [11:0] address, output bit [31:0] data);
+    transfer_t t[$];
+    response_t r[$];
+    t.push_back(make(0, address));
+    bus(t, r);
+    if (r[0].error) fail($sformatf("read of %03h answered ERROR", address));
+    data = r[0].data;
+  endtask
+
+  task automatic read_expect(bit [11:0] address, bit [31:0] expected, string what = "");
+    bit [31:0] data;
+    read(address, data);
+    if (data !== expected)
+      fail($sformatf("register %03h %s reads %08h, expected %08h", address, what, data, expected));
+  endtask
+
+  task automatic expect_error(bit write_access, bit [11:0] address, bit [2:0] size = 3'd2,
+                              bit [31:0] data = 32'hA5A5_5A5A);
+    transfer_t t[$];
+    response_t r[$];
+    t.push_back(make(write_access, address, data, NONSEQ, size));
+    bus(t, r);
+    if (!r[0].error || !r[0].error_first || r[0].waits != 1)
+      fail($sformatf("%s of %03h size %0d: error %0d first %0d waits %0d, expected a two-cycle ERROR",
+                     write_access ? "write" : "read", address, size, r[0].error, r[0].error_first, r[0].waits));
+    if (!write_access && r[0].data != 0) fail($sformatf("ERROR read of %03h returned %08h", address, r[0].data));
+  endtask
+
+  function automatic bit [11:0] channel_register(int c, bit [11:0] register);
+    return register + 12'(64 * c);
+  endfunction
+
+  task automatic wait_ready(int mask = 3, realtime timeout = 20000);
+    bit [31:0] status;
+    realtime limit = $realtime + timeout;
+    transfer_t t[$];
+    response_t r[$];
+    t.push_back(make(0, STATUS));
+    forever begin
+      bus(t, r);
+      status = r[0].data;
+      if ((status & mask) == mask) break;
+      if ($realtime > limit) begin
+        fail($sformatf("domains not ready, STATUS %08h", status));
+        break;
+      end
+      #200;
+    end
+  endtask
+
+  task automatic wait_drained(int c, realtime timeout = 20000);
+    bit [31:0] status;
+    realtime limit = $realtime + timeout;
+    forever begin
+      read(STATUS, status);
+      if (status[16 + c]) break;
+      if ($realtime > limit) begin
+        fail($sformatf("channel %0d never drained", c));
+        break;
+      end
+      #200;
+    end
+  endtask
+
+  // settings
+
+  function automatic channel_setting_t standard_setting();
+    channel_setting_t s = default_setting();
+    s.holdoff = 16;
+    s.pileup = 30;
+    s.flat = 8;
+    s.baseline_shift = 15;
+    return s;
+  endfunction
+
+  task automatic write_setting(int c, channel_setting_t s, bit force_all = 0);
+    channel_setting_t old = written[c];
+    if (force_all || old.threshold != s.threshold || old.gap != s.gap)
+      write(channel_register(c, TRIGGER), 32'(s.threshold) | (32'(s.gap) << 16));
+    if (force_all || old.holdoff != s.holdoff || old.pileup != s.pileup)
+      write(channel_register(c, HOLDOFF), 32'(s.holdoff) | (32'(s.pileup) << 16));
+    if (force_all || old.rise != s.rise || old.flat != s.flat || old.shift != s.shift)
+      write(channel_register(c, ENERGY), 32'(s.rise) | (32'(s.flat) << 8) | (32'(s.shift) << 16));
+    if (force_all || old.pole_zero != s.pole_zero)
+      write(channel_register(c, POLE_ZERO), 32'(s.pole_zero));
+    if (force_all || old.cfd_delay != s.cfd_delay || old.cfd_fraction != s.cfd_fraction)
+      write(channel_register(c, CFD), 32'(s.cfd_delay) | (32'(s.cfd_fraction) << 4));
+    if (force_all || old.baseline_shift != s.baseline_shift)
+      write(channel_register(c, BASELINE), 32'(s.baseline_shift));
+    written[c] = s;
+  endtask
+
+  function automatic bit [31:0] control_word(int c, bit enable);
+    return (32'(offset[c]) << 8) | 32'(enable);
+  endfunction
+
+  // enable the channels of the mask, disable the rest; settings written while disabled apply now
+  task automatic enable(int mask);
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 0;
+    #400;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c] && !enabled[c]) applied[c] = written[c];
+      write(channel_register(c, CONTROL), control_word(c, mask[c]));
+    end
+    #600;
+    for (int c = 0; c < CHANNELS; c++) begin
+      enabled[c] = mask[c];
+      strict[c] = 1;
+    end
+  endtask
+
+  task automatic set_builder_registers(int window, int mult_min, int mult_max, int required, int veto);
+    write(WINDOW, 32'(window));
+    write(MULTIPLICITY, 32'(mult_min) | (32'(mult_max) << 8));
+    write(REQUIRED_MASK, 32'(required));
+    write(VETO_MASK, 32'(veto));
+    set_builder(smp_edge, window, mult_min, mult_max, required, veto);
+  endtask
+
+  task automatic write_preset(longint preset);
+    write(TS_PRESET_LO, preset[31:0]);
+    write(TS_PRESET_HI, 32'(preset[47:32]));
+    preset_written = preset;
+  endtask
+
+  // ts_sync with the preset; the samples around the flush are held at the baseline
+  task automatic sync_timestamp(longint preset, int cycles = 1);
+    if (preset != preset_written) begin
+      write_preset(preset);
+      #300;
+    end
+    mute(smp_edge + 1, smp_edge + 110);
+    sync_preset = preset;
+    sync_cycles = cycles;
+    sync_done = 0;
+    sync_request = 1;
+    while (!sync_done) @(posedge clk_smp);
+    forget_history();
+  endtask
+
+  task automatic power_up();
+    realtime width;
+    rst_smp_n = 1'b0;
+    rst_link_n = 1'b0;
+    hresetn = 1'b0;
+    link_ready = 1'b1;
+    #200;
+    rst_smp_n = 1'b1;
+    #13.7;
+    rst_link_n = 1'b1;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    #1000;
+    wait_ready();
+  endtask
+
+  task automatic configure(channel_setting_t s[CHANNELS], int mask);
+    for (int c = 0; c < CHANNELS; c++) write_setting(c, s[c]);
+    #800;
+    enable(mask);
+  endtask
+
+  task automatic configure_standard(int mask = 8'hFF);
+    channel_setting_t s[CHANNELS];
+    foreach (s[c]) s[c] = standard_setting();
+    configure(s, mask);
+  endtask
+
+  function automatic longint traffic(int mask, longint delay, longint length, int gap_min, int gap_max,
+                                     int amplitude_min, int amplitude_max);
+    longint n_from = smp_edge + delay;
+    void'(schedule(mask, n_from, n_from + length, gap_min, gap_max, amplitude_min, amplitude_max));
+    return n_from;
+  endfunction
+
+  task automatic wait_samples(longint count);
+    longint target = smp_edge + count;
+    while (smp_edge < target) @(posedge clk_smp);
+  endtask
+
+  // sample index whose coarse timestamp, with the standard pulse, is ts
+  function automatic longint pulse_start_for(longint ts);
+    int e = epochs.size() - 1;
+    return epochs[e].n_start + (ts - epochs[e].ts_start) - 4;
+  endfunction
+
+  // counters
+
+  task automatic check_channel_counters(bit pileups = 0);
+    bit [31:0] hits, records, lost, pileup_count;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, HITS), hits);
+      read(channel_register(c, RECORDS), records);
+      read(channel_register(c, LOST), lost);
+      read(channel_register(c, PILEUPS), pileup_count);
+      expect_equal($sformatf("HITS of channel %0d", c), hits, strobes[c]);
+      expect_equal($sformatf("RECORDS + LOST of channel %0d", c), records + lost, hits);
+      if (pileups && pileup_certain(c))
+        expect_equal($sformatf("PILEUPS of channel %0d", c), pileup_count, pileup_records(c));
+    end
+  endtask
+
+  task automatic read_sum(bit [11:0] register, output longint total);
+    bit [31:0] value;
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, register), value);
+      total += value;
+    end
+  endtask
+
+  task automatic check_link_counters(bit events = 1);
+    bit [31:0] value;
+    read(RECORDS_SENT, value);
+    expect_equal("RECORDS_SENT", value, u_rx.received.size() - rx_base);
+    if (events && !link_reset_seen && counts_certain) begin
+      read(EVENTS_ACCEPTED, value);
+      expect_equal("EVENTS_ACCEPTED", value, expected_accepted);
+      read(EVENTS_REJECTED, value);
+      expect_equal("EVENTS_REJECTED", value, expected_rejected);
+      read(RECORDS_TRUNCATED, value);
+      expect_equal("RECORDS_TRUNCATED", value, expected_truncated);
+    end
+  endtask
+
+  // every hit record either left on the link or was counted where it went
+  task automatic check_conservation();
+    longint records;
+    bit [31:0] flushed, expired, truncated;
+    read_sum(RECORDS, records);
+    read(RECORDS_FLUSHED, flushed);
+    read(RECORDS_EXPIRED, expired);
+    read(RECORDS_TRUNCATED, truncated);
+    expect_equal("records written against sent, flushed, expired, truncated and rejected", records,
+                 matched_hits() + flushed + expired + truncated + expected_rejected_records);
+  endtask
+
+  task automatic compare_stream();
+    int stream_errors;
+    build(smp_edge);
+    stream_errors = check(u_rx.received, u_rx.received_at);
+    errors += stream_errors;
+    $display("stream: %0d hits predicted, %0d records taken, %0d hits and %0d markers matched, %0d short groups dropped",
+             hits.size(), u_rx.received.size(), matched_hits(), matched_markers(), u_rx.short_groups);
+  endtask
+
+  task automatic finish_run();
+    errors += u_rx.errors + u_ahb.hangs;
+    if (u_rx.received.size() == 0) fail("no record reached the link");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // link_ready low for exactly the given cycles, from the word at the given place of a record
+  task automatic stall_at(int position, int cycles);
+    int waited = 0;
+    forever begin
+      @(posedge clk_link);
+      #0.5;
+      if (!link_kchar && (u_rx.pin_run % 4) == position) break;
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("no record word at place %0d to stall on", position));
+        return;
+      end
+    end
+    link_ready = 1'b0;
+    if (position != 0) stalls_expected_short++;
+    repeat (cycles) @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b1;
+  endtask
+
+  task automatic hold_link(realtime length);
+    @(posedge clk_link);
+    #0.5;
+    if (!link_kchar && (u_rx.pin_run % 4) != 0) stalls_expected_short++;
+    link_ready = 1'b0;
+    #(length);
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b1;
+  endtask
+
+  // resets at their minimum length
+
+  task automatic smp_reset_pulse();
+    rst_smp_n = 1'b0;
+    #(4.0 * smp_period);
+    rst_smp_n = 1'b1;
+  endtask
+
+  task automatic link_reset_pulse();
+    rst_link_n = 1'b0;
+    #(4.0 * 7.999);
+    rst_link_n = 1'b1;
+  endtask
+
+  task automatic h_reset_pulse();
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    repeat (2) @(posedge hclk);
+    hresetn <= 1'b1;
+  endtask
+
+  // bench state that follows each reset
+  function automatic void after_smp_reset(longint n_release);
+    for (int c = 0; c < CHANNELS; c++) begin
+      strobes[c] = 0;
+      applied[c] = written[c];
+    end
+    new_epoch(n_release, 0, 0);
+    forget_history();
+  endfunction
+
+  function automatic void after_h_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      written[c] = default_setting();
+      enabled[c] = 0;
+      strict[c] = 0;
+      offset[c] = 32;
+    end
+    preset_written = 0;
+    set_builder(smp_edge, 16, 1, 15, 0, 0);
+  endfunction
+
+  function automatic void all_loose();
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 0;
+  endfunction
+
+  // tests
+
+  task automatic check_reset_values(bit [11:0] skip_address = 12'hFFF);
+    bit [11:0] addresses[$];
+    bit [31:0] values[$];
+    addresses = '{TS_PRESET_LO, TS_PRESET_HI, WINDOW, MULTIPLICITY, REQUIRED_MASK, VETO_MASK, LINK_TIMEOUT};
+    values = '{32'h0, 32'h0, 32'd16, 32'h0F01, 32'h0, 32'h0, 32'h10_0000};
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(channel_register(c, CONTROL));
+      values.push_back(32'h2000);
+      addresses.push_back(channel_register(c, TRIGGER));
+      values.push_back(32'h2_0064);
+      addresses.push_back(channel_register(c, HOLDOFF));
+      values.push_back(32'h40_0020);
+      addresses.push_back(channel_register(c, ENERGY));
+      values.push_back(32'h3_0404);
+      addresses.push_back(channel_register(c, POLE_ZERO));
+      values.push_back(32'h0);
+      addresses.push_back(channel_register(c, CFD));
+      values.push_back(32'h42);
+      addresses.push_back(channel_register(c, BASELINE));
+      values.push_back(32'h6);
+    end
+    foreach (addresses[i]) begin
+      if (addresses[i] != skip_address) read_expect(addresses[i], values[i], "after reset");
+    end
+  endtask
+
+  task automatic test_workload();
+    realtime start;
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_1000_0000);
+    void'(traffic(8'hFF, 40, 3750, 28, 36, 300, 2500));
+    wait_samples(40);
+    start = $realtime;
+    u_rx.window_from = start + 6000;
+    u_rx.window_to = start + 30000;
+    #38000;
+    compare_stream();
+    check_channel_counters(1);
+    check_link_counters();
+    check_conservation();
+    $display("FIGURE link_mrecords_per_s %0.2f", u_rx.window_records / 24.0);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    transfer_t t[$];
+    response_t r[$];
+    bit [11:0] unmapped[$];
+    bit [11:0] writable[$];
+    bit [31:0] masks[$];
+
+    read_expect(ID, ID_VALUE, "ID");
+    read(STATUS, value);
+    expect_equal("STATUS ready bits", value[1:0], 3);
+    expect_equal("STATUS drained bits", value[23:16], 8'hFF);
+    check_reset_values();
+
+    // writable bits
+    writable = '{TS_PRESET_LO, TS_PRESET_HI, WINDOW, MULTIPLICITY, REQUIRED_MASK, VETO_MASK, LINK_TIMEOUT,
+                 CONTROL, TRIGGER, HOLDOFF, ENERGY, POLE_ZERO, CFD, BASELINE};
+    masks = '{32'hFFFF_FFFF, 32'hFFFF, 32'h3FF, 32'hF0F, 32'hFF, 32'hFF, 32'h1F_FFFF,
+              32'h3F01, 32'h7_7FFF, 32'h1FF_00FF, 32'hF_3F3F, 32'hFFFF, 32'h7F, 32'hF};
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (writable[i]) begin
+        bit [11:0] address = writable[i];
+        if (address < CONTROL && c > 0) continue;
+        if (address >= CONTROL) address = channel_register(c, address);
+        write(address, 32'hFFFF_FFFF);
+        read_expect(address, masks[i], "with every bit written");
+        write(address, 32'h5A5A_A5A5);
+        read_expect(address, masks[i] & 32'h5A5A_A5A5, "with a pattern written");
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) write_setting(c, default_setting(), 1);
+    write(TS_PRESET_LO, 0);
+    write(TS_PRESET_HI, 0);
+    set_builder_registers(16, 1, 15, 0, 0);
+    write(LINK_TIMEOUT, 32'h10_0000);
+    for (int c = 0; c < CHANNELS; c++) write(channel_register(c, CONTROL), 32'h2000);
+    check_reset_values();
+
+    // unmapped addresses, channels beyond CHANNELS and other sizes answer ERROR
+    unmapped = '{12'h024, 12'h03C, 12'h058, 12'h0FC, 12'h11C, 12'h130, 12'h13C, 12'h1DC,
+                 12'h300, 12'h31C, 12'h3C0, 12'h400, 12'h7F0, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i]);
+      expect_error(1, unmapped[i]);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      expect_error(1, WINDOW, 3'(size), 32'h155);
+      expect_error(0, WINDOW, 3'(size));
+    end
+    read_expect(WINDOW, 16, "after ERROR writes");
+
+    // IDLE, BUSY and deselected transfers change nothing and take no wait state
+    t = '{make(1, WINDOW, 32'h2AA, IDLE), make(1, WINDOW, 32'h2AB, BUSY),
+          make(1, WINDOW, 32'h2AC, NONSEQ, 3'd2, 0), make(0, WINDOW), make(0, ID, 0, IDLE), make(0, ID)};
+    bus(t, r);
+    foreach (r[i]) begin
+      if (r[i].error || r[i].waits != 0)
+        fail($sformatf("transfer %0d of the idle sequence: error %0d, %0d wait states", i, r[i].error, r[i].waits));
+    end
+    expect_equal("WINDOW after IDLE, BUSY and deselected writes", r[3].data, 16);
+    expect_equal("ID between IDLE transfers", r[5].data, ID_VALUE);
+
+    // back-to-back NONSEQ: the second write to a domain waits for the handshake, reads take none
+    t = '{make(1, WINDOW, 32'd20), make(0, WINDOW), make(1, MULTIPLICITY, 32'h0F02), make(0, MULTIPLICITY),
+          make(0, ID), make(0, STATUS), make(1, REQUIRED_MASK, 32'h3), make(0, REQUIRED_MASK)};
+    bus(t, r);
+    foreach (r[i]) if (r[i].error) fail($sformatf("back-to-back transfer %0d answered ERROR", i));
+    expect_equal("WINDOW read in the next transfer", r[1].data, 20);
+    expect_equal("MULTIPLICITY read in the next transfer", r[3].data, 32'h0F02);
+    expect_equal("ID in a back-to-back read", r[4].data, ID_VALUE);
+    expect_equal("REQUIRED_MASK read in the next transfer", r[7].data, 3);
+    expect_equal("wait states of a read", r[1].waits + r[4].waits + r[5].waits, 0);
+    if (r[2].waits == 0) fail("a write during the link handshake took no wait state");
+    t = '{make(1, channel_register(2, TRIGGER), 32'h3_0070), make(1, channel_register(2, HOLDOFF), 32'h20_0018),
+          make(0, channel_register(2, TRIGGER)), make(0, channel_register(2, HOLDOFF))};
+    bus(t, r);
+    if (r[1].waits == 0) fail("a write during the sample handshake took no wait state");
+    expect_equal("TRIGGER back to back", r[2].data, 32'h3_0070);
+    expect_equal("HOLDOFF back to back", r[3].data, 32'h20_0018);
+    write_setting(2, default_setting(), 1);
+    set_builder_registers(16, 1, 15, 0, 0);
+
+    // offset codes reach the pins
+    for (int c = 0; c < CHANNELS; c++) begin
+      offset[c] = 5 + 7 * c;
+      write(channel_register(c, CONTROL), control_word(c, 0));
+    end
+    #300;
+    for (int c = 0; c < CHANNELS; c++)
+      expect_equal($sformatf("adc_offset of channel %0d", c), adc_offset[6*c +: 6], offset[c]);
+
+    // a domain in reset answers ERROR and keeps its registers
+    write(WINDOW, 32'd18);
+    set_builder(smp_edge, 18, 1, 15, 0, 0);
+    rx_base = u_rx.received.size();
+    rst_link_n = 1'b0;
+    link_reset_seen = 1;
+    #200;
+    read(STATUS, value);
+    expect_equal("LINK_READY in link reset", value[1], 0);
+    expect_error(0, WINDOW);
+    expect_error(1, WINDOW, 3'd2, 32'd40);
+    expect_error(0, RECORDS_SENT);
+    read_expect(ID, ID_VALUE, "during link reset");
+    rst_link_n = 1'b1;
+    wait_ready();
+    read_expect(WINDOW, 18, "after link reset");
+    all_loose();
+    rst_smp_n = 1'b0;
+    #200;
+    read(STATUS, value);
+    expect_equal("SAMPLE_READY in sample reset", value[0], 0);
+    if (adc_trigger !== '0) fail("adc_trigger high in sample reset");
+    if (adc_offset !== {CHANNELS{6'h20}}) fail($sformatf("adc_offset %h in sample reset", adc_offset));
+    expect_error(0, channel_register(3, TRIGGER));
+    expect_error(1, channel_register(3, TRIGGER), 3'd2, 32'h1_0033);
+    expect_error(0, channel_register(3, HITS));
+    expect_error(0, TS_PRESET_LO);
+    rst_smp_n = 1'b1;
+    after_smp_reset(smp_edge);
+    wait_ready();
+    read_expect(channel_register(3, TRIGGER), 32'h2_0064, "after sample reset");
+    #400;
+    for (int c = 0; c < CHANNELS; c++)
+      expect_equal($sformatf("adc_offset of channel %0d after sample reset", c), adc_offset[6*c +: 6], offset[c]);
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+
+    // an address phase in the first hclk cycle after hresetn rises is taken and completes
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    @(posedge hclk);
+    t = '{make(1, TS_PRESET_LO, 32'h1234_5678), make(0, TS_PRESET_LO), make(1, WINDOW, 32'h33), make(0, WINDOW)};
+    hand_over(t);
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    collect(r);
+    after_h_reset();
+    set_builder(smp_edge, 32'h33, 1, 15, 0, 0);
+    foreach (r[i]) if (r[i].error) fail($sformatf("transfer %0d after hresetn answered ERROR", i));
+    if (r[0].waits < 1 || r[0].waits > 8)
+      fail($sformatf("first transfer after hresetn took %0d wait states", r[0].waits));
+    expect_equal("TS_PRESET_LO written in the first cycle after hresetn", r[1].data, 32'h1234_5678);
+    expect_equal("WINDOW written after hresetn", r[3].data, 32'h33);
+    preset_written = 48'h0000_1234_5678;
+    wait_ready();
+    read_expect(TS_PRESET_HI, 0, "after hresetn");
+    read_expect(MULTIPLICITY, 32'h0F01, "after hresetn");
+    for (int c = 0; c < CHANNELS; c++) read_expect(channel_register(c, CONTROL), 32'h2000, "after hresetn");
+    #300;
+    for (int c = 0; c < CHANNELS; c++)
+      expect_equal($sformatf("adc_offset of channel %0d after hresetn", c), adc_offset[6*c +: 6], 6'h20);
+    set_builder_registers(16, 1, 15, 0, 0);
+
+    // a little traffic, with the counters and drained flags around it
+    configure_standard();
+    read(STATUS, value);
+    expect_equal("STATUS drained bits while enabled", value[23:16], 0);
+    sync_timestamp(48'h0000_0300_0000);
+    void'(traffic(8'hFF, 40, 400, 40, 90, 300, 2500));
+    wait_samples(500);
+    #6000;
+    compare_stream();
+    check_channel_counters(1);
+    check_link_counters(0);
+    enable(0);
+    #1000;
+    read(STATUS, value);
+    expect_equal("STATUS drained bits when disabled", value[23:16], 8'hFF);
+  endtask
+
+  task automatic test_resets();
+    longint n_mark;
+    bit [31:0] value, hits_before, sent_before;
+    transfer_t t[$];
+    response_t r[$];
+    for (int c = 0; c < CHANNELS; c++) offset[c] = 8 + 3 * c;
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0200_0000);
+
+    // sample-domain reset alone
+    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    wait_samples(700);
+    all_loose();
+    n_mark = smp_edge;
+    mute(n_mark + 1, MAX_SAMPLES - 1);
+    rst_smp_n = 1'b0;
+    #(2.0 * smp_period);
+    if (adc_trigger !== '0) fail("adc_trigger high in sample reset");
+    if (adc_offset !== {CHANNELS{6'h20}}) fail($sformatf("adc_offset %h in sample reset", adc_offset));
+    #(4.0 * smp_period);
+    t = '{make(1, LINK_TIMEOUT, 32'h0F_0000), make(0, LINK_TIMEOUT), make(1, TS_PRESET_LO, 32'hDEAD_0001),
+          make(0, MULTIPLICITY)};
+    hand_over(t);
+    @(posedge hclk);
+    rst_smp_n <= 1'b1;
+    collect(r);
+    after_smp_reset(smp_edge);
+    if (r[0].error || r[1].error || r[3].error) fail("link-domain access after the sample reset answered ERROR");
+    expect_equal("LINK_TIMEOUT written in the first cycle after the sample reset", r[1].data, 32'h0F_0000);
+    if (!r[2].error) fail("write to a sample register before SAMPLE_READY was taken");
+    wait_ready();
+    read_expect(TS_PRESET_LO, preset_written[31:0], "after an ERROR write");
+    for (int c = 0; c < CHANNELS; c++) read_expect(channel_register(c, HITS), 0, "after sample reset");
+    #600;
+    for (int c = 0; c < CHANNELS; c++)
+      expect_equal($sformatf("adc_offset of channel %0d after sample reset", c), adc_offset[6*c +: 6], offset[c]);
+    add_zone(n_mark - 1500, smp_edge + 150);
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+    void'(traffic(8'hFF, 40, 1200, 50, 130, 300, 2500));
+    wait_samples(1300);
+
+    // link-domain reset alone
+    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    wait_samples(700);
+    n_mark = smp_edge;
+    rx_base = u_rx.received.size();
+    link_reset_seen = 1;
+    rst_link_n = 1'b0;
+    #(6.0 * 7.999);
+    #150;
+    read(STATUS, value);
+    expect_equal("LINK_READY in link reset", value[1], 0);
+    expect_error(0, WINDOW);
+    expect_error(1, REQUIRED_MASK, 3'd2, 32'h3);
+    expect_error(0, RECORDS_SENT);
+    t = '{make(1, TS_PRESET_HI, 32'h3), make(0, TS_PRESET_HI), make(1, WINDOW, 32'd24), make(0, channel_register(0, CONTROL))};
+    hand_over(t);
+    @(posedge hclk);
+    rst_link_n <= 1'b1;
+    collect(r);
+    preset_written[47:32] = 16'h3;
+    if (r[0].error || r[1].error || r[3].error) fail("sample-domain access after the link reset answered ERROR");
+    expect_equal("TS_PRESET_HI written in the first cycle after the link reset", r[1].data, 3);
+    if (!r[2].error) fail("write to a link register before LINK_READY was taken");
+    wait_ready();
+    read_expect(WINDOW, 16, "after link reset");
+    read_expect(REQUIRED_MASK, 0, "after an ERROR write");
+    read(RECORDS_SENT, value);
+    if (value > 2) fail($sformatf("RECORDS_SENT %0d right after link reset", value));
+    add_zone(n_mark - 1500, smp_edge + 200);
+    void'(traffic(8'hFF, 40, 1200, 50, 130, 300, 2500));
+    wait_samples(1300);
+
+    // hclk reset alone: registers to defaults, channels disabled, counters keep counting
+    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    wait_samples(700);
+    all_loose();
+    n_mark = smp_edge;
+    mute(n_mark + 1, MAX_SAMPLES - 1);
+    read(channel_register(0, HITS), hits_before);
+    read(RECORDS_SENT, sent_before);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    @(posedge hclk);
+    t = '{make(1, TS_PRESET_LO, 32'h0000_4321), make(0, TS_PRESET_LO), make(0, channel_register(0, CONTROL)),
+          make(0, WINDOW)};
+    hand_over(t);
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    collect(r);
+    after_h_reset();
+    preset_written = 48'h0000_0000_4321;
+    foreach (r[i]) if (r[i].error) fail($sformatf("transfer %0d after hresetn answered ERROR", i));
+    if (r[0].waits < 1) fail("no wait state while the hclk logic leaves reset");
+    expect_equal("TS_PRESET_LO written in the first cycle after hresetn", r[1].data, 32'h4321);
+    expect_equal("CONTROL after hresetn", r[2].data, 32'h2000);
+    expect_equal("WINDOW after hresetn", r[3].data, 16);
+    wait_ready();
+    check_reset_values(TS_PRESET_LO);
+    read(channel_register(0, HITS), value);
+    if (value < hits_before) fail($sformatf("HITS went from %0d to %0d over hresetn", hits_before, value));
+    read(RECORDS_SENT, value);
+    if (value < sent_before) fail($sformatf("RECORDS_SENT went from %0d to %0d over hresetn", sent_before, value));
+
+    // disabled channels issue no strobe
+    #400;
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+    void'(traffic(8'hFF, 40, 500, 50, 130, 300, 2500));
+    wait_samples(1600);
+    configure_standard();
+    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    wait_samples(1100);
+
+    // a sample reset as a window closes commits the whole event or none of it
+    #6000;
+    set_builder_registers(64, 1, 15, 0, 0);
+    for (int trial = 0; trial < 5; trial++) begin
+      longint n0;
+      sync_timestamp(48'h0000_3000_0000 + 48'h10_0000 * trial);
+      wait_samples(200);
+      n0 = smp_edge + 60;
+      add_pulse(0, n0, 1500);
+      add_pulse(2, n0 + 7, 1400);
+      add_pulse(4, n0 + 15, 1300);
+      add_pulse(5, n0 + 22, 1200);
+      add_pulse(7, n0 + 30, 1100);
+      add_zone(n0 - 10, n0 + 50, 700, 0, 1);
+      wait_samples(n0 + 4 + 64 + WATERMARK_LAG + 2 + 3 * trial - smp_edge);
+      all_loose();
+      mute(smp_edge + 1, MAX_SAMPLES - 1);
+      smp_reset_pulse();
+      after_smp_reset(smp_edge);
+      wait_ready();
+      #600;
+      for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+    end
+    #6000;
+    compare_stream();
+    check_channel_counters();
+    check_link_counters(0);
+    read_expect(RECORDS_TRUNCATED, 0, "after resets");
+  endtask
+
+  // resets at their minimum length, alone and together, at random points
+  task automatic random_resets(int kind, output bit smp, output bit link, output bit h,
+                               output longint n_release);
+    bit [31:0] value;
+    n_release = -1;
+    smp = kind inside {0, 3, 4, 5, 7};
+    link = kind inside {1, 3, 4, 6, 8};
+    h = kind inside {2, 4, 9};
+    if (link) begin
+      rx_base = u_rx.received.size();
+      link_reset_seen = 1;
+    end
+    fork
+      begin
+        if (kind inside {5, 9}) begin
+          transfer_t t[$];
+          response_t r[$];
+          t.push_back(make(1, TS_PRESET_LO, random()));
+          bus(t, r);
+          preset_written = -1;
+        end else if (kind == 6) begin
+          transfer_t t[$];
+          response_t r[$];
+          t.push_back(make(1, LINK_TIMEOUT, 32'h8_0000 + (random() & 32'h7_FFFF)));
+          bus(t, r);
+        end else if (kind inside {7, 8}) begin
+          write_preset(48'h0000_0A00_0000 + 48'h100_0000 * random_range(0, 15));
+          #300;
+          sync_preset = preset_written;
+          sync_cycles = 1;
+          sync_done = 0;
+          sync_request = 1;
+        end
+      end
+      begin
+        if (kind inside {5, 6, 9}) #(40.0 + 10.0 * random_range(0, 8));
+        if (kind inside {7, 8}) #(400.0 + smp_period * random_range(0, 50));
+        fork
+          if (smp) begin
+            #(0.37 * random_range(0, 40));
+            smp_reset_pulse();
+            n_release = smp_edge;
+          end
+          if (link) begin
+            #(0.41 * random_range(0, 40));
+            link_reset_pulse();
+          end
+          if (h) begin
+            #(0.53 * random_range(0, 40));
+            h_reset_pulse();
+          end
+        join
+      end
+    join
+  endtask
+
+  task automatic test_reset_random();
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0100_0000);
+    for (int round = 0; round < 6; round++) begin
+      int kind = random_range(0, 9);
+      bit smp, link, h;
+      longint n_mark, n_release;
+      void'(traffic(8'hFF, 40, 900, 40, 120, 300, 2500));
+      wait_samples(random_range(150, 700));
+      all_loose();
+      n_mark = smp_edge;
+      mute(n_mark + 1, MAX_SAMPLES - 1);
+      $display("round %0d: reset kind %0d at %0t", round, kind, $realtime);
+      random_resets(kind, smp, link, h, n_release);
+      if (smp) after_smp_reset(n_release);
+      if (h) after_h_reset();
+      #100;
+      wait_ready();
+      if (h) configure_standard();
+      sync_timestamp(48'h0000_0100_0000 * random_range(1, 120));
+      add_zone(n_mark - 1500, smp_edge + 150);
+      #400;
+      for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+    end
+    void'(traffic(8'hFF, 40, 900, 40, 120, 300, 2500));
+    wait_samples(1000);
+    #7000;
+    compare_stream();
+    check_channel_counters();
+    check_link_counters(0);
+  endtask
+
+  task automatic test_backpressure();
+    longint n_from, n_to;
+    bit [31:0] value;
+    channel_setting_t s;
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0500_0000);
+    void'(traffic(8'hFF, 40, 500, 30, 60, 300, 2500));
+    wait_samples(600);
+
+    // link_ready held low until the FIFOs overflow
+    @(posedge clk_link);
+    #0.5;
+    if (!link_kchar && (u_rx.pin_run % 4) != 0) stalls_expected_short++;
+    link_ready = 1'b0;
+    n_from = traffic(8'hFF, 20, 8000, 17, 18, 300, 2000);
+    n_to = n_from + 8000;
+    add_zone(n_from - 1000, n_to + 50, 0, 1, 0, 1);
+    wait_samples(8100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, LOST), value);
+      if (value == 0) fail($sformatf("channel %0d lost nothing with its FIFO full", c));
+    end
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b1;
+    #104000;
+
+    // hit queue overflow behind the longest filter
+    disable_channel(0);
+    s = written[0];
+    s.rise = 16;
+    s.flat = 16;
+    write_setting(0, s);
+    wait_drained(0);
+    enable(8'hFF);
+    n_from = traffic(8'h01, 20, 600, 18, 18, 300, 2000);
+    add_zone(n_from - 10, n_from + 600, 0, 1, 0, 0);
+    wait_samples(700);
+    #6000;
+    compare_stream();
+    check_channel_counters();
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, LOST), value);
+      expect_equal($sformatf("LOST of channel %0d against hits missing on the link", c), value,
+                   unmatched_hits(c, 0, smp_edge));
+    end
+    check_link_counters(0);
+    check_conservation();
+  endtask
+
+  task automatic test_link_timeout();
+    longint n_from, n_low, n_high;
+    int missing;
+    bit [31:0] value;
+    int pairs[3][2] = '{'{0, 1}, '{3, 4}, '{6, 7}};
+    configure_standard();
+    set_builder_registers(64, 2, 15, 0, 0);
+    sync_timestamp(48'h0000_0600_0000);
+
+    // accepted pairs fill the event buffer behind link_ready low
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b0;
+    n_from = smp_edge + 40;
+    foreach (pairs[p]) begin
+      longint n = n_from + random_range(0, 10);
+      while (n < n_from + 3750) begin
+        add_pulse(pairs[p][0], n, random_range(300, 2000));
+        add_pulse(pairs[p][1], n + random_range(0, 2), random_range(300, 2000));
+        n += random_range(18, 21);
+      end
+    end
+    wait_samples(3850);
+
+    // rejected windows of one channel read from a backlog must not open false events
+    for (int i = 0; i < 6; i++) begin
+      longint p = smp_edge + 60 + 150 * i;
+      add_pulse(2, p, 1200);
+      add_pulse(2, p + 17, 1300);
+      add_pulse(2, p + 34, 1100);
+      add_pulse(5, p + 70, 1500);
+    end
+    wait_samples(1100);
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b1;
+    #42000;
+
+    // a long outage with a short timeout discards the committed records
+    set_builder_registers(16, 1, 15, 0, 0);
+    write(LINK_TIMEOUT, 200);
+    sync_timestamp(48'h0000_7FFF_FA00);
+    void'(traffic(8'hFF, 40, 3400, 40, 80, 300, 2500));
+    wait_samples(640);
+    n_low = smp_edge;
+    hold_link(15000);
+    n_high = smp_edge;
+    add_zone(n_low - 1500, n_high + 300, 0, 0, 0, 1);
+    wait_samples(1100);
+    #7000;
+    compare_stream();
+    read(RECORDS_EXPIRED, value);
+    if (!gap_is_contiguous(n_low - 1500, n_high + 300, missing))
+      fail("records discarded by the timeout are not one unbroken run of the stream");
+    expect_equal("RECORDS_EXPIRED against records missing on the link", value, missing);
+    if (value == 0) fail("the timeout discarded nothing");
+    check_channel_counters(1);
+    check_link_counters(0);
+    read(EVENTS_REJECTED, value);
+    if (value < 12) fail($sformatf("EVENTS_REJECTED %0d, expected at least the 12 windows of one channel", value));
+    check_conservation();
+  endtask
+
+  task automatic test_link_stall();
+    longint n_from;
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0700_0000);
+    n_from = traffic(8'h3F, 40, 3750, 28, 36, 300, 2500);
+    wait_samples(700);
+    for (int position = 0; position < 4; position++) begin
+      repeat (3) begin
+        stall_at(position, 4);
+        #(150.0 + 10.0 * random_range(0, 35));
+      end
+    end
+    hold_link(1500);
+    #500;
+    stall_at(1, 9);
+    #800;
+    stall_at(3, 5);
+    #700;
+    hold_link(2000);
+    wait_samples(n_from + 3750 + 100 - smp_edge);
+    #7000;
+    compare_stream();
+    check_channel_counters(1);
+    check_link_counters();
+    check_conservation();
+    expect_equal("short groups dropped by the receiver", u_rx.short_groups, stalls_expected_short);
+  endtask
+
+  task automatic sync_in_traffic(longint preset, int cycles = 1);
+    if (preset != preset_written) begin
+      write_preset(preset);
+      #300;
+    end
+    add_zone(smp_edge - 1500, smp_edge + 170);
+    sync_timestamp(preset, cycles);
+  endtask
+
+  task automatic test_ts_sync();
+    channel_setting_t s;
+    bit [31:0] value;
+    longint n_boundary, n_from;
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_1234_5678);
+    n_from = traffic(8'hFF, 40, 7200, 60, 120, 300, 2500);
+    wait_samples(800);
+    sync_in_traffic(48'h0000_9000_0000);
+    wait_samples(800);
+
+    // a filter change on a live channel is held, so its latency and the watermark stay put
+    sync_in_traffic(48'h0000_2000_0000);
+    wait_samples(200);
+    s = written[4];
+    s.rise = 6;
+    s.flat = 6;
+    write_setting(4, s);
+    wait_samples(700);
+
+    // just below a bit-31 boundary, the marker goes between the records before and after it
+    sync_in_traffic(48'h0000_FFFF_FC00);
+    wait_samples(3200);
+    sync_in_traffic(48'h0000_0ABC_0000, 5);
+    wait_samples(n_from + 7200 + 100 - smp_edge);
+    #6000;
+
+    // a rejected event with a marker inside it still sends the marker
+    set_builder_registers(16, 2, 15, 0, 0);
+    sync_timestamp(48'h0001_7FFF_FC00);
+    n_boundary = pulse_start_for(48'h0001_8000_0000);
+    for (int i = 0; i < 4; i++) begin
+      longint n = n_boundary - 600 + 100 * i;
+      add_pulse(0, n, 1000 + 100 * i);
+      add_pulse(3, n + 2, 1500 - 100 * i);
+      n = n_boundary + 20 + 100 * i;
+      add_pulse(0, n + 1, 900 + 150 * i);
+      add_pulse(3, n, 1600 - 50 * i);
+    end
+    add_pulse(1, n_boundary - 250, 1400);
+    add_pulse(1, n_boundary - 3, 1300);
+    wait_samples(n_boundary + 500 + WATERMARK_LAG + 200 - smp_edge);
+    #5000;
+    disable_channel(4);
+    wait_drained(4);
+    compare_stream();
+    check_channel_counters();
+    check_link_counters(0);
+    check_conservation();
+    read(RECORDS_FLUSHED, value);
+    if (value == 0) fail("no record was flushed by ts_sync in traffic");
+    if (matched_markers() < 2) fail($sformatf("%0d time markers matched, expected at least 2", matched_markers()));
+  endtask
+
+  task automatic random_groups(int count);
+    for (int g = 0; g < count; g++) begin
+      longint n0 = smp_edge + 40 + 80 * g;
+      int members = random_range(1, 4);
+      int mask = 0;
+      while ($countones(mask) < members) mask |= 1 << random_range(0, CHANNELS - 1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mask[c]) add_pulse(c, n0 + random_range(0, 16), random_range(400, 2500));
+      end
+    end
+    wait_samples(40 + 80 * count + 900);
+  endtask
+
+  task automatic test_coincidence();
+    channel_setting_t s[CHANNELS];
+    longint origin, n;
+    foreach (s[c]) s[c] = standard_setting();
+    s[0].rise = 16;
+    s[0].flat = 16;
+    s[1].rise = 1;
+    s[1].flat = 1;
+    configure(s, 8'hFF);
+    sync_timestamp(48'h0000_0400_0000);
+
+    // the slow channel at 800 and the fast one at 1000: two rejected windows
+    set_builder_registers(10, 2, 15, 0, 0);
+    origin = 48'h0000_0400_0000 + 200;
+    add_pulse(0, pulse_start_for(origin + 800), 1500);
+    add_pulse(1, pulse_start_for(origin + 1000), 1500);
+    wait_samples(200 + 1000 + 900);
+
+    set_builder_registers(20, 2, 3, 0, 0);
+    random_groups(16);
+    set_builder_registers(20, 1, 15, 32'h05, 0);
+    random_groups(16);
+    set_builder_registers(20, 1, 15, 0, 32'h80);
+    random_groups(16);
+    set_builder_registers(20, 2, 15, 32'h10, 32'h02);
+    random_groups(16);
+
+    // window edges
+    set_builder_registers(10, 2, 15, 0, 0);
+    n = smp_edge + 40;
+    add_pulse(2, n, 1200);
+    add_pulse(3, n + 9, 1300);
+    add_pulse(2, n + 100, 1200);
+    add_pulse(3, n + 110, 1300);
+    wait_samples(200 + 900);
+    set_builder_registers(0, 2, 15, 0, 0);
+    n = smp_edge + 40;
+    add_pulse(4, n, 1200);
+    add_pulse(5, n, 1300);
+    add_pulse(4, n + 100, 1200);
+    add_pulse(5, n + 101, 1300);
+    wait_samples(200 + 900);
+
+    // more than 255 records in one window; channel 7 only among the truncated ones
+    set_builder_registers(1023, 1, 15, 32'h80, 0);
+    n = smp_edge + 40;
+    void'(schedule(8'h7E, n, n + 1000, 20, 20, 400, 2000));
+    for (int i = 0; i < 4; i++) add_pulse(7, n + 900 + 30 * i, 1500);
+    wait_samples(1100 + 900);
+    #8000;
+    compare_stream();
+    if (expected_truncated == 0) fail("the stimulus truncated no event");
+    check_channel_counters(1);
+    check_link_counters();
+    check_conservation();
+  endtask
+
+  task automatic disable_channel(int c);
+    strict[c] = 0;
+    write(channel_register(c, CONTROL), control_word(c, 0));
+    #600;
+    enabled[c] = 0;
+    strict[c] = 1;
+  endtask
+
+  task automatic test_filters();
+    channel_setting_t s[CHANNELS];
+    bit [31:0] value;
+    longint n_from;
+    int low[8];
+    int high[8];
+    int spacings[5];
+    low = '{300, 300, 300, 300, 800, 300, 3000, 300};
+    high = '{3000, 3000, 2000, 3000, 6000, 3000, 8000, 3000};
+    spacings = '{12, 17, 40, 90, 150};
+    foreach (s[c]) s[c] = standard_setting();
+    s[0].rise = 16; s[0].flat = 16; s[0].shift = 5;
+    s[1].rise = 1; s[1].flat = 1; s[1].shift = 1;
+    s[2].rise = 40; s[2].flat = 8; s[2].shift = 6;
+    s[3].rise = 0; s[3].flat = 2; s[3].shift = 2;
+    s[4].gap = 7; s[4].threshold = 1500; s[4].cfd_delay = 15; s[4].cfd_fraction = 7;
+    s[5].gap = 0; s[5].threshold = 300; s[5].cfd_delay = 0; s[5].cfd_fraction = 0;
+    s[6].shift = 0;
+    s[7].holdoff = 5; s[7].pileup = 100;
+    configure(s, 8'hFF);
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0800_0000);
+
+    // isolated pulses per channel; pairs at several spacings on channel 7
+    n_from = smp_edge + 40;
+    for (int c = 0; c < 7; c++) begin
+      for (int i = 0; i < 10; i++) add_pulse(c, n_from + 300 * i + random_range(0, 40) + 7 * c, random_range(low[c], high[c]));
+    end
+    foreach (spacings[i]) begin
+      longint n = n_from + 500 * i + 20;
+      add_pulse(7, n, random_range(500, 2000));
+      add_pulse(7, n + spacings[i], random_range(500, 2000));
+    end
+    wait_samples(3200);
+
+    // disable a channel with records pending; its new setting waits for DRAINED
+    for (int i = 0; i < 6; i++) add_pulse(0, smp_edge + 20 + 40 * i, random_range(500, 2500));
+    wait_samples(20 + 40 * 5 + 15);
+    s[0] = written[0];
+    s[0].rise = 8;
+    s[0].flat = 8;
+    s[0].shift = 4;
+    write_setting(0, s[0]);
+    disable_channel(0);
+    read(STATUS, value);
+    if (value[16]) fail("channel 0 reports DRAINED with records pending");
+    wait_drained(0);
+    enable(8'hFF);
+    n_from = smp_edge + 40;
+    for (int i = 0; i < 8; i++) add_pulse(0, n_from + 300 * i, random_range(300, 3000));
+    wait_samples(2400 + 100);
+    #6000;
+    compare_stream();
+    for (int c = 0; c < CHANNELS; c++) $display("channel %0d energy alignment (phase/step offset):%s", c, describe_lock(epochs.size() - 1, c));
+    check_channel_counters(1);
+    check_link_counters();
+    check_conservation();
+  endtask
+
+  initial begin
+    realtime limit = 900000;
+    int seed_value = 1;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed_value)) begin end
+    seed(seed_value);
+    reset_bench();
+    foreach (offset[c]) offset[c] = 32;
+    fork
+      begin
+        #(limit);
+        $display("BENCH FAIL watchdog: %s still running at %0t", test_name, $realtime);
+        $finish;
+      end
+    join_none
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "resets": test_resets();
+      "reset_random": test_reset_random();
+      "backpressure": test_backpressure();
+      "link_timeout": test_link_timeout();
+      "link_stall": test_link_stall();
+      "ts_sync": test_ts_sync();
+      "coincidence": test_coincidence();
+      "filters": test_filters();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
