@@ -66,3 +66,16 @@ finish:
 	$(call write_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_DIR)/final.def)
 
 final: finish
+
+# hand-off views, one session a corner so that each model holds its own corner's delays
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff-views
+handoff-views: final
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/event_builder.gds
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	for corner in slow fast; do \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit tools/handoff.tcl $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR) $$corner \
+	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
