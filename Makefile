@@ -5,6 +5,8 @@ BUILD := build
 
 all: handoff
 
+handoff: handoff-views
+
 -include tools/synthesis.mk
 -include tools/equivalence.mk
 -include tools/flow.mk

@@ -57,9 +57,21 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - \-
      - \-
 
+   * - place-c5-ci (commit of this table, clean checkout)
+     - placement
+     - 5
+     - 123,767 placed (2.70 mm2)
+     - -9.57 (hclk reset synchronizer to the register file, ideal clocks); -0.65 on SRAM write pins
+     - -2,193
+     - \-
+     - \-
+     - \-
+     - 6.18 die (3516 x 1758 um)
+
 Records:
 
 .. toctree::
 
    sizing
    placement_c8
+   placement_c5
