@@ -51,6 +51,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_checks.tcl
 
 # finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_checks.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

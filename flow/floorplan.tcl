@@ -89,6 +89,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+source [file join [file dirname [info script]] macro_checks.tcl]
 
 # soft blockages where pins of two macros face each other across a narrow gap
 proc pin_side { inst } {

@@ -15,4 +15,4 @@ set hidden {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden $picture
+save_image -width 900 {*}$hidden $picture
