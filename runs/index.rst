@@ -68,6 +68,37 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - \-
      - 6.18 die (3516 x 1758 um)
 
+   * - place-c5-run1
+     - global route
+     - 5
+     - 123,743 placed
+     - -1.37 at placement, -0.92 after the tree and repair
+     - -343
+     - -0.50
+     - 85,209
+     - \-
+     - 6.18 die
+   * - place-c5-run2 (read-side strips at the SRAM pins, settings shadows in the channels)
+     - global route
+     - 5
+     - 123,300 placed
+     - -1.45 at placement, -1.53 after the tree and repair
+     - -302
+     - -0.51 (SRAM A_DIN)
+     - 66,565
+     - \-
+     - 6.18 die
+   * - place-c5-run3 (channel band 760 um)
+     - placement, rejected
+     - 5
+     - 127,163 placed
+     - -2.07
+     - -476
+     - \-
+     - \-
+     - \-
+     - channel band 75% (over the 70% limit)
+
 Records:
 
 .. toctree::
@@ -75,3 +106,4 @@ Records:
    sizing
    placement_c8
    placement_c5
+   congestion_c5
