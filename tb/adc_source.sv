@@ -1,5 +1,5 @@
 module adc_source #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 5
 ) (
   input  logic                   clk_smp,
   output logic [15*CHANNELS-1:0] adc_sample,
@@ -18,7 +18,7 @@ module adc_source #(
   // the value driven after edge e is captured at edge e + 1
   always @(posedge clk_smp) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      adc_sample[15*c +: 15] <= 15'(x_at(c, smp_edge + 1));
+      adc_sample[15*c +: 15] <= 15'(stimulus::x_at(c, smp_edge + 1));
     end
 
     // ts_sync is high at edges e + 1 to e + cycles, and the sample after the last one takes the preset
@@ -32,7 +32,7 @@ module adc_source #(
       sync_left = 0;
       ts_sync <= 1'b0;
       sync_edge = smp_edge;
-      event_model::new_epoch(smp_edge + 1, sync_preset, 1);
+      event_model::model::new_epoch(smp_edge + 1, sync_preset, 1);
       sync_done = 1;
     end
 

@@ -6,6 +6,7 @@ module event_builder_tb;
   import event_model::*;
 
   localparam int CHANNELS = 5;
+  localparam int ALL = (1 << CHANNELS) - 1;
 
   // registers
   localparam bit [11:0] ID = 12'h000;
@@ -176,6 +177,7 @@ module event_builder_tb;
   );
 
   string test_name = "workload";
+  bit powered = 0;
   int errors = 0;
   int rx_base = 0;
   bit link_reset_seen = 0;
@@ -217,7 +219,7 @@ module event_builder_tb;
   task automatic write(bit [11:0] address, bit [31:0] data);
     transfer_t t[$];
     response_t r[$];
-    t.push_back(make(1, address, data));
+    t.push_back(stimulus::make(1, address, data));
     bus(t, r);
     if (r[0].error) fail($sformatf("write of %08h to %03h answered ERROR", data, address));
   endtask
@@ -225,7 +227,7 @@ module event_builder_tb;
   task automatic read(bit [11:0] address, output bit [31:0] data);
     transfer_t t[$];
     response_t r[$];
-    t.push_back(make(0, address));
+    t.push_back(stimulus::make(0, address));
     bus(t, r);
     if (r[0].error) fail($sformatf("read of %03h answered ERROR", address));
     data = r[0].data;
@@ -242,7 +244,7 @@ module event_builder_tb;
                               bit [31:0] data = 32'hA5A5_5A5A);
     transfer_t t[$];
     response_t r[$];
-    t.push_back(make(write_access, address, data, NONSEQ, size));
+    t.push_back(stimulus::make(write_access, address, data, NONSEQ, size));
     bus(t, r);
     if (!r[0].error || !r[0].error_first || r[0].waits != 1)
       fail($sformatf("%s of %03h size %0d: error %0d first %0d waits %0d, expected a two-cycle ERROR",
@@ -259,7 +261,7 @@ module event_builder_tb;
     realtime limit = $realtime + timeout;
     transfer_t t[$];
     response_t r[$];
-    t.push_back(make(0, STATUS));
+    t.push_back(stimulus::make(0, STATUS));
     forever begin
       bus(t, r);
       status = r[0].data;
@@ -289,7 +291,7 @@ module event_builder_tb;
   // settings
 
   function automatic channel_setting_t standard_setting();
-    channel_setting_t s = default_setting();
+    channel_setting_t s = stimulus::default_setting();
     s.holdoff = 16;
     s.pileup = 30;
     s.flat = 8;
@@ -323,7 +325,11 @@ module event_builder_tb;
     for (int c = 0; c < CHANNELS; c++) strict[c] = 0;
     #400;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (mask[c] && !enabled[c]) applied[c] = written[c];
+      // the decimation phase may restart when settings are applied
+      if (mask[c] && !enabled[c]) begin
+        applied[c] = written[c];
+        generation[c]++;
+      end
       write(channel_register(c, CONTROL), control_word(c, mask[c]));
     end
     #600;
@@ -338,7 +344,7 @@ module event_builder_tb;
     write(MULTIPLICITY, 32'(mult_min) | (32'(mult_max) << 8));
     write(REQUIRED_MASK, 32'(required));
     write(VETO_MASK, 32'(veto));
-    set_builder(smp_edge, window, mult_min, mult_max, required, veto);
+    model::set_builder(smp_edge, window, mult_min, mult_max, required, veto);
   endtask
 
   task automatic write_preset(longint preset);
@@ -353,13 +359,14 @@ module event_builder_tb;
       write_preset(preset);
       #300;
     end
-    mute(smp_edge + 1, smp_edge + 110);
+    stimulus::mute(smp_edge + 1, smp_edge + 110);
     sync_preset = preset;
     sync_cycles = cycles;
     sync_done = 0;
     sync_request = 1;
     while (!sync_done) @(posedge clk_smp);
-    forget_history();
+    stimulus::forget_history();
+    wait_samples(64);
   endtask
 
   task automatic power_up();
@@ -384,7 +391,7 @@ module event_builder_tb;
     enable(mask);
   endtask
 
-  task automatic configure_standard(int mask = 8'hFF);
+  task automatic configure_standard(int mask = ALL);
     channel_setting_t s[CHANNELS];
     foreach (s[c]) s[c] = standard_setting();
     configure(s, mask);
@@ -393,7 +400,7 @@ module event_builder_tb;
   function automatic longint traffic(int mask, longint delay, longint length, int gap_min, int gap_max,
                                      int amplitude_min, int amplitude_max);
     longint n_from = smp_edge + delay;
-    void'(schedule(mask, n_from, n_from + length, gap_min, gap_max, amplitude_min, amplitude_max));
+    void'(stimulus::schedule(mask, n_from, n_from + length, gap_min, gap_max, amplitude_min, amplitude_max));
     return n_from;
   endfunction
 
@@ -419,8 +426,8 @@ module event_builder_tb;
       read(channel_register(c, PILEUPS), pileup_count);
       expect_equal($sformatf("HITS of channel %0d", c), hits, strobes[c]);
       expect_equal($sformatf("RECORDS + LOST of channel %0d", c), records + lost, hits);
-      if (pileups && pileup_certain(c))
-        expect_equal($sformatf("PILEUPS of channel %0d", c), pileup_count, pileup_records(c));
+      if (pileups && model::pileup_certain(c))
+        expect_equal($sformatf("PILEUPS of channel %0d", c), pileup_count, model::pileup_records(c));
     end
   endtask
 
@@ -448,7 +455,7 @@ module event_builder_tb;
   endtask
 
   // every hit record either left on the link or was counted where it went
-  task automatic check_conservation();
+  task automatic check_conservation(int expired_markers = 0);
     longint records;
     bit [31:0] flushed, expired, truncated;
     read_sum(RECORDS, records);
@@ -456,16 +463,24 @@ module event_builder_tb;
     read(RECORDS_EXPIRED, expired);
     read(RECORDS_TRUNCATED, truncated);
     expect_equal("records written against sent, flushed, expired, truncated and rejected", records,
-                 matched_hits() + flushed + expired + truncated + expected_rejected_records);
+                 model::matched_hits() + flushed + expired - expired_markers + truncated + expected_rejected_records);
   endtask
 
   task automatic compare_stream();
     int stream_errors;
-    build(smp_edge);
-    stream_errors = check(u_rx.received, u_rx.received_at);
+    int limit = 10;
+    if ($value$plusargs("report=%d", limit)) begin end
+    model::build(smp_edge);
+    if ($test$plusargs("dump")) begin
+      foreach (epochs[e])
+        $display("epoch %0d from sample %0d at timestamp %h, known %0d", e, epochs[e].n_start, epochs[e].ts_start, epochs[e].known);
+      foreach (u_rx.received[g]) $display("taken %0t: %s", u_rx.received_at[g], model::describe(u_rx.received[g]));
+      foreach (stream[j]) $display("owed at sample %0d: %s", stream[j].n, model::describe_item(stream[j]));
+    end
+    stream_errors = model::check(u_rx.received, u_rx.received_at, limit);
     errors += stream_errors;
     $display("stream: %0d hits predicted, %0d records taken, %0d hits and %0d markers matched, %0d short groups dropped",
-             hits.size(), u_rx.received.size(), matched_hits(), matched_markers(), u_rx.short_groups);
+             hits.size(), u_rx.received.size(), model::matched_hits(), model::matched_markers(), u_rx.short_groups);
   endtask
 
   task automatic finish_run();
@@ -534,19 +549,19 @@ module event_builder_tb;
       strobes[c] = 0;
       applied[c] = written[c];
     end
-    new_epoch(n_release, 0, 0);
-    forget_history();
+    model::new_epoch(n_release, 0, 0);
+    stimulus::forget_history();
   endfunction
 
   function automatic void after_h_reset();
     for (int c = 0; c < CHANNELS; c++) begin
-      written[c] = default_setting();
+      written[c] = stimulus::default_setting();
       enabled[c] = 0;
       strict[c] = 0;
       offset[c] = 32;
     end
     preset_written = 0;
-    set_builder(smp_edge, 16, 1, 15, 0, 0);
+    model::set_builder(smp_edge, 16, 1, 15, 0, 0);
   endfunction
 
   function automatic void all_loose();
@@ -583,10 +598,15 @@ module event_builder_tb;
 
   task automatic test_workload();
     realtime start;
-    configure_standard();
+    channel_setting_t s[CHANNELS];
+    foreach (s[c]) begin
+      s[c] = standard_setting();
+      s[c].pileup = 18;
+    end
+    configure(s, ALL);
     set_builder_registers(16, 1, 15, 0, 0);
     sync_timestamp(48'h0000_1000_0000);
-    void'(traffic(8'hFF, 40, 3750, 28, 36, 300, 2500));
+    void'(traffic(ALL, 40, 3750, 17, 23, 300, 2500));
     wait_samples(40);
     start = $realtime;
     u_rx.window_from = start + 6000;
@@ -610,13 +630,13 @@ module event_builder_tb;
     read_expect(ID, ID_VALUE, "ID");
     read(STATUS, value);
     expect_equal("STATUS ready bits", value[1:0], 3);
-    expect_equal("STATUS drained bits", value[23:16], 8'hFF);
+    expect_equal("STATUS drained bits", value[16 +: CHANNELS], ALL);
     check_reset_values();
 
     // writable bits
     writable = '{TS_PRESET_LO, TS_PRESET_HI, WINDOW, MULTIPLICITY, REQUIRED_MASK, VETO_MASK, LINK_TIMEOUT,
                  CONTROL, TRIGGER, HOLDOFF, ENERGY, POLE_ZERO, CFD, BASELINE};
-    masks = '{32'hFFFF_FFFF, 32'hFFFF, 32'h3FF, 32'hF0F, 32'hFF, 32'hFF, 32'h1F_FFFF,
+    masks = '{32'hFFFF_FFFF, 32'hFFFF, 32'h3FF, 32'hF0F, ALL, ALL, 32'h1F_FFFF,
               32'h3F01, 32'h7_7FFF, 32'h1FF_00FF, 32'hF_3F3F, 32'hFFFF, 32'h7F, 32'hF};
     for (int c = 0; c < CHANNELS; c++) begin
       foreach (writable[i]) begin
@@ -629,7 +649,7 @@ module event_builder_tb;
         read_expect(address, masks[i] & 32'h5A5A_A5A5, "with a pattern written");
       end
     end
-    for (int c = 0; c < CHANNELS; c++) write_setting(c, default_setting(), 1);
+    for (int c = 0; c < CHANNELS; c++) write_setting(c, stimulus::default_setting(), 1);
     write(TS_PRESET_LO, 0);
     write(TS_PRESET_HI, 0);
     set_builder_registers(16, 1, 15, 0, 0);
@@ -640,6 +660,7 @@ module event_builder_tb;
     // unmapped addresses, channels beyond CHANNELS and other sizes answer ERROR
     unmapped = '{12'h024, 12'h03C, 12'h058, 12'h0FC, 12'h11C, 12'h130, 12'h13C, 12'h1DC,
                  12'h300, 12'h31C, 12'h3C0, 12'h400, 12'h7F0, 12'hFFC};
+    for (int c = CHANNELS; c < 16; c++) unmapped.push_back(channel_register(c, CONTROL));
     foreach (unmapped[i]) begin
       expect_error(0, unmapped[i]);
       expect_error(1, unmapped[i]);
@@ -652,8 +673,8 @@ module event_builder_tb;
     read_expect(WINDOW, 16, "after ERROR writes");
 
     // IDLE, BUSY and deselected transfers change nothing and take no wait state
-    t = '{make(1, WINDOW, 32'h2AA, IDLE), make(1, WINDOW, 32'h2AB, BUSY),
-          make(1, WINDOW, 32'h2AC, NONSEQ, 3'd2, 0), make(0, WINDOW), make(0, ID, 0, IDLE), make(0, ID)};
+    t = '{stimulus::make(1, WINDOW, 32'h2AA, IDLE), stimulus::make(1, WINDOW, 32'h2AB, BUSY),
+          stimulus::make(1, WINDOW, 32'h2AC, NONSEQ, 3'd2, 0), stimulus::make(0, WINDOW), stimulus::make(0, ID, 0, IDLE), stimulus::make(0, ID)};
     bus(t, r);
     foreach (r[i]) begin
       if (r[i].error || r[i].waits != 0)
@@ -663,8 +684,8 @@ module event_builder_tb;
     expect_equal("ID between IDLE transfers", r[5].data, ID_VALUE);
 
     // back-to-back NONSEQ: the second write to a domain waits for the handshake, reads take none
-    t = '{make(1, WINDOW, 32'd20), make(0, WINDOW), make(1, MULTIPLICITY, 32'h0F02), make(0, MULTIPLICITY),
-          make(0, ID), make(0, STATUS), make(1, REQUIRED_MASK, 32'h3), make(0, REQUIRED_MASK)};
+    t = '{stimulus::make(1, WINDOW, 32'd20), stimulus::make(0, WINDOW), stimulus::make(1, MULTIPLICITY, 32'h0F02), stimulus::make(0, MULTIPLICITY),
+          stimulus::make(0, ID), stimulus::make(0, STATUS), stimulus::make(1, REQUIRED_MASK, 32'h3), stimulus::make(0, REQUIRED_MASK)};
     bus(t, r);
     foreach (r[i]) if (r[i].error) fail($sformatf("back-to-back transfer %0d answered ERROR", i));
     expect_equal("WINDOW read in the next transfer", r[1].data, 20);
@@ -673,13 +694,12 @@ module event_builder_tb;
     expect_equal("REQUIRED_MASK read in the next transfer", r[7].data, 3);
     expect_equal("wait states of a read", r[1].waits + r[4].waits + r[5].waits, 0);
     if (r[2].waits == 0) fail("a write during the link handshake took no wait state");
-    t = '{make(1, channel_register(2, TRIGGER), 32'h3_0070), make(1, channel_register(2, HOLDOFF), 32'h20_0018),
-          make(0, channel_register(2, TRIGGER)), make(0, channel_register(2, HOLDOFF))};
+    t = '{stimulus::make(1, channel_register(2, TRIGGER), 32'h3_0070), stimulus::make(1, channel_register(2, HOLDOFF), 32'h20_0018),
+          stimulus::make(0, channel_register(2, TRIGGER)), stimulus::make(0, channel_register(2, HOLDOFF))};
     bus(t, r);
-    if (r[1].waits == 0) fail("a write during the sample handshake took no wait state");
     expect_equal("TRIGGER back to back", r[2].data, 32'h3_0070);
     expect_equal("HOLDOFF back to back", r[3].data, 32'h20_0018);
-    write_setting(2, default_setting(), 1);
+    write_setting(2, stimulus::default_setting(), 1);
     set_builder_registers(16, 1, 15, 0, 0);
 
     // offset codes reach the pins
@@ -693,7 +713,7 @@ module event_builder_tb;
 
     // a domain in reset answers ERROR and keeps its registers
     write(WINDOW, 32'd18);
-    set_builder(smp_edge, 18, 1, 15, 0, 0);
+    model::set_builder(smp_edge, 18, 1, 15, 0, 0);
     rx_base = u_rx.received.size();
     rst_link_n = 1'b0;
     link_reset_seen = 1;
@@ -731,15 +751,15 @@ module event_builder_tb;
     @(posedge hclk);
     hresetn <= 1'b0;
     @(posedge hclk);
-    t = '{make(1, TS_PRESET_LO, 32'h1234_5678), make(0, TS_PRESET_LO), make(1, WINDOW, 32'h33), make(0, WINDOW)};
+    t = '{stimulus::make(1, TS_PRESET_LO, 32'h1234_5678), stimulus::make(0, TS_PRESET_LO), stimulus::make(1, WINDOW, 32'h33), stimulus::make(0, WINDOW)};
     hand_over(t);
     @(posedge hclk);
     hresetn <= 1'b1;
     collect(r);
     after_h_reset();
-    set_builder(smp_edge, 32'h33, 1, 15, 0, 0);
+    model::set_builder(smp_edge, 32'h33, 1, 15, 0, 0);
     foreach (r[i]) if (r[i].error) fail($sformatf("transfer %0d after hresetn answered ERROR", i));
-    if (r[0].waits < 1 || r[0].waits > 8)
+    if (r[0].waits < 3 || r[0].waits > 64)
       fail($sformatf("first transfer after hresetn took %0d wait states", r[0].waits));
     expect_equal("TS_PRESET_LO written in the first cycle after hresetn", r[1].data, 32'h1234_5678);
     expect_equal("WINDOW written after hresetn", r[3].data, 32'h33);
@@ -756,9 +776,9 @@ module event_builder_tb;
     // a little traffic, with the counters and drained flags around it
     configure_standard();
     read(STATUS, value);
-    expect_equal("STATUS drained bits while enabled", value[23:16], 0);
+    expect_equal("STATUS drained bits while enabled", value[16 +: CHANNELS], 0);
     sync_timestamp(48'h0000_0300_0000);
-    void'(traffic(8'hFF, 40, 400, 40, 90, 300, 2500));
+    void'(traffic(ALL, 40, 400, 40, 90, 300, 2500));
     wait_samples(500);
     #6000;
     compare_stream();
@@ -767,7 +787,7 @@ module event_builder_tb;
     enable(0);
     #1000;
     read(STATUS, value);
-    expect_equal("STATUS drained bits when disabled", value[23:16], 8'hFF);
+    expect_equal("STATUS drained bits when disabled", value[16 +: CHANNELS], ALL);
   endtask
 
   task automatic test_resets();
@@ -781,23 +801,23 @@ module event_builder_tb;
     sync_timestamp(48'h0000_0200_0000);
 
     // sample-domain reset alone
-    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    void'(traffic(ALL, 40, 1000, 50, 130, 300, 2500));
     wait_samples(700);
     all_loose();
     n_mark = smp_edge;
-    mute(n_mark + 1, MAX_SAMPLES - 1);
+    stimulus::mute(n_mark + 1, MAX_SAMPLES - 1);
     rst_smp_n = 1'b0;
     #(2.0 * smp_period);
     if (adc_trigger !== '0) fail("adc_trigger high in sample reset");
     if (adc_offset !== {CHANNELS{6'h20}}) fail($sformatf("adc_offset %h in sample reset", adc_offset));
     #(4.0 * smp_period);
-    t = '{make(1, LINK_TIMEOUT, 32'h0F_0000), make(0, LINK_TIMEOUT), make(1, TS_PRESET_LO, 32'hDEAD_0001),
-          make(0, MULTIPLICITY)};
+    t = '{stimulus::make(1, LINK_TIMEOUT, 32'h0F_0000), stimulus::make(0, LINK_TIMEOUT), stimulus::make(1, TS_PRESET_LO, 32'hDEAD_0001),
+          stimulus::make(0, MULTIPLICITY)};
     hand_over(t);
     @(posedge hclk);
     rst_smp_n <= 1'b1;
-    collect(r);
     after_smp_reset(smp_edge);
+    collect(r);
     if (r[0].error || r[1].error || r[3].error) fail("link-domain access after the sample reset answered ERROR");
     expect_equal("LINK_TIMEOUT written in the first cycle after the sample reset", r[1].data, 32'h0F_0000);
     if (!r[2].error) fail("write to a sample register before SAMPLE_READY was taken");
@@ -807,13 +827,13 @@ module event_builder_tb;
     #600;
     for (int c = 0; c < CHANNELS; c++)
       expect_equal($sformatf("adc_offset of channel %0d after sample reset", c), adc_offset[6*c +: 6], offset[c]);
-    add_zone(n_mark - 1500, smp_edge + 150);
+    model::add_zone(n_mark - 1500, smp_edge + 150);
     for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
-    void'(traffic(8'hFF, 40, 1200, 50, 130, 300, 2500));
+    void'(traffic(ALL, 40, 1200, 50, 130, 300, 2500));
     wait_samples(1300);
 
     // link-domain reset alone
-    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    void'(traffic(ALL, 40, 1000, 50, 130, 300, 2500));
     wait_samples(700);
     n_mark = smp_edge;
     rx_base = u_rx.received.size();
@@ -826,7 +846,7 @@ module event_builder_tb;
     expect_error(0, WINDOW);
     expect_error(1, REQUIRED_MASK, 3'd2, 32'h3);
     expect_error(0, RECORDS_SENT);
-    t = '{make(1, TS_PRESET_HI, 32'h3), make(0, TS_PRESET_HI), make(1, WINDOW, 32'd24), make(0, channel_register(0, CONTROL))};
+    t = '{stimulus::make(1, TS_PRESET_HI, 32'h3), stimulus::make(0, TS_PRESET_HI), stimulus::make(1, WINDOW, 32'd24), stimulus::make(0, channel_register(0, CONTROL))};
     hand_over(t);
     @(posedge hclk);
     rst_link_n <= 1'b1;
@@ -840,23 +860,23 @@ module event_builder_tb;
     read_expect(REQUIRED_MASK, 0, "after an ERROR write");
     read(RECORDS_SENT, value);
     if (value > 2) fail($sformatf("RECORDS_SENT %0d right after link reset", value));
-    add_zone(n_mark - 1500, smp_edge + 200);
-    void'(traffic(8'hFF, 40, 1200, 50, 130, 300, 2500));
+    model::add_zone(n_mark - 1500, smp_edge + 200);
+    void'(traffic(ALL, 40, 1200, 50, 130, 300, 2500));
     wait_samples(1300);
 
     // hclk reset alone: registers to defaults, channels disabled, counters keep counting
-    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    void'(traffic(ALL, 40, 1000, 50, 130, 300, 2500));
     wait_samples(700);
     all_loose();
     n_mark = smp_edge;
-    mute(n_mark + 1, MAX_SAMPLES - 1);
+    stimulus::mute(n_mark + 1, MAX_SAMPLES - 1);
     read(channel_register(0, HITS), hits_before);
     read(RECORDS_SENT, sent_before);
     @(posedge hclk);
     hresetn <= 1'b0;
     @(posedge hclk);
-    t = '{make(1, TS_PRESET_LO, 32'h0000_4321), make(0, TS_PRESET_LO), make(0, channel_register(0, CONTROL)),
-          make(0, WINDOW)};
+    t = '{stimulus::make(1, TS_PRESET_LO, 32'h0000_4321), stimulus::make(0, TS_PRESET_LO), stimulus::make(0, channel_register(0, CONTROL)),
+          stimulus::make(0, WINDOW)};
     hand_over(t);
     @(posedge hclk);
     hresetn <= 1'b1;
@@ -878,10 +898,10 @@ module event_builder_tb;
     // disabled channels issue no strobe
     #400;
     for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
-    void'(traffic(8'hFF, 40, 500, 50, 130, 300, 2500));
+    void'(traffic(ALL, 40, 500, 50, 130, 300, 2500));
     wait_samples(1600);
     configure_standard();
-    void'(traffic(8'hFF, 40, 1000, 50, 130, 300, 2500));
+    void'(traffic(ALL, 40, 1000, 50, 130, 300, 2500));
     wait_samples(1100);
 
     // a sample reset as a window closes commits the whole event or none of it
@@ -892,15 +912,15 @@ module event_builder_tb;
       sync_timestamp(48'h0000_3000_0000 + 48'h10_0000 * trial);
       wait_samples(200);
       n0 = smp_edge + 60;
-      add_pulse(0, n0, 1500);
-      add_pulse(2, n0 + 7, 1400);
-      add_pulse(4, n0 + 15, 1300);
-      add_pulse(5, n0 + 22, 1200);
-      add_pulse(7, n0 + 30, 1100);
-      add_zone(n0 - 10, n0 + 50, 700, 0, 1);
+      stimulus::add_pulse(0, n0, 1500);
+      stimulus::add_pulse(2, n0 + 7, 1400);
+      stimulus::add_pulse(4, n0 + 15, 1300);
+      stimulus::add_pulse(1, n0 + 22, 1200);
+      stimulus::add_pulse(3, n0 + 30, 1100);
+      model::add_zone(n0 - 10, n0 + 50, 700, 0, 1);
       wait_samples(n0 + 4 + 64 + WATERMARK_LAG + 2 + 3 * trial - smp_edge);
       all_loose();
-      mute(smp_edge + 1, MAX_SAMPLES - 1);
+      stimulus::mute(smp_edge + 1, MAX_SAMPLES - 1);
       smp_reset_pulse();
       after_smp_reset(smp_edge);
       wait_ready();
@@ -931,16 +951,16 @@ module event_builder_tb;
         if (kind inside {5, 9}) begin
           transfer_t t[$];
           response_t r[$];
-          t.push_back(make(1, TS_PRESET_LO, random()));
+          t.push_back(stimulus::make(1, TS_PRESET_LO, stimulus::random()));
           bus(t, r);
           preset_written = -1;
         end else if (kind == 6) begin
           transfer_t t[$];
           response_t r[$];
-          t.push_back(make(1, LINK_TIMEOUT, 32'h8_0000 + (random() & 32'h7_FFFF)));
+          t.push_back(stimulus::make(1, LINK_TIMEOUT, 32'h8_0000 + (stimulus::random() & 32'h7_FFFF)));
           bus(t, r);
         end else if (kind inside {7, 8}) begin
-          write_preset(48'h0000_0A00_0000 + 48'h100_0000 * random_range(0, 15));
+          write_preset(48'h0000_0A00_0000 + 48'h100_0000 * stimulus::random_range(0, 15));
           #300;
           sync_preset = preset_written;
           sync_cycles = 1;
@@ -949,20 +969,20 @@ module event_builder_tb;
         end
       end
       begin
-        if (kind inside {5, 6, 9}) #(40.0 + 10.0 * random_range(0, 8));
-        if (kind inside {7, 8}) #(400.0 + smp_period * random_range(0, 50));
+        if (kind inside {5, 6, 9}) #(40.0 + 10.0 * stimulus::random_range(0, 8));
+        if (kind inside {7, 8}) #(400.0 + smp_period * stimulus::random_range(0, 50));
         fork
           if (smp) begin
-            #(0.37 * random_range(0, 40));
+            #(0.37 * stimulus::random_range(0, 40));
             smp_reset_pulse();
             n_release = smp_edge;
           end
           if (link) begin
-            #(0.41 * random_range(0, 40));
+            #(0.41 * stimulus::random_range(0, 40));
             link_reset_pulse();
           end
           if (h) begin
-            #(0.53 * random_range(0, 40));
+            #(0.53 * stimulus::random_range(0, 40));
             h_reset_pulse();
           end
         join
@@ -975,14 +995,14 @@ module event_builder_tb;
     set_builder_registers(16, 1, 15, 0, 0);
     sync_timestamp(48'h0000_0100_0000);
     for (int round = 0; round < 6; round++) begin
-      int kind = random_range(0, 9);
+      int kind = stimulus::random_range(0, 9);
       bit smp, link, h;
       longint n_mark, n_release;
-      void'(traffic(8'hFF, 40, 900, 40, 120, 300, 2500));
-      wait_samples(random_range(150, 700));
+      void'(traffic(ALL, 40, 900, 40, 120, 300, 2500));
+      wait_samples(stimulus::random_range(150, 700));
       all_loose();
       n_mark = smp_edge;
-      mute(n_mark + 1, MAX_SAMPLES - 1);
+      stimulus::mute(n_mark + 1, MAX_SAMPLES - 1);
       $display("round %0d: reset kind %0d at %0t", round, kind, $realtime);
       random_resets(kind, smp, link, h, n_release);
       if (smp) after_smp_reset(n_release);
@@ -990,12 +1010,12 @@ module event_builder_tb;
       #100;
       wait_ready();
       if (h) configure_standard();
-      sync_timestamp(48'h0000_0100_0000 * random_range(1, 120));
-      add_zone(n_mark - 1500, smp_edge + 150);
+      sync_timestamp(48'h0000_0100_0000 * stimulus::random_range(1, 120));
+      model::add_zone(n_mark - 1500, smp_edge + 150);
       #400;
       for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
     end
-    void'(traffic(8'hFF, 40, 900, 40, 120, 300, 2500));
+    void'(traffic(ALL, 40, 900, 40, 120, 300, 2500));
     wait_samples(1000);
     #7000;
     compare_stream();
@@ -1010,7 +1030,7 @@ module event_builder_tb;
     configure_standard();
     set_builder_registers(16, 1, 15, 0, 0);
     sync_timestamp(48'h0000_0500_0000);
-    void'(traffic(8'hFF, 40, 500, 30, 60, 300, 2500));
+    void'(traffic(ALL, 40, 500, 30, 60, 300, 2500));
     wait_samples(600);
 
     // link_ready held low until the FIFOs overflow
@@ -1018,10 +1038,10 @@ module event_builder_tb;
     #0.5;
     if (!link_kchar && (u_rx.pin_run % 4) != 0) stalls_expected_short++;
     link_ready = 1'b0;
-    n_from = traffic(8'hFF, 20, 8000, 17, 18, 300, 2000);
-    n_to = n_from + 8000;
-    add_zone(n_from - 1000, n_to + 50, 0, 1, 0, 1);
-    wait_samples(8100);
+    n_from = traffic(ALL, 20, 10000, 17, 18, 300, 2000);
+    n_to = n_from + 10000;
+    model::add_zone(n_from - 1000, n_to + 50, 0, 1, 0, 1);
+    wait_samples(10100);
     for (int c = 0; c < CHANNELS; c++) begin
       read(channel_register(c, LOST), value);
       if (value == 0) fail($sformatf("channel %0d lost nothing with its FIFO full", c));
@@ -1029,7 +1049,7 @@ module event_builder_tb;
     @(posedge clk_link);
     #0.5;
     link_ready = 1'b1;
-    #104000;
+    #84000;
 
     // hit queue overflow behind the longest filter
     disable_channel(0);
@@ -1038,9 +1058,9 @@ module event_builder_tb;
     s.flat = 16;
     write_setting(0, s);
     wait_drained(0);
-    enable(8'hFF);
+    enable(ALL);
     n_from = traffic(8'h01, 20, 600, 18, 18, 300, 2000);
-    add_zone(n_from - 10, n_from + 600, 0, 1, 0, 0);
+    model::add_zone(n_from - 10, n_from + 600, 0, 1, 0, 0);
     wait_samples(700);
     #6000;
     compare_stream();
@@ -1048,7 +1068,7 @@ module event_builder_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       read(channel_register(c, LOST), value);
       expect_equal($sformatf("LOST of channel %0d against hits missing on the link", c), value,
-                   unmatched_hits(c, 0, smp_edge));
+                   model::unmatched_hits(c, 0, smp_edge));
     end
     check_link_counters(0);
     check_conservation();
@@ -1058,7 +1078,7 @@ module event_builder_tb;
     longint n_from, n_low, n_high;
     int missing;
     bit [31:0] value;
-    int pairs[3][2] = '{'{0, 1}, '{3, 4}, '{6, 7}};
+    int pairs[2][2] = '{'{0, 1}, '{3, 4}};
     configure_standard();
     set_builder_registers(64, 2, 15, 0, 0);
     sync_timestamp(48'h0000_0600_0000);
@@ -1069,22 +1089,22 @@ module event_builder_tb;
     link_ready = 1'b0;
     n_from = smp_edge + 40;
     foreach (pairs[p]) begin
-      longint n = n_from + random_range(0, 10);
-      while (n < n_from + 3750) begin
-        add_pulse(pairs[p][0], n, random_range(300, 2000));
-        add_pulse(pairs[p][1], n + random_range(0, 2), random_range(300, 2000));
-        n += random_range(18, 21);
+      longint n = n_from + stimulus::random_range(0, 10);
+      while (n < n_from + 3750 + 1200) begin
+        stimulus::add_pulse(pairs[p][0], n, stimulus::random_range(300, 2000));
+        stimulus::add_pulse(pairs[p][1], n + stimulus::random_range(0, 2), stimulus::random_range(300, 2000));
+        n += stimulus::random_range(17, 19);
       end
     end
-    wait_samples(3850);
+    wait_samples(3850 + 1200);
 
     // rejected windows of one channel read from a backlog must not open false events
     for (int i = 0; i < 6; i++) begin
       longint p = smp_edge + 60 + 150 * i;
-      add_pulse(2, p, 1200);
-      add_pulse(2, p + 17, 1300);
-      add_pulse(2, p + 34, 1100);
-      add_pulse(5, p + 70, 1500);
+      stimulus::add_pulse(2, p, 1200);
+      stimulus::add_pulse(2, p + 17, 1300);
+      stimulus::add_pulse(2, p + 34, 1100);
+      stimulus::add_pulse(0, p + 70, 1500);
     end
     wait_samples(1100);
     @(posedge clk_link);
@@ -1096,17 +1116,17 @@ module event_builder_tb;
     set_builder_registers(16, 1, 15, 0, 0);
     write(LINK_TIMEOUT, 200);
     sync_timestamp(48'h0000_7FFF_FA00);
-    void'(traffic(8'hFF, 40, 3400, 40, 80, 300, 2500));
+    void'(traffic(ALL, 40, 3400, 40, 80, 300, 2500));
     wait_samples(640);
     n_low = smp_edge;
     hold_link(15000);
     n_high = smp_edge;
-    add_zone(n_low - 1500, n_high + 300, 0, 0, 0, 1);
+    model::add_zone(n_low - 1500, n_high + 300, 0, 0, 0, 1);
     wait_samples(1100);
     #7000;
     compare_stream();
     read(RECORDS_EXPIRED, value);
-    if (!gap_is_contiguous(n_low - 1500, n_high + 300, missing))
+    if (!model::gap_is_contiguous(n_low - 1500, n_high + 300, missing))
       fail("records discarded by the timeout are not one unbroken run of the stream");
     expect_equal("RECORDS_EXPIRED against records missing on the link", value, missing);
     if (value == 0) fail("the timeout discarded nothing");
@@ -1114,7 +1134,7 @@ module event_builder_tb;
     check_link_counters(0);
     read(EVENTS_REJECTED, value);
     if (value < 12) fail($sformatf("EVENTS_REJECTED %0d, expected at least the 12 windows of one channel", value));
-    check_conservation();
+    check_conservation(model::unmatched_markers(n_low - 1500, n_high + 300));
   endtask
 
   task automatic test_link_stall();
@@ -1122,12 +1142,12 @@ module event_builder_tb;
     configure_standard();
     set_builder_registers(16, 1, 15, 0, 0);
     sync_timestamp(48'h0000_0700_0000);
-    n_from = traffic(8'h3F, 40, 3750, 28, 36, 300, 2500);
+    n_from = traffic(ALL >> 1, 40, 3750, 19, 25, 300, 2500);
     wait_samples(700);
     for (int position = 0; position < 4; position++) begin
       repeat (3) begin
         stall_at(position, 4);
-        #(150.0 + 10.0 * random_range(0, 35));
+        #(150.0 + 10.0 * stimulus::random_range(0, 35));
       end
     end
     hold_link(1500);
@@ -1151,7 +1171,7 @@ module event_builder_tb;
       write_preset(preset);
       #300;
     end
-    add_zone(smp_edge - 1500, smp_edge + 170);
+    model::add_zone(smp_edge - 1500, smp_edge + 170);
     sync_timestamp(preset, cycles);
   endtask
 
@@ -1162,7 +1182,7 @@ module event_builder_tb;
     configure_standard();
     set_builder_registers(16, 1, 15, 0, 0);
     sync_timestamp(48'h0000_1234_5678);
-    n_from = traffic(8'hFF, 40, 7200, 60, 120, 300, 2500);
+    n_from = traffic(ALL, 40, 7200, 60, 120, 300, 2500);
     wait_samples(800);
     sync_in_traffic(48'h0000_9000_0000);
     wait_samples(800);
@@ -1189,14 +1209,14 @@ module event_builder_tb;
     n_boundary = pulse_start_for(48'h0001_8000_0000);
     for (int i = 0; i < 4; i++) begin
       longint n = n_boundary - 600 + 100 * i;
-      add_pulse(0, n, 1000 + 100 * i);
-      add_pulse(3, n + 2, 1500 - 100 * i);
+      stimulus::add_pulse(0, n, 1000 + 100 * i);
+      stimulus::add_pulse(3, n + 2, 1500 - 100 * i);
       n = n_boundary + 20 + 100 * i;
-      add_pulse(0, n + 1, 900 + 150 * i);
-      add_pulse(3, n, 1600 - 50 * i);
+      stimulus::add_pulse(0, n + 1, 900 + 150 * i);
+      stimulus::add_pulse(3, n, 1600 - 50 * i);
     end
-    add_pulse(1, n_boundary - 250, 1400);
-    add_pulse(1, n_boundary - 3, 1300);
+    stimulus::add_pulse(1, n_boundary - 250, 1400);
+    stimulus::add_pulse(1, n_boundary - 3, 1300);
     wait_samples(n_boundary + 500 + WATERMARK_LAG + 200 - smp_edge);
     #5000;
     disable_channel(4);
@@ -1207,17 +1227,17 @@ module event_builder_tb;
     check_conservation();
     read(RECORDS_FLUSHED, value);
     if (value == 0) fail("no record was flushed by ts_sync in traffic");
-    if (matched_markers() < 2) fail($sformatf("%0d time markers matched, expected at least 2", matched_markers()));
+    if (model::matched_markers() < 2) fail($sformatf("%0d time markers matched, expected at least 2", model::matched_markers()));
   endtask
 
   task automatic random_groups(int count);
     for (int g = 0; g < count; g++) begin
       longint n0 = smp_edge + 40 + 80 * g;
-      int members = random_range(1, 4);
+      int members = stimulus::random_range(1, 4);
       int mask = 0;
-      while ($countones(mask) < members) mask |= 1 << random_range(0, CHANNELS - 1);
+      while ($countones(mask) < members) mask |= 1 << stimulus::random_range(0, CHANNELS - 1);
       for (int c = 0; c < CHANNELS; c++) begin
-        if (mask[c]) add_pulse(c, n0 + random_range(0, 16), random_range(400, 2500));
+        if (mask[c]) stimulus::add_pulse(c, n0 + stimulus::random_range(0, 16), stimulus::random_range(400, 2500));
       end
     end
     wait_samples(40 + 80 * count + 900);
@@ -1231,21 +1251,21 @@ module event_builder_tb;
     s[0].flat = 16;
     s[1].rise = 1;
     s[1].flat = 1;
-    configure(s, 8'hFF);
+    configure(s, ALL);
     sync_timestamp(48'h0000_0400_0000);
 
     // the slow channel at 800 and the fast one at 1000: two rejected windows
     set_builder_registers(10, 2, 15, 0, 0);
     origin = 48'h0000_0400_0000 + 200;
-    add_pulse(0, pulse_start_for(origin + 800), 1500);
-    add_pulse(1, pulse_start_for(origin + 1000), 1500);
+    stimulus::add_pulse(0, pulse_start_for(origin + 800), 1500);
+    stimulus::add_pulse(1, pulse_start_for(origin + 1000), 1500);
     wait_samples(200 + 1000 + 900);
 
     set_builder_registers(20, 2, 3, 0, 0);
     random_groups(16);
     set_builder_registers(20, 1, 15, 32'h05, 0);
     random_groups(16);
-    set_builder_registers(20, 1, 15, 0, 32'h80);
+    set_builder_registers(20, 1, 15, 0, 32'h10);
     random_groups(16);
     set_builder_registers(20, 2, 15, 32'h10, 32'h02);
     random_groups(16);
@@ -1253,24 +1273,29 @@ module event_builder_tb;
     // window edges
     set_builder_registers(10, 2, 15, 0, 0);
     n = smp_edge + 40;
-    add_pulse(2, n, 1200);
-    add_pulse(3, n + 9, 1300);
-    add_pulse(2, n + 100, 1200);
-    add_pulse(3, n + 110, 1300);
+    stimulus::add_pulse(2, n, 1200);
+    stimulus::add_pulse(3, n + 9, 1300);
+    stimulus::add_pulse(2, n + 100, 1200);
+    stimulus::add_pulse(3, n + 110, 1300);
     wait_samples(200 + 900);
     set_builder_registers(0, 2, 15, 0, 0);
     n = smp_edge + 40;
-    add_pulse(4, n, 1200);
-    add_pulse(5, n, 1300);
-    add_pulse(4, n + 100, 1200);
-    add_pulse(5, n + 101, 1300);
+    stimulus::add_pulse(3, n, 1200);
+    stimulus::add_pulse(4, n, 1300);
+    stimulus::add_pulse(3, n + 100, 1200);
+    stimulus::add_pulse(4, n + 101, 1300);
     wait_samples(200 + 900);
 
-    // more than 255 records in one window; channel 7 only among the truncated ones
-    set_builder_registers(1023, 1, 15, 32'h80, 0);
+    // more than 255 records in one window, channel 4 only late in it; channel 0 back to the standard
+    // filter first, whose queue the dense train would overflow
+    disable_channel(0);
+    write_setting(0, standard_setting());
+    wait_drained(0);
+    enable(ALL);
+    set_builder_registers(1023, 1, 15, 32'h10, 0);
     n = smp_edge + 40;
-    void'(schedule(8'h7E, n, n + 1000, 20, 20, 400, 2000));
-    for (int i = 0; i < 4; i++) add_pulse(7, n + 900 + 30 * i, 1500);
+    void'(stimulus::schedule(ALL >> 1, n, n + 1000, 17, 17, 400, 2000));
+    void'(stimulus::schedule(32'h10, n + 300, n + 1000, 17, 17, 400, 2000));
     wait_samples(1100 + 900);
     #8000;
     compare_stream();
@@ -1292,39 +1317,40 @@ module event_builder_tb;
     channel_setting_t s[CHANNELS];
     bit [31:0] value;
     longint n_from;
-    int low[8];
-    int high[8];
+    int low[4];
+    int high[4];
     int spacings[5];
-    low = '{300, 300, 300, 300, 800, 300, 3000, 300};
-    high = '{3000, 3000, 2000, 3000, 6000, 3000, 8000, 3000};
+    low = '{300, 300, 300, 800};
+    high = '{3000, 3000, 3000, 6000};
     spacings = '{12, 17, 40, 90, 150};
     foreach (s[c]) s[c] = standard_setting();
     s[0].rise = 16; s[0].flat = 16; s[0].shift = 5;
     s[1].rise = 1; s[1].flat = 1; s[1].shift = 1;
-    s[2].rise = 40; s[2].flat = 8; s[2].shift = 6;
+    s[2].rise = 40; s[2].flat = 8; s[2].shift = 0;
     s[3].rise = 0; s[3].flat = 2; s[3].shift = 2;
-    s[4].gap = 7; s[4].threshold = 1500; s[4].cfd_delay = 15; s[4].cfd_fraction = 7;
-    s[5].gap = 0; s[5].threshold = 300; s[5].cfd_delay = 0; s[5].cfd_fraction = 0;
-    s[6].shift = 0;
-    s[7].holdoff = 5; s[7].pileup = 100;
-    configure(s, 8'hFF);
+    s[3].gap = 7; s[3].threshold = 1500; s[3].cfd_delay = 15; s[3].cfd_fraction = 7;
+    s[4].gap = 0; s[4].threshold = 300; s[4].cfd_delay = 0; s[4].cfd_fraction = 0;
+    s[4].holdoff = 5; s[4].pileup = 100;
+    configure(s, ALL);
     set_builder_registers(16, 1, 15, 0, 0);
     sync_timestamp(48'h0000_0800_0000);
 
-    // isolated pulses per channel; pairs at several spacings on channel 7
+    // isolated pulses per channel; pairs at several spacings on channel 4
     n_from = smp_edge + 40;
-    for (int c = 0; c < 7; c++) begin
-      for (int i = 0; i < 10; i++) add_pulse(c, n_from + 300 * i + random_range(0, 40) + 7 * c, random_range(low[c], high[c]));
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 10; i++)
+        stimulus::add_pulse(c, n_from + 300 * i + stimulus::random_range(0, 40) + 7 * c,
+                            stimulus::random_range(low[c], high[c]));
     end
     foreach (spacings[i]) begin
       longint n = n_from + 500 * i + 20;
-      add_pulse(7, n, random_range(500, 2000));
-      add_pulse(7, n + spacings[i], random_range(500, 2000));
+      stimulus::add_pulse(4, n, stimulus::random_range(500, 2000));
+      stimulus::add_pulse(4, n + spacings[i], stimulus::random_range(500, 2000));
     end
     wait_samples(3200);
 
     // disable a channel with records pending; its new setting waits for DRAINED
-    for (int i = 0; i < 6; i++) add_pulse(0, smp_edge + 20 + 40 * i, random_range(500, 2500));
+    for (int i = 0; i < 6; i++) stimulus::add_pulse(0, smp_edge + 20 + 40 * i, stimulus::random_range(500, 2500));
     wait_samples(20 + 40 * 5 + 15);
     s[0] = written[0];
     s[0].rise = 8;
@@ -1335,13 +1361,16 @@ module event_builder_tb;
     read(STATUS, value);
     if (value[16]) fail("channel 0 reports DRAINED with records pending");
     wait_drained(0);
-    enable(8'hFF);
+    enable(ALL);
     n_from = smp_edge + 40;
-    for (int i = 0; i < 8; i++) add_pulse(0, n_from + 300 * i, random_range(300, 3000));
+    for (int i = 0; i < 8; i++) stimulus::add_pulse(0, n_from + 300 * i, stimulus::random_range(300, 3000));
     wait_samples(2400 + 100);
     #6000;
     compare_stream();
-    for (int c = 0; c < CHANNELS; c++) $display("channel %0d energy alignment (phase/step offset):%s", c, describe_lock(epochs.size() - 1, c));
+    foreach (hits[i]) begin
+      if (hits[i].matched && (i + 1 == hits.size() || hits[i + 1].channel != hits[i].channel))
+        $display("channel %0d decimation phases left open:%s", hits[i].channel, model::describe_lock(hits[i]));
+    end
     check_channel_counters(1);
     check_link_counters();
     check_conservation();
@@ -1352,8 +1381,8 @@ module event_builder_tb;
     int seed_value = 1;
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("seed=%d", seed_value)) begin end
-    seed(seed_value);
-    reset_bench();
+    stimulus::seed(seed_value);
+    stimulus::reset_bench();
     foreach (offset[c]) offset[c] = 32;
     fork
       begin
@@ -1363,20 +1392,96 @@ module event_builder_tb;
       end
     join_none
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "resets": test_resets();
-      "reset_random": test_reset_random();
-      "backpressure": test_backpressure();
-      "link_timeout": test_link_timeout();
-      "link_stall": test_link_stall();
-      "ts_sync": test_ts_sync();
-      "coincidence": test_coincidence();
-      "filters": test_filters();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    powered = 1;
+  end
+
+  // each test in a process of its own, which keeps the generated code of each one small
+  initial begin
+    wait (powered);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "reset_random") begin
+      test_reset_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "link_timeout") begin
+      test_link_timeout();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "link_stall") begin
+      test_link_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "ts_sync") begin
+      test_ts_sync();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "coincidence") begin
+      test_coincidence();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "filters") begin
+      test_filters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module trigger_monitor #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 5
 ) (
   input logic                clk_smp,
   input logic                rst_smp_n,
@@ -27,15 +27,15 @@ module trigger_monitor #(
     longint n = smp_edge;
     if (ts_sync) quiet_until = n + 48 + 40;
     for (int c = 0; c < CHANNELS; c++) begin
-      bit over = crossing(c, n);
-      bit free = (n - predicted[c] > holdoff_of(applied[c])) &&
-                 (n - last_trigger[c] > holdoff_of(applied[c]));
+      bit over = stimulus::crossing(c, n);
+      bit free = (n - predicted[c] > stimulus::holdoff_of(applied[c])) &&
+                 (n - last_trigger[c] > stimulus::holdoff_of(applied[c]));
       bit sure = strict[c] && rst_smp_n && n > quiet_until;
       crossed[c] <= over;
       judged[c] <= sure;
       expected[c] <= sure && enabled[c] && over && free;
       if (sure && enabled[c] && over && free) predicted[c] = n;
-      if (adc_trigger[c] && rst_smp_n) on_strobe(c, n - 5);
+      if (adc_trigger[c] && rst_smp_n) stimulus::on_strobe(c, n - 5);
     end
   end
 
