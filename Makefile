@@ -10,6 +10,7 @@ handoff: handoff-views
 -include tools/synthesis.mk
 -include tools/equivalence.mk
 -include tools/flow.mk
+-include tools/netlist_sims.mk
 -include sim/bench.mk
 -include model/model.mk
 
@@ -20,10 +21,10 @@ signoff: final
 signoff-early: place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
-check-floorplan: place
+check-floorplan:
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-picture: place
+picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 
 # continuous integration: function, synthesis, placement, early sign-off, floorplan and equivalence

@@ -30,11 +30,12 @@ set_false_path -hold -from [get_ports test_mode]
 set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 
 # With both gates of each controller and the hclk mux open here, scan_clk and the functional clocks
-# reach the same flip-flops, which they never clock together. Setup is cut between them so that the
-# repair does not chase 8 ns and 20 ns checks on 40 ns scan paths (scan_en into the scan enables of
-# the hclk flip-flops among them), and hold stays timed.
-set_false_path -setup -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_link hclk}]
+# reach the same flip-flops, which they never clock together: each mode selects one of them at the
+# controller's mux. Paths between them are cut both ways. Timing them had the repair chase 40 ns scan
+# paths against 8 ns checks and insert 25,857 hold buffers between clocks of different insertion delay.
+# Shift paths stay timed on scan_clk alone, and the shift and capture constraints check them.
+set_false_path -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_link hclk}]
 # the same, from the functional clocks to scan_clk
-set_false_path -setup -from [get_clocks {clk_smp clk_link hclk}] -to [get_clocks scan_clk]
+set_false_path -from [get_clocks {clk_smp clk_link hclk}] -to [get_clocks scan_clk]
 
 source [file join $constraints crossings.sdc]

@@ -72,6 +72,7 @@ foreach entry $channel_srams {
 }
 
 # event srams side by side in the north-east corner, pins south
+# the macro's pins lie on its lower edge when unturned, so R0 faces them to the logic
 set event_master [[lindex $event_srams 0 1] getMaster]
 set event_width [to_um [$event_master getWidth]]
 set event_height [to_um [$event_master getHeight]]
@@ -80,7 +81,7 @@ set event_left [expr { $core_right - 2 * $event_width }]
 set event_left [expr { $core_left + floor(($event_left - $core_left) / $site_width) * $site_width }]
 foreach entry $event_srams {
   lassign $entry name inst
-  place_macro -macro_name $name -location [list $event_left $event_bottom] -orientation MX -exact
+  place_macro -macro_name $name -location [list $event_left $event_bottom] -orientation R0 -exact
   set event_left [expr { $event_left + $event_width }]
 }
 
@@ -119,6 +120,49 @@ foreach lower $macros {
     if { $gap < 3 * $macro_spacing } {
       set blockage [odb::dbBlockage_create $block $left [$lower_box yMax] $right [$upper_box yMin]]
       $blockage setSoft
+    }
+  }
+}
+
+# The stacks close most of the band edge, so every wire between the bands passes beside them. Soft
+# blockages keep logic out of those gaps and leave their tracks to the wires; repair buffers may
+# still stand there.
+set stack_edges {}
+foreach entry $channel_srams {
+  set box [[lindex $entry 1] getBBox]
+  lappend stack_edges [list [to_um [$box xMin]] [to_um [$box xMax]]]
+}
+set stack_edges [lsort -unique -real -index 0 $stack_edges]
+set gap_left $core_left
+foreach edge [concat $stack_edges [list [list $core_right $core_right]]] {
+  lassign $edge stack_left stack_right
+  if { $stack_left - $gap_left > 2 * $macro_spacing } {
+    set blockage [odb::dbBlockage_create $block [to_dbu $gap_left] [to_dbu $stack_bottom] \
+      [to_dbu $stack_left] [to_dbu $stack_top]]
+    $blockage setSoft
+    puts "floorplan: gap blocked from [format %.1f $gap_left] to [format %.1f $stack_left] um"
+  }
+  set gap_left [expr { max($gap_left, $stack_right) }]
+}
+
+# Wires between the bands turn at the corners of the stacks and of the lone sram, where the
+# router ran short of horizontal tracks. A small soft blockage beside each such corner keeps cells off.
+set corner_size 30.0
+foreach entry $channel_srams {
+  set box [[lindex $entry 1] getBBox]
+  set left [to_um [$box xMin]]
+  set right [to_um [$box xMax]]
+  set bottom [to_um [$box yMin]]
+  set top [to_um [$box yMax]]
+  foreach y [list [expr { $bottom - $corner_size }] $top] {
+    foreach x [list [expr { $left - $corner_size }] $right] {
+      set x0 [expr { max($x, $core_left) }]
+      set x1 [expr { min($x + $corner_size, $core_right) }]
+      if { $x1 > $x0 } {
+        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y] [to_dbu $x1] \
+          [to_dbu [expr { $y + $corner_size }]]]
+        $blockage setSoft
+      }
     }
   }
 }
@@ -204,88 +248,116 @@ proc clock_source { inst } {
   return none
 }
 
-# Channel membership. Synthesis keeps the names of registers only, so each unnamed gate joins the
-# channel whose sample-clock logic it touches, spreading out from the registers, also where it
-# borders the top's logic. The channel's link-clock side (fifo read port, transport registers) stays
-# out to sit at the sram pins and in the north band, and so do gates between two channels.
-# The sample-clock shadow and hold registers of the settings and counters join the channel they
-# serve in the same way. Left to the top, they sat between the bands, and each of their loads in
-# the channel crossed the row of stacks, which had not the tracks for it.
+# Channel membership. Synthesis keeps the names of registers only. A register of a channel belongs to
+# it when the sample clock drives it; its link-clock side (fifo read port, transport registers) stays
+# out, to sit at the sram pins and in the north band. Every other cell, and the sample-clock shadow and
+# hold registers of the settings and counters, belongs to the one channel in which all the registers it
+# drives through logic lie; a cell that drives into two channels, the top or a port stays with the top.
+# The event buffer and the formatter are gathered the same way under the event srams.
+# Labelling cells by their neighbours instead had left a quarter of each channel's gates to the top,
+# which the placer then spread north of the line of stacks, and their nets overflowed the gaps.
 set label [dict create]
 set source_domain [dict create]
-set unnamed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set id [$inst getId]
   if { [$inst isBlock] } {
+    dict set label $id [expr { [$inst getMaster] == $event_master ? "event" : "top" }]
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set sequential [expr { $clock_pin != "NULL" && $clock_pin != "" }]
+  if { !$sequential } {
     continue
   }
   if { [regexp {^g_channel\\?\[([0-9]+)\\?\]\.u_channel\.} $name -> channel] } {
-    if { [$inst findITerm CLK] != "NULL" && [$inst findITerm CLK] != "" } {
-      set clock_net [[$inst findITerm CLK] getNet]
-      if { $clock_net == "NULL" } {
-        dict set label [$inst getId] $channel
-        continue
-      }
-      set key [$clock_net getId]
-      if { ![dict exists $source_domain $key] } {
-        dict set source_domain $key [string match u_clock_smp.* [clock_source $inst]]
-      }
-      dict set label [$inst getId] [expr { [dict get $source_domain $key] ? $channel : "link" }]
-    } else {
-      dict set label [$inst getId] $channel
+    set clock_net [$clock_pin getNet]
+    if { $clock_net == "NULL" } {
+      dict set label $id $channel
+      continue
     }
-  } elseif { [regexp {^_[0-9]+_$} $name] || [regexp {^u_sample_(config\.shadow|status\.hold)\\?\[} $name] } {
-    lappend unnamed $inst
-  } else {
-    dict set label [$inst getId] top
+    set key [$clock_net getId]
+    if { ![dict exists $source_domain $key] } {
+      dict set source_domain $key [string match u_clock_smp.* [clock_source $inst]]
+    }
+    dict set label $id [expr { [dict get $source_domain $key] ? $channel : "link" }]
+  } elseif { [regexp {^u_event_assembly\.u_(event_buffer|link_formatter)\.} $name] } {
+    dict set label $id event
+  } elseif { ![regexp {^u_sample_(config\.shadow|status\.hold)\\?\[} $name] } {
+    dict set label $id top
   }
 }
-set neighbours [dict create]
+set loads [dict create]
 foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if { [$net getSigType] != "SIGNAL" || [llength $iterms] > 16 } {
+  if { [$net getSigType] != "SIGNAL" } {
     continue
   }
-  set ids [lsort -unique [lmap iterm $iterms { [$iterm getInst] getId }]]
-  foreach id $ids {
-    dict lappend neighbours $id {*}$ids
+  set drivers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers [[$iterm getInst] getId]
+    } else {
+      lappend sinks [[$iterm getInst] getId]
+    }
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    lappend sinks port
+  }
+  foreach driver $drivers {
+    dict lappend loads $driver {*}$sinks
   }
 }
-for { set round 0 } { $round < 64 } { incr round } {
-  set found {}
-  set remaining {}
-  foreach inst $unnamed {
-    set id [$inst getId]
-    set seen [dict create]
-    if { [dict exists $neighbours $id] } {
-      foreach other [dict get $neighbours $id] {
-        if { $other != $id && [dict exists $label $other] } {
-          dict incr seen [dict get $label $other]
-        }
+set fanout_label [dict create]
+proc fanout_owner { id } {
+  upvar #0 label label loads loads fanout_label fanout_label
+  if { $id eq "port" } {
+    return top
+  }
+  if { [dict exists $label $id] } {
+    return [dict get $label $id]
+  }
+  if { [dict exists $fanout_label $id] } {
+    return [dict get $fanout_label $id]
+  }
+  # a loop through a shadow register ends here
+  dict set fanout_label $id busy
+  set owner ""
+  if { [dict exists $loads $id] } {
+    foreach sink [lsort -unique [dict get $loads $id]] {
+      set other [fanout_owner $sink]
+      if { $other eq "busy" } {
+        continue
+      }
+      if { $owner eq "" } {
+        set owner $other
+      } elseif { $owner ne $other } {
+        set owner top
+        break
       }
     }
-    set owners [lsearch -all -inline -not -regexp [dict keys $seen] {^(top|link)$}]
-    if { [llength $owners] == 1 && ![dict exists $seen link] } {
-      lappend found $id [lindex $owners 0]
-    } elseif { [llength $owners] == 0 && [dict size $seen] > 0 } {
-      lappend found $id [expr { [dict exists $seen link] ? "link" : "top" }]
-    } else {
-      lappend remaining $inst
-    }
   }
-  if { [llength $found] == 0 } {
-    break
+  if { $owner eq "" } {
+    set owner top
   }
-  dict for {id value} $found {
-    dict set label $id $value
-  }
-  set unnamed $remaining
+  dict set fanout_label $id $owner
+  return $owner
 }
-puts "floorplan: channel membership settled in $round rounds, [llength $unnamed] gates left free"
+interp recursionlimit {} 100000
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if { ![dict exists $label $id] } {
+    dict set label $id [fanout_owner $id]
+  }
+  dict incr counts [dict get $label $id]
+}
+puts "floorplan: cells by owner: [lsort -stride 2 -index 0 $counts]"
 
 # The fifo read side of every channel is held in a strip along its sram's pins, because the
 # read data leaves the macro 7.1 ns after the clock at the slow corner and has no time for a wire.
 set strip_height [expr { 5 * $row_height }]
+set port_strip_height [expr { 4 * $row_height }]
 set strips {}
 foreach entry $channel_srams {
   lassign $entry channel inst
@@ -306,7 +378,8 @@ for { set channel 0 } { $channel < $channels } { incr channel } {
   set left [expr { $core_left + $channel * $slice_width }]
   set right [expr { $left + $slice_width }]
   set strip_bottom [expr { $stack_bottom - $strip_height }]
-  odb::dbBox_create $region [to_dbu $left] [to_dbu $core_bottom] [to_dbu $right] [to_dbu $strip_bottom]
+  odb::dbBox_create $region [to_dbu $left] [to_dbu [expr { $core_bottom + $port_strip_height }]] [to_dbu $right] \
+    [to_dbu $strip_bottom]
   set pieces [list [list $left $right]]
   foreach strip $strips {
     lassign $strip owner x0 y0 x1 y1
@@ -385,5 +458,75 @@ dict for {channel entry} $read_sides {
   puts "floorplan: read side of channel $channel holds [lindex $entry 1] registers"
   if { [lindex $entry 1] == 0 } {
     error "floorplan: no read side registers found for channel $channel"
+  }
+}
+
+# event buffer and formatter under the event srams, whose pins face south
+set event_depth 120.0
+set region [odb::dbRegion_create $block event_side]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [to_dbu $event_sram_left] [to_dbu [expr { $event_bottom - $event_depth }]] \
+  [to_dbu $core_right] [to_dbu [expr { $event_bottom - $strip_height }]]
+set members 0
+foreach inst [$block getInsts] {
+  if { ![$inst isBlock] && [dict get $label [$inst getId]] eq "event" } {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "floorplan: event side holds $members cells"
+
+# each event sram's read capture registers in a strip along its pins
+foreach entry $event_srams {
+  lassign $entry name inst
+  if { ![regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> bank] } {
+    error "floorplan: no bank index in $name"
+  }
+  set box [$inst getBBox]
+  set region [odb::dbRegion_create $block event_read_$bank]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [to_dbu [expr { $event_bottom - $strip_height }]] [$box xMax] \
+    [to_dbu $event_bottom]
+  set members 0
+  foreach cell [$block getInsts] {
+    set cell_name [string map {\\ {}} [$cell getName]]
+    if { [string match "u_event_assembly.u_event_buffer.read_capture\\\[$bank\\\]*" $cell_name] } {
+      if { [$cell getRegion] != "NULL" } {
+        [$cell getRegion] removeInst $cell
+      }
+      $region addInst $cell
+      incr members
+    }
+  }
+  puts "floorplan: read side of event bank $bank holds $members registers"
+  if { $members == 0 } {
+    error "floorplan: no read capture registers found for event bank $bank"
+  }
+}
+if { $members == 0 } {
+  error "floorplan: no cells found for the event side"
+}
+
+# adc port registers in a strip along the south edge of their slice, next to their pins
+for { set channel 0 } { $channel < $channels } { incr channel } {
+  set region [odb::dbRegion_create $block adc_port_$channel]
+  $region setRegionType INCLUSIVE
+  set left [expr { $core_left + $channel * $slice_width }]
+  odb::dbBox_create $region [to_dbu $left] [to_dbu $core_bottom] [to_dbu [expr { $left + $slice_width }]] \
+    [to_dbu [expr { $core_bottom + $port_strip_height }]]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [string match "g_channel\\\[$channel\\\].u_channel.u_port.*" $name] } {
+      if { [$inst getRegion] != "NULL" } {
+        [$inst getRegion] removeInst $inst
+      }
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: adc port strip of channel $channel holds $members registers"
+  if { $members == 0 } {
+    error "floorplan: no adc port registers found for channel $channel"
   }
 }

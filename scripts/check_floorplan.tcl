@@ -103,8 +103,8 @@ foreach entry $channel_srams {
   }
 }
 foreach inst $event_srams {
-  if { [$inst getOrient] != "MX" } {
-    fail "event SRAM [plain [$inst getName]] is [$inst getOrient], expected MX"
+  if { [$inst getOrient] != "R0" } {
+    fail "event SRAM [plain [$inst getName]] is [$inst getOrient], expected R0"
   }
   if { [[$inst getBBox] yMax] != [$core yMax] } {
     fail "event SRAM [plain [$inst getName]] is not flush with the north edge of the core"
@@ -166,13 +166,36 @@ foreach lower $macros {
 }
 pass "[llength $macros] macros: orientations, grid and $facing_pairs facing pairs checked"
 
-# soft blockages only between macros whose pins face each other
+# Soft blockages stand only between macros whose pins face each other, or in the row of the channel
+# stacks beside them (the gaps and the corners, within 30 um of a stack), where they hold no macro.
+set stack_low {}
+set stack_high {}
+foreach inst $macros {
+  if { [[$inst getMaster] getName] == "RM_IHPSG13_2P_512x32_c2_bm_bist" } {
+    set box [$inst getBBox]
+    lappend stack_low [$box yMin]
+    lappend stack_high [$box yMax]
+  }
+}
+set row_low [expr { [tcl::mathfunc::min {*}$stack_low] - round(30.0 * [$block getDbUnitsPerMicron]) }]
+set row_high [expr { [tcl::mathfunc::max {*}$stack_high] + round(30.0 * [$block getDbUnitsPerMicron]) }]
+set gap_blockages 0
 foreach blockage [$block getBlockages] {
   if { ![$blockage isSoft] } {
     continue
   }
   set box [$blockage getBBox]
   set inside 0
+  if { [$box yMin] >= $row_low && [$box yMax] <= $row_high } {
+    set inside 1
+    foreach inst $macros {
+      set m [$inst getBBox]
+      if { [$box xMin] < [$m xMax] && [$m xMin] < [$box xMax] && [$box yMin] < [$m yMax] && [$m yMin] < [$box yMax] } {
+        set inside 0
+      }
+    }
+    incr gap_blockages $inside
+  }
   foreach lower $macros {
     foreach upper $macros {
       if { [pin_side $lower] != "north" || [pin_side $upper] != "south" } {
@@ -187,9 +210,11 @@ foreach blockage [$block getBlockages] {
     }
   }
   if { !$inside } {
-    fail [format "soft blockage at (%.1f %.1f) lies outside a spacing between facing macros" [um [$box xMin]] [um [$box yMin]]]
+    fail [format "soft blockage at (%.1f %.1f) lies outside a spacing between facing macros and the row of stacks" \
+      [um [$box xMin]] [um [$box yMin]]]
   }
 }
+pass "$gap_blockages soft blockages in the row of stacks, none over a macro"
 
 # utilization: cells by their centre, macros by their overlap
 set stack_bottom [um [tcl::mathfunc::min {*}[lmap entry $channel_srams { [[lindex $entry 1] getBBox] yMin }]]]

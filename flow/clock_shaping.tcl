@@ -1,0 +1,90 @@
+# Two groups of registers sit away from the middle of their clock window. The adc output registers
+# are moved up the sample tree, to the last net of their own polarity that the clock reaches by
+# port_clock_arrival, because the output budget leaves them 1.83 ns of insertion at most. The SRAM
+# read capture registers get one buffer of their own on the clock, because the read data arrives
+# 6.7 ns after the SRAM's clock and the capture may stand up to 0.4 ns late.
+set port_clock_arrival 1.55
+set block [ord::get_db_block]
+
+set port_pins [dict create]
+set capture_pins [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || $clock_pin == "" || [$clock_pin getNet] == "NULL" } {
+    continue
+  }
+  if { [regexp {^g_channel\[([0-9]+)\]\.u_channel\.u_port\.adc_(offset|trigger)} $name -> channel] } {
+    dict lappend port_pins $channel $clock_pin
+  } elseif { [regexp {(u_event_buffer|u_fifo)\.read_capture} $name] } {
+    dict lappend capture_pins [[$clock_pin getNet] getId] $clock_pin
+  }
+}
+
+dict for {channel pins} $port_pins {
+  set net [[lindex $pins 0] getNet]
+  set parity 0
+  set target ""
+  while { $target eq "" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+      break
+    }
+    if { [string match sg13g2_inv_* $master] } {
+      set parity [expr { 1 - $parity }]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source $iterm
+      }
+    }
+    if { $source == "NULL" } {
+      break
+    }
+    set source_name "[[$source getInst] getName]/[[$source getMTerm] getName]"
+    set arrival [get_property [get_pins $source_name] arrival_max_rise]
+    if { $parity == 0 && $arrival <= $port_clock_arrival } {
+      set target $net
+    }
+  }
+  if { $target eq "" } {
+    error "clock_shaping: no net of the sample tree early enough for the adc registers of channel $channel"
+  }
+  set names {}
+  set x 0
+  set y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $target
+    lappend names "[[$pin getInst] getName]/CLK"
+    set box [[$pin getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  # the buffer stands among the registers, and the tree's inverter drives the wire to it
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $location \
+    -buffer_name port_clock_$channel -net_name port_clock_$channel
+  puts "clock_shaping: adc registers of channel $channel moved to [$target getName] ([format %.3f $arrival] ns)"
+}
+
+set late 0
+dict for {net_id pins} $capture_pins {
+  set names [lmap pin $pins { string cat [[$pin getInst] getName] /CLK }]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $names] \
+    -buffer_name capture_clock -net_name capture_clock
+  incr late [llength $pins]
+}
+puts "clock_shaping: $late read capture registers clocked late"
