@@ -64,6 +64,7 @@ finish:
 	$(ORFS) clean_finish
 	$(ORFS) finish
 	$(call write_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_DIR)/final.def)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
 
 final: finish
 
