@@ -88,7 +88,7 @@ Fast trigger
 
 The difference filter is d[n] = x[n] - x[n-G], with the gap G from 1 to 7 samples. A trigger fires on sample n when d[n] >= THRESHOLD, the channel is enabled, the sample domain is not flushing and no hold-off runs. The hold-off then runs for HOLDOFF samples (at least 16). The baseline cancels in d, so the trigger path does not wait for the baseline restorer.
 
-The strobe path has three register stages between the input and output port registers: the difference, the threshold compare, and the hold-off decision. The ``adc_trigger`` register thus loads at the fourth edge after the edge that captured x[n].
+The strobe path has three register stages between the input and output port registers: d[n] - THRESHOLD in carry-save form, its sign, and the hold-off decision. The gap and the threshold are therefore taken in the same cycle. The ``adc_trigger`` register thus loads at the fourth edge after the edge that captured x[n].
 
 Baseline restorer
 ~~~~~~~~~~~~~~~~~
@@ -107,7 +107,7 @@ The energy filter runs once per strobe and is pipelined like the rest, with no m
 * r[j] = p[j] + ((M x d[j]) >> 8), with M = POLE_ZERO
 * s[j] = s[j-1] + r[j]
 
-The delayed samples come from a 64-entry line of decimated samples (64 x 19 flip-flops, since k + l is at most 64), clocked through a clock gate on the decimation strobe. For a pulse of height A per sample that decays with time constant tau samples, and M = 256 / (exp(8/tau) - 1), s rises by a trapezoid whose flat top is 8 x A x k x (1 + M/256).
+The delayed samples come from the newest decimated sample and a 63-entry line behind it (63 x 19 flip-flops, since k + l is at most 64), clocked through a clock gate on the decimation strobe. The three delayed terms of d[j] are read and summed in the step before v[j] arrives, and p, s and the product M x d are kept in carry-save form, so that no stage holds a carry chain of more than 12 bits. For a pulse of height A per sample that decays with time constant tau samples, and M = 256 / (exp(8/tau) - 1), s rises by a trapezoid whose flat top is 8 x A x k x (1 + M/256).
 
 The energy of a hit is the rise of s from step j_t - 2 to step j_t + k + floor(m/2), where j_t is the step whose sum holds the trigger sample, shifted right by SHIFT and limited to 0 to 65535. The pulse starts in step j_t or j_t - 1, so the first point lies before it, and for m >= 3 the second lies on the flat top. Taking the difference removes the offset that s gathers from earlier pulses, from the truncation of M x d and from a pole-zero setting that does not match the pulses, so s may wrap freely. The accumulators p and s are 36 bits wide and are cleared at reset and flush.
 
@@ -159,6 +159,8 @@ With no window open, a winning head opens a window at T0 = its key, with end E =
 * a winner whose key is at or above E closes the window (every key is then at or above E, since the winner is the least), and nothing is popped in that cycle;
 * a winning head below E joins the event;
 * a winning watermark below E waits.
+
+E is formed in two halves of 16 bits. When the lower half carries, the upper half is completed in the cycle after the opening, and the pop that follows, whose winner was selected against the unfinished E, is passed over and selected again. For opening times spread evenly, this costs one pop slot in WINDOW of every 65,536 windows.
 
 At the close the event is accepted when the number of distinct channels lies in [MIN, MAX], it holds every REQUIRED_MASK channel and no VETO_MASK channel. Hit records beyond 255 are popped and dropped (RECORDS_TRUNCATED) but count for the pattern.
 
@@ -233,6 +235,8 @@ Resets and ready indicators
 Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. A domain's ``reset_control`` raises its ready indicator 32 of its own cycles after release, so a reset of any length at or above its minimum is seen by the other domains as at least 32 cycles of not-ready (256 ns for a fast domain, 640 ns for hclk). Each other domain takes the indicator through a two-stage synchronizer, asserted and released synchronously in the receiving domain, and holds every FIFO side, handshake and head buffer of that crossing cleared while it is low.
 
 The Gray counts from the sample domain to the link domain have four stages, two more than the ready indicator. When the sample domain resets, the link domain therefore stops merging, clears the open event and the head buffers at least one cycle before any cleared count arrives, and can neither close a window on a cleared watermark nor read a record at a cleared pointer.
+
+A link-domain reset alone clears the link side of every Gray count, which then reads zero until its four stages and output register have refilled, while the sample domain's ready indicator is seen again after two cycles. The merge unit therefore holds the read side cleared for five cycles after its reset, so that the keys and the time-marker boundary are taken from the real watermarks.
 
 The minimum lengths in the interface manual cover the reset synchronizer (2 cycles) and the reset recovery of the flip-flops, with margin. The stretch of 32 cycles covers the other domains' synchronizers and the hclk handshakes, which need at most 3 hclk cycles = 60 ns to see a change, against 256 ns.
 
@@ -360,13 +364,17 @@ The outline is a 2:1 rectangle with the long edge to the south, sized for 62% st
    * - head buffers, merge, coincidence
      - the north band, about 600 um high, centred
    * - event SRAMs
-     - north-east corner, side by side, flush with the north edge, MX with pins facing south
+     - north-east corner, side by side, flush with the north edge, with pins facing south. The macro has its pins on its lower edge when unturned, so the event SRAMs are R0. A mirrored (MX) event SRAM would face its pins into the die edge, and its wires would have to cross it, where only Metal5 runs
    * - formatter and link registers
      - east end of the north band, below the event SRAMs, pins on the east edge
    * - ``ahb_regs``
      - north band, west of centre, below the AHB pins
 
-Macros that face each other's pins stand at least 40 um apart, with soft blockages only in those spacings. Each region has a target density, none above 70% at the start. The grid uses Metal1 rails, horizontal Metal5 straps that cross the SRAMs' Metal4 bars, vertical TopMetal1 and horizontal TopMetal2. Signals route on Metal1 to Metal5, and only Metal5 passes over a macro. The block's supply pins are its TopMetal2 straps, and the static IR drop is computed with the grid fed only at their east and west ends, within 3% of the supply on each rail.
+Macros that face each other's pins stand at least 40 um apart, with soft blockages in those spacings. The stacks close most of the edge between the bands, so every wire between the channel band and the north band passes beside them. The gaps between the stacks, and a 30 um square beside each stack corner, therefore carry soft blockages and hold only repair buffers. With logic in the gaps, global routing overflowed by 66,565 tracks at five channels. The SRAM read capture registers stand in strips of five rows along their SRAM's pins, and the ``adc_port`` registers in strips of four rows along the south edge.
+
+Cells belong to a channel's fence when every register that they drive lies in that channel's sample domain. The channel's link-domain registers, and logic that feeds two channels or the top, are placed freely. The event buffer and formatter are held in a band 120 um deep under the event SRAMs.
+
+Each region has a target density, none above 70% at the start. The grid uses Metal1 rails, horizontal Metal5 straps that cross the SRAMs' Metal4 bars, vertical TopMetal1 and horizontal TopMetal2. Signals route on Metal1 to Metal5, and only Metal5 passes over a macro. The block's supply pins are its TopMetal2 straps, and the static IR drop is computed with the grid fed only at their east and west ends, within 3% of the supply on each rail.
 
 Test
 ----

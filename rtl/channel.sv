@@ -55,6 +55,7 @@ module channel
   logic [2:0]         phase;
   logic               strobe;
   logic               filter_restart;
+  logic               settings_waiting;
   logic [6:0]         step;
   logic               sum_valid;
   logic [34:0]        sum_low;
@@ -151,12 +152,22 @@ module channel
     .restored(restored)
   );
 
-  assign filter_restart = flushing || settings_restart;
+  // New settings restart the energy filter on the next strobe, so that its phase steps line up
+  // with the decimation phase, which keeps running.
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      settings_waiting <= 1'b0;
+    end else begin
+      settings_waiting <= !flushing && !strobe && (settings_waiting || settings_restart);
+    end
+  end
+
+  assign filter_restart = flushing || (strobe && (settings_waiting || settings_restart));
 
   decimator u_decimator (
     .clk(clk_smp),
     .rst_n(rst_smp_n),
-    .restart(filter_restart),
+    .restart(flushing),
     .restored(restored),
     .decimated(decimated),
     .phase(phase),

@@ -40,8 +40,20 @@ module coincidence_unit
   logic                accept_ready;
   logic                accept_next;
   record_t             held_marker;
+  logic                event_full;
+  logic                end_carry;
+  logic                end_pending;
+
+  // counters
+  logic                accepted_step;
+  logic                rejected_step;
+  logic                truncated_step;
+  logic                accepted_full;
+  logic                rejected_full;
+  logic                truncated_full;
 
   // decisions of the pop cycle
+  logic                judged;
   logic                open_event;
   logic                join_event;
   logic                truncate;
@@ -70,12 +82,15 @@ module coincidence_unit
     held_marker.coarse = {marker_boundary[0], 31'd0};
   end
 
-  // pop-cycle decisions
-  assign open_event = winner_valid && !window_open && winner_head && !buffer_full;
-  assign write_marker = winner_valid && winner_marker && !buffer_full && (!window_open || winner_below_end);
-  assign close_event = winner_valid && window_open && !winner_below_end;
-  assign truncate = winner_valid && window_open && winner_below_end && winner_head && event_hits == 8'(EVENT_LIMIT);
-  assign join_event = winner_valid && window_open && winner_below_end && winner_head && !truncate && !buffer_full;
+  // Pop-cycle decisions. The window end is formed in two halves, and when the lower half carries,
+  // the upper half is completed a cycle after the opening. The winner that was selected against the
+  // unfinished end is then passed over, and the merge selects again.
+  assign judged = winner_valid && !end_pending;
+  assign open_event = judged && !window_open && winner_head && !buffer_full;
+  assign write_marker = judged && winner_marker && !buffer_full && (!window_open || winner_below_end);
+  assign close_event = judged && window_open && !winner_below_end;
+  assign truncate = judged && window_open && winner_below_end && winner_head && event_full;
+  assign join_event = judged && window_open && winner_below_end && winner_head && !truncate && !buffer_full;
   assign accept = close_event && accept_ready;
   assign reject = close_event && !accept_ready;
 
@@ -97,28 +112,36 @@ module coincidence_unit
     if (!rst_link_n) begin
       window_open <= 1'b0;
       window_end <= '0;
+      end_carry <= 1'b0;
+      end_pending <= 1'b0;
       pattern <= '0;
       event_hits <= '0;
+      event_full <= 1'b0;
       marker_held <= 1'b0;
       marker_boundary <= '0;
       accept_ready <= 1'b0;
       window_length <= 10'd1;
-      events_accepted <= '0;
-      events_rejected <= '0;
-      records_truncated <= '0;
     end else begin
       accept_ready <= accept_next;
       // registered to keep the settings mux off the window-end adder
       window_length <= window == '0 ? 10'd1 : window;
+      end_pending <= end_carry;
+      if (open_event && !clear) begin
+        {end_carry, window_end[15:0]} <= {1'b0, winner_record.coarse[15:0]} + 17'(window_length);
+        window_end[31:16] <= winner_record.coarse[31:16];
+      end else if (end_carry) begin
+        end_carry <= 1'b0;
+        window_end[31:16] <= window_end[31:16] + 16'd1;
+      end
       if (clear || close_event) begin
         window_open <= 1'b0;
         pattern <= '0;
         event_hits <= '0;
+        event_full <= 1'b0;
         marker_held <= 1'b0;
       end else begin
         if (open_event) begin
           window_open <= 1'b1;
-          window_end <= winner_record.coarse + 32'(window_length);
           pattern <= winner_channel;
           event_hits <= 8'd1;
         end
@@ -127,21 +150,51 @@ module coincidence_unit
         end
         if (join_event) begin
           event_hits <= event_hits + 8'd1;
+          event_full <= event_hits == 8'(EVENT_LIMIT - 1);
         end
         if (write_marker && window_open) begin
           marker_held <= 1'b1;
           marker_boundary <= {winner_record.energy, winner_record.coarse[31]};
         end
       end
-      if (accept) begin
-        events_accepted <= events_accepted + 32'd1;
+    end
+  end
+
+  // Counters in halves of 16 bits, a cycle behind the decisions. The upper half steps when the
+  // lower half is all ones, which is known a cycle ahead.
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      accepted_step <= 1'b0;
+      rejected_step <= 1'b0;
+      truncated_step <= 1'b0;
+      accepted_full <= 1'b0;
+      rejected_full <= 1'b0;
+      truncated_full <= 1'b0;
+      events_accepted <= '0;
+      events_rejected <= '0;
+      records_truncated <= '0;
+    end else begin
+      accepted_step <= accept;
+      rejected_step <= reject;
+      truncated_step <= truncate;
+
+      events_accepted[15:0] <= events_accepted[15:0] + 16'(accepted_step);
+      if (accepted_step && accepted_full) begin
+        events_accepted[31:16] <= events_accepted[31:16] + 16'd1;
       end
-      if (reject) begin
-        events_rejected <= events_rejected + 32'd1;
+      accepted_full <= accepted_step ? (events_accepted[15:0] == 16'hFFFE) : (events_accepted[15:0] == 16'hFFFF);
+
+      events_rejected[15:0] <= events_rejected[15:0] + 16'(rejected_step);
+      if (rejected_step && rejected_full) begin
+        events_rejected[31:16] <= events_rejected[31:16] + 16'd1;
       end
-      if (truncate) begin
-        records_truncated <= records_truncated + 32'd1;
+      rejected_full <= rejected_step ? (events_rejected[15:0] == 16'hFFFE) : (events_rejected[15:0] == 16'hFFFF);
+
+      records_truncated[15:0] <= records_truncated[15:0] + 16'(truncated_step);
+      if (truncated_step && truncated_full) begin
+        records_truncated[31:16] <= records_truncated[31:16] + 16'd1;
       end
+      truncated_full <= truncated_step ? (records_truncated[15:0] == 16'hFFFE) : (records_truncated[15:0] == 16'hFFFF);
     end
   end
 

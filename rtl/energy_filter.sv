@@ -17,38 +17,46 @@ module energy_filter (
 );
 
   logic               line_clk;
-  logic signed [18:0] line [64];
+  logic signed [18:0] line [63];
+  logic signed [18:0] recent [64];
   logic [6:0]         filled;
   logic [5:0]         tap_index;
-  logic signed [18:0] tap;
-  logic [20:0]        tap_wide;
-  logic [11:0]        difference_low;
-  logic signed [9:0]  difference_high;
-  logic [34:0]        difference;
-  logic [10:0]        product_0;
-  logic [18:0]        product_1;
-  logic signed [17:0] product_2;
-  logic signed [17:0] product_3;
-  logic [18:0]        partial_low;
-  logic signed [17:0] partial_high;
-  logic [34:0]        partial_shifted;
-  logic [17:0]        ramp_low;
-  logic               ramp_carry;
-  logic [16:0]        ramp_high;
-  logic [17:0]        scaled_low;
-  logic               scaled_carry;
-  logic [16:0]        scaled_high;
-  logic [17:0]        corrected_low;
-  logic               corrected_carry;
-  logic [16:0]        corrected_high;
-  logic [17:0]        trapezoid_low;
-  logic               trapezoid_carry;
-  logic [16:0]        trapezoid_high;
-  logic [17:0]        trapezoid_shown;
+  logic signed [18:0] tap_read;
+  logic [20:0]        tap_addend;
+  logic               tap_borrow;
+  logic               taps_start;
+  logic [6:0]         taps_part [3];
+  logic [1:0]         taps_carry;
+  logic [20:0]        taps;
+  logic [20:0]        decimated_wide;
+  logic               difference_carry;
+  logic [20:0]        difference;
+  logic [42:0]        difference_wide;
+  logic [3:0]         pole_zero_digit;
+  logic [42:0]        row [4];
+  logic [42:0]        product_sum;
+  logic [42:0]        product_carry;
+  logic               product_low_carry;
+  logic [34:0]        ramp_sum;
+  logic [34:0]        ramp_carry;
+  logic [34:0]        trapezoid_sum;
+  logic [34:0]        trapezoid_carry;
+  logic [42:0]        level_sum [4];
+  logic [42:0]        level_carry [4];
+  logic [42:0]        merge_sum [4];
+  logic [42:0]        merge_carry [4];
+  logic [26:0]        trapezoid_part;
+  logic               trapezoid_part_carry;
+  logic [7:0]         trapezoid_top;
   logic [6:0]         pending_step;
   logic               pending;
   logic [6:0]         trapezoid_step;
   logic               trapezoid_ready;
+
+  // three-input carry-save step, sums modulo 2^43
+  function automatic logic [42:0] carry_of(input logic [42:0] a, input logic [42:0] b, input logic [42:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // decimated delay line, one shift per strobe
   clock_gate u_line_gate (
@@ -60,12 +68,12 @@ module energy_filter (
 
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 64; i++) begin
+      for (int i = 0; i < 63; i++) begin
         line[i] <= '0;
       end
     end else begin
       line[0] <= decimated;
-      for (int i = 1; i < 64; i++) begin
+      for (int i = 1; i < 63; i++) begin
         line[i] <= line[i-1];
       end
     end
@@ -87,11 +95,24 @@ module energy_filter (
     end
   end
 
-  // one tap mux, shared by the three delays in phases 0 to 2
+  // The taps of d[j] are read in the step before v[j] arrives, from the decimated sample and the
+  // line, so that only v[j] is left to add when it comes.
+  always_comb begin
+    recent[0] = decimated;
+    for (int i = 1; i < 64; i++) begin
+      recent[i] = line[i-1];
+    end
+  end
+
+  assign tap_read = (7'(tap_index) <= filled) ? recent[tap_index] : '0;
+
+  // each tap is loaded as the addend of the next phase, negated for v[j-k] and v[j-l]
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_index <= '0;
-      tap <= '0;
+      tap_addend <= '0;
+      tap_borrow <= 1'b0;
+      taps_start <= 1'b0;
     end else begin
       case (phase)
         3'd0: tap_index <= tap_length;
@@ -99,97 +120,174 @@ module energy_filter (
         3'd7: tap_index <= tap_rise;
         default: tap_index <= tap_index;
       endcase
-      if (7'(tap_index) < filled) begin
-        tap <= line[tap_index];
-      end else begin
-        tap <= '0;
-      end
+      case (phase)
+        3'd0, 3'd1: tap_addend <= ~21'(tap_read);
+        3'd2: tap_addend <= 21'(tap_read);
+        default: tap_addend <= '0;
+      endcase
+      tap_borrow <= (phase == 3'd0) || (phase == 3'd1);
+      taps_start <= phase == 3'd0;
     end
   end
 
-  // d = v[j] - v[j-k] - v[j-l] + v[j-k-l], carry-save in phases 0 to 3, resolved in phase 4
-  assign tap_wide = 21'(tap);
+  // -v[j-k] - v[j-l] + v[j-k-l] in phases 1 to 3, in 7-bit parts with the carries resolved in phases 4 and 5
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        taps_part[i] <= '0;
+      end
+      taps_carry <= '0;
+    end else if (restart) begin
+      for (int i = 0; i < 3; i++) begin
+        taps_part[i] <= '0;
+      end
+      taps_carry <= '0;
+    end else if (phase >= 3'd1 && phase <= 3'd5) begin
+      {taps_carry[0], taps_part[0]} <= (taps_start ? 8'd0 : {1'b0, taps_part[0]}) + {1'b0, tap_addend[6:0]} + 8'(tap_borrow);
+      {taps_carry[1], taps_part[1]} <= (taps_start ? 8'd0 : {1'b0, taps_part[1]}) + {1'b0, tap_addend[13:7]} + 8'(taps_carry[0] && !taps_start);
+      taps_part[2] <= (taps_start ? 7'd0 : taps_part[2]) + tap_addend[20:14] + 7'(taps_carry[1] && !taps_start);
+    end
+  end
+
+  assign taps = {taps_part[2], taps_part[1], taps_part[0]};
+
+  // d = v[j] + taps in phases 0 and 1, low part first
+  assign decimated_wide = 21'(decimated);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_low <= '0;
-      difference_high <= '0;
+      difference_carry <= 1'b0;
+      difference <= '0;
+    end else if (restart) begin
+      difference_carry <= 1'b0;
+      difference <= '0;
+    end else if (phase == 3'd0) begin
+      {difference_carry, difference[10:0]} <= {1'b0, decimated_wide[10:0]} + {1'b0, taps[10:0]};
+    end else if (phase == 3'd1) begin
+      difference[20:11] <= decimated_wide[20:11] + taps[20:11] + 10'(difference_carry);
+    end
+  end
+
+  // M x d in carry-save form, four bits of M a phase from the top, in phases 2 to 5. The digit is
+  // taken a phase ahead, and the product is cleared in phase 7 so that phase 2 starts from zero.
+  assign difference_wide = 43'($signed(difference));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pole_zero_digit <= '0;
     end else begin
       case (phase)
-        3'd0: begin
-          difference_low <= {1'b0, decimated[10:0]};
-          difference_high <= 10'($signed(decimated[18:11]));
-        end
-        3'd1, 3'd2: begin
-          difference_low <= {1'b0, difference_low[10:0]} + {1'b0, ~tap_wide[10:0]} + 12'd1;
-          difference_high <= difference_high + $signed(~tap_wide[20:11]) + $signed(10'(difference_low[11]));
-        end
-        3'd3: begin
-          difference_low <= {1'b0, difference_low[10:0]} + {1'b0, tap_wide[10:0]};
-          difference_high <= difference_high + $signed(tap_wide[20:11]) + $signed(10'(difference_low[11]));
-        end
-        3'd4: begin
-          difference_low[11] <= 1'b0;
-          difference_high <= difference_high + $signed(10'(difference_low[11]));
-        end
+        3'd1: pole_zero_digit <= pole_zero[15:12];
+        3'd2: pole_zero_digit <= pole_zero[11:8];
+        3'd3: pole_zero_digit <= pole_zero[7:4];
+        3'd4: pole_zero_digit <= pole_zero[3:0];
+        default: pole_zero_digit <= '0;
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      row[b] = pole_zero_digit[b] ? difference_wide << b : '0;
+    end
+  end
+
+  // six operands to two in three levels
+  always_comb begin
+    level_sum[0] = (product_sum << 4) ^ (product_carry << 4) ^ row[0];
+    level_carry[0] = carry_of(product_sum << 4, product_carry << 4, row[0]);
+    level_sum[1] = row[1] ^ row[2] ^ row[3];
+    level_carry[1] = carry_of(row[1], row[2], row[3]);
+    level_sum[2] = level_sum[0] ^ level_carry[0] ^ level_sum[1];
+    level_carry[2] = carry_of(level_sum[0], level_carry[0], level_sum[1]);
+    level_sum[3] = level_sum[2] ^ level_carry[2] ^ level_carry[1];
+    level_carry[3] = carry_of(level_sum[2], level_carry[2], level_carry[1]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_sum <= '0;
+      product_carry <= '0;
+    end else if (restart) begin
+      product_sum <= '0;
+      product_carry <= '0;
+    end else if (phase >= 3'd2 && phase <= 3'd5) begin
+      product_sum <= level_sum[3];
+      product_carry <= level_carry[3];
+    end else if (phase == 3'd7) begin
+      product_sum <= '0;
+      product_carry <= '0;
+    end
+  end
+
+  // carry into bit 8 of M x d, which floor(M x d / 256) takes from the dropped low bytes
+  assign product_low_carry = product_sum[7:0] > ~product_carry[7:0];
+
+  // p += d in phase 2, and s += p + floor(M x d / 256) in phase 6, both kept in carry-save form.
+  // s only needs 35 bits because its higher bits never reach the output.
+  always_comb begin
+    merge_sum[0] = 43'(trapezoid_sum) ^ 43'(trapezoid_carry) ^ 43'(ramp_sum);
+    merge_carry[0] = carry_of(43'(trapezoid_sum), 43'(trapezoid_carry), 43'(ramp_sum));
+    merge_sum[1] = 43'(ramp_carry) ^ (product_sum >> 8) ^ (product_carry >> 8);
+    merge_carry[1] = carry_of(43'(ramp_carry), product_sum >> 8, product_carry >> 8);
+    merge_sum[2] = merge_sum[0] ^ merge_carry[0] ^ merge_sum[1];
+    merge_carry[2] = carry_of(merge_sum[0], merge_carry[0], merge_sum[1]);
+    merge_sum[3] = merge_sum[2] ^ merge_carry[2] ^ merge_carry[1];
+    merge_carry[3] = carry_of(merge_sum[2], merge_carry[2], merge_carry[1]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ramp_sum <= '0;
+      ramp_carry <= '0;
+      trapezoid_sum <= '0;
+      trapezoid_carry <= '0;
+    end else if (restart) begin
+      ramp_sum <= '0;
+      ramp_carry <= '0;
+      trapezoid_sum <= '0;
+      trapezoid_carry <= '0;
+    end else if (phase == 3'd2) begin
+      ramp_sum <= ramp_sum ^ ramp_carry ^ difference_wide[34:0];
+      ramp_carry <= 35'(carry_of(43'(ramp_sum), 43'(ramp_carry), difference_wide));
+    end else if (phase == 3'd6) begin
+      trapezoid_sum <= merge_sum[3][34:0];
+      trapezoid_carry <= {merge_carry[3][34:1], product_low_carry};
+    end
+  end
+
+  // s resolved in 9-bit parts in phases 7, 0 and 1, and shown whole in phase 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trapezoid_part <= '0;
+      trapezoid_part_carry <= 1'b0;
+    end else if (restart) begin
+      trapezoid_part <= '0;
+      trapezoid_part_carry <= 1'b0;
+    end else begin
+      case (phase)
+        3'd7: {trapezoid_part_carry, trapezoid_part[8:0]} <= {1'b0, trapezoid_sum[8:0]} + {1'b0, trapezoid_carry[8:0]};
+        3'd0: {trapezoid_part_carry, trapezoid_part[17:9]} <= {1'b0, trapezoid_sum[17:9]} + {1'b0, trapezoid_carry[17:9]}
+                                                              + 10'(trapezoid_part_carry);
+        3'd1: {trapezoid_part_carry, trapezoid_part[26:18]} <= {1'b0, trapezoid_sum[26:18]} + {1'b0, trapezoid_carry[26:18]}
+                                                               + 10'(trapezoid_part_carry);
         default: begin
         end
       endcase
     end
   end
 
-  assign difference = {{14{difference_high[9]}}, difference_high, difference_low[10:0]};
+  assign trapezoid_top = trapezoid_sum[34:27] + trapezoid_carry[34:27] + 8'(trapezoid_part_carry);
 
-  // floor(d x M / 256) from four partial products of the halves of d and M
-  assign partial_shifted = {{6{partial_high[17]}}, partial_high, product_2[7:0], 3'd0};
-
-  // Sums of 35 bits take two phases each, low half first with the carry registered. s only
-  // needs 35 bits because its higher bits never reach the output.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_0 <= '0;
-      product_1 <= '0;
-      product_2 <= '0;
-      product_3 <= '0;
-      partial_low <= '0;
-      partial_high <= '0;
-      ramp_low <= '0;
-      ramp_carry <= 1'b0;
-      ramp_high <= '0;
-      scaled_low <= '0;
-      scaled_carry <= 1'b0;
-      scaled_high <= '0;
-      corrected_low <= '0;
-      corrected_carry <= 1'b0;
-      corrected_high <= '0;
-      trapezoid_low <= '0;
-      trapezoid_carry <= 1'b0;
-      trapezoid_high <= '0;
-      trapezoid_shown <= '0;
+      sum_low <= '0;
       pending_step <= '0;
       pending <= 1'b0;
       trapezoid_step <= '0;
       trapezoid_ready <= 1'b0;
     end else if (restart) begin
-      product_0 <= '0;
-      product_1 <= '0;
-      product_2 <= '0;
-      product_3 <= '0;
-      partial_low <= '0;
-      partial_high <= '0;
-      ramp_low <= '0;
-      ramp_carry <= 1'b0;
-      ramp_high <= '0;
-      scaled_low <= '0;
-      scaled_carry <= 1'b0;
-      scaled_high <= '0;
-      corrected_low <= '0;
-      corrected_carry <= 1'b0;
-      corrected_high <= '0;
-      trapezoid_low <= '0;
-      trapezoid_carry <= 1'b0;
-      trapezoid_high <= '0;
-      trapezoid_shown <= '0;
+      sum_low <= '0;
       pending_step <= '0;
       pending <= 1'b0;
       trapezoid_step <= '0;
@@ -200,46 +298,17 @@ module energy_filter (
         pending_step <= step;
         pending <= 1'b1;
       end
-      case (phase)
-        3'd5: begin
-          product_0 <= 11'((19'(difference_low[10:0]) * 19'(pole_zero[7:0])) >> 8);
-          product_1 <= 19'(difference_low[10:0]) * 19'(pole_zero[15:8]);
-          product_2 <= difference_high * $signed({1'b0, pole_zero[7:0]});
-          product_3 <= difference_high * $signed({1'b0, pole_zero[15:8]});
-          {ramp_carry, ramp_low} <= 19'(ramp_low) + 19'(difference[17:0]);
-        end
-        3'd6: begin
-          ramp_high <= ramp_high + difference[34:18] + 17'(ramp_carry);
-          partial_low <= product_1 + 19'(product_0);
-          partial_high <= product_3 + 18'($signed(product_2[17:8]));
-        end
-        3'd7: begin
-          {scaled_carry, scaled_low} <= 19'(partial_low[17:0]) + 19'(partial_shifted[17:0]);
-        end
-        3'd0: begin
-          scaled_high <= 17'(partial_low[18]) + partial_shifted[34:18] + 17'(scaled_carry);
-          {corrected_carry, corrected_low} <= 19'(ramp_low) + 19'(scaled_low);
-        end
-        3'd1: begin
-          corrected_high <= ramp_high + scaled_high + 17'(corrected_carry);
-          {trapezoid_carry, trapezoid_low} <= 19'(trapezoid_low) + 19'(corrected_low);
-        end
-        3'd2: begin
-          trapezoid_high <= trapezoid_high + corrected_high + 17'(trapezoid_carry);
-          trapezoid_shown <= trapezoid_low;
-          trapezoid_step <= pending_step;
-          trapezoid_ready <= pending;
-          pending <= 1'b0;
-        end
-        default: begin
-        end
-      endcase
+      if (phase == 3'd2) begin
+        sum_low <= {trapezoid_top[7:0], trapezoid_part};
+        trapezoid_step <= pending_step;
+        trapezoid_ready <= pending;
+        pending <= 1'b0;
+      end
     end
   end
 
   // s of a step is complete at the phase 2 edge after the next strobe
   assign sum_valid = trapezoid_ready;
-  assign sum_low = {trapezoid_high, trapezoid_shown};
   assign sum_step = trapezoid_step;
 
 endmodule

@@ -14,7 +14,12 @@ module fast_trigger (
 
   logic [14:0]        history [7];
   logic [14:0]        gap_sample;
-  logic signed [15:0] difference;
+  logic [16:0]        sample_wide;
+  logic [16:0]        gap_negated;
+  logic [16:0]        threshold_negated;
+  logic [16:0]        margin_sum;
+  logic [16:0]        margin_carry;
+  logic               margin_negative;
   logic               above;
   logic [7:0]         holdoff_count;
   logic               fire_next;
@@ -42,14 +47,22 @@ module fast_trigger (
     end
   end
 
-  // stage 1 difference, stage 2 compare
+  // Stage 1 holds x[n] - x[n-G] - THRESHOLD in carry-save form, and stage 2 takes its sign. The
+  // margin lies between -65534 and 32767, so 17 bits hold it.
+  assign sample_wide = 17'(sample);
+  assign gap_negated = ~17'(gap_sample);
+  assign threshold_negated = ~17'(threshold);
+  assign margin_negative = 1'((margin_sum + margin_carry + 17'd2) >> 16);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference <= '0;
+      margin_sum <= '0;
+      margin_carry <= '0;
       above <= 1'b0;
     end else begin
-      difference <= $signed({1'b0, sample}) - $signed({1'b0, gap_sample});
-      above <= difference >= $signed({1'b0, threshold});
+      margin_sum <= sample_wide ^ gap_negated ^ threshold_negated;
+      margin_carry <= ((sample_wide & gap_negated) | (sample_wide & threshold_negated) | (gap_negated & threshold_negated)) << 1;
+      above <= !margin_negative;
     end
   end
 

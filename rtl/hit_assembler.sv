@@ -71,11 +71,18 @@ module hit_assembler
   logic [2:0]         base_delay_index [3];
   logic               base_write;
   logic [2:0]         base_index;
+  logic [34:0]        base_view;
+  logic [6:0]         target_view;
+  logic               view_ready;
+  logic [11:0]        low_part;
+  logic               low_carry;
   logic               rise_low_valid;
   logic [2:0]         rise_low_index;
-  logic [17:0]        rise_low;
-  logic               rise_carry;
-  logic [16:0]        rise_high;
+  logic [11:0]        rise_low;
+  logic [11:0]        middle_part [2];
+  logic               middle_carry [2];
+  logic [10:0]        top_part [2];
+  logic [22:0]        rise_high;
   logic               rise_valid;
   logic [2:0]         rise_index;
   logic signed [34:0] rise;
@@ -89,7 +96,15 @@ module hit_assembler
   logic        abort;
   logic        lost_pending;
   logic [3:0]  lost_increment;
+  logic [3:0]  lost_added;
+  logic [15:0] lost_low;
+  logic        lost_carry;
   logic        loss;
+  logic        commit_counted;
+  logic        pileup_counted;
+  logic        hits_full;
+  logic        records_full;
+  logic        pileups_full;
 
   assign head_index = head[2:0];
   assign tail_index = tail[2:0];
@@ -104,8 +119,7 @@ module hit_assembler
   assign target = step + 7'd1 + 7'(step_ending) + 7'(energy_offset);
 
   assign timing_write = cfd_valid && cfd_result_tag && (timing_pointer != tail);
-  assign measure = sum_valid && (energy_pointer != tail)
-                && (entry_target[energy_index] == sum_step);
+  assign measure = sum_valid && view_ready && (target_view == sum_step);
 
   // s is at step j_t - 2 four cycles after the trigger, because a step that ends with the trigger completes that sum three edges later
   // the energy is the rise of s from there, so offsets left in s by earlier pulses cancel
@@ -127,26 +141,51 @@ module hit_assembler
     end
   end
 
-  // rise of s in two halves, the borrow registered between them
+  // The target and base of the entry at the energy pointer are read a cycle ahead. Both were written
+  // at least two steps before its sum can match. The copies are stale for a cycle after the pointer
+  // moves or the entry is taken in, so no match is looked for then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      target_view <= '0;
+      base_view <= '0;
+      view_ready <= 1'b0;
+    end else begin
+      target_view <= entry_target[energy_index];
+      base_view <= entry_base[energy_index];
+      view_ready <= (energy_pointer != tail) && !measure && !flushing;
+    end
+  end
+
+  // Rise of s in three parts, each upper part formed for both carries from the copies in every
+  // cycle, and the parts of the match cycle chosen by the registered carries in the next.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_part <= '0;
+      low_carry <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        middle_part[i] <= '0;
+        middle_carry[i] <= 1'b0;
+        top_part[i] <= '0;
+      end
       rise_low_valid <= 1'b0;
       rise_low_index <= '0;
       rise_low <= '0;
-      rise_carry <= 1'b0;
       rise_high <= '0;
       rise_valid <= 1'b0;
       rise_index <= '0;
     end else begin
+      {low_carry, low_part} <= {1'b0, sum_low[11:0]} + {1'b0, ~base_view[11:0]} + 13'd1;
+      {middle_carry[0], middle_part[0]} <= {1'b0, sum_low[23:12]} + {1'b0, ~base_view[23:12]};
+      {middle_carry[1], middle_part[1]} <= {1'b0, sum_low[23:12]} + {1'b0, ~base_view[23:12]} + 13'd1;
+      top_part[0] <= sum_low[34:24] + ~base_view[34:24];
+      top_part[1] <= sum_low[34:24] + ~base_view[34:24] + 11'd1;
       rise_low_valid <= measure && !flushing;
+      rise_low_index <= energy_index;
       rise_valid <= rise_low_valid && !flushing;
       rise_index <= rise_low_index;
-      if (measure) begin
-        rise_low_index <= energy_index;
-        {rise_carry, rise_low} <= {1'b0, sum_low[17:0]} + {1'b0, ~entry_base[energy_index][17:0]} + 19'd1;
-      end
       if (rise_low_valid) begin
-        rise_high <= sum_low[34:18] + ~entry_base[rise_low_index][34:18] + 17'(rise_carry);
+        rise_low <= low_part;
+        rise_high <= {top_part[middle_carry[low_carry]], middle_part[low_carry]};
       end
     end
   end
@@ -298,22 +337,60 @@ module hit_assembler
     end
   end
 
-  // counters and drained
+  // Counters in halves of 16 bits. A count of one steps the upper half when the lower half is all
+  // ones, which is known a cycle ahead, and the lost count carries into its upper half a cycle late
+  // while its lower half is shown a cycle late too, so that a read never sees half a carry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      commit_counted <= 1'b0;
+      pileup_counted <= 1'b0;
+      hits_full <= 1'b0;
+      records_full <= 1'b0;
+      pileups_full <= 1'b0;
+      lost_added <= '0;
+      lost_low <= '0;
+      lost_carry <= 1'b0;
       status.hits <= '0;
       status.records <= '0;
       status.lost <= '0;
       status.pileups <= '0;
       status.drained <= 1'b1;
     end else begin
-      status.hits <= status.hits + 32'(fire);
-      status.records <= status.records + 32'(write_commit);
-      status.lost <= status.lost + 32'(lost_increment);
-      status.pileups <= status.pileups + 32'(write_commit && record.pileup);
+      commit_counted <= write_commit;
+      pileup_counted <= write_commit && record.pileup;
+
+      status.hits[15:0] <= status.hits[15:0] + 16'(fire);
+      if (fire && hits_full) begin
+        status.hits[31:16] <= status.hits[31:16] + 16'd1;
+      end
+      hits_full <= fire ? (status.hits[15:0] == 16'hFFFE) : (status.hits[15:0] == 16'hFFFF);
+
+      status.records[15:0] <= status.records[15:0] + 16'(commit_counted);
+      if (commit_counted && records_full) begin
+        status.records[31:16] <= status.records[31:16] + 16'd1;
+      end
+      records_full <= commit_counted ? (status.records[15:0] == 16'hFFFE) : (status.records[15:0] == 16'hFFFF);
+
+      status.pileups[15:0] <= status.pileups[15:0] + 16'(pileup_counted);
+      if (pileup_counted && pileups_full) begin
+        status.pileups[31:16] <= status.pileups[31:16] + 16'd1;
+      end
+      pileups_full <= pileup_counted ? (status.pileups[15:0] == 16'hFFFE) : (status.pileups[15:0] == 16'hFFFF);
+
+      lost_added <= lost_increment;
+      {lost_carry, lost_low} <= {1'b0, lost_low} + 17'(lost_added);
+      status.lost[15:0] <= lost_low;
+      status.lost[31:16] <= status.lost[31:16] + 16'(lost_carry);
+
       status.drained <= !enable && !fire && (count == '0) && !writing;
     end
   end
+
+  // the measured entry's base was written well before its copy was taken
+  base_ahead : assert property (
+    @(posedge clk) disable iff (!rst_n || flushing)
+    measure |-> !$past(base_write && base_index == energy_index)
+  );
 
   // every record leaves within the latency limit of its coarse sample
   // sample_time is one behind the counter, hence the strict compare

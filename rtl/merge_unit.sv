@@ -30,6 +30,7 @@ module merge_unit
 
   localparam int SOURCES = CHANNELS + 1;
   localparam int FLUSH_WAIT = 6;
+  localparam int COUNTS_WAIT = GRAY_STAGES + 1;
 
   typedef enum logic [1:0] {
     RUN,
@@ -46,6 +47,7 @@ module merge_unit
   logic [11:0]  flush_sum_next;
   logic [16:0]  flushed_low;
   logic         flushed_update;
+  logic [2:0]   counts_wait;
   logic         merging;
 
   // head buffers
@@ -116,6 +118,17 @@ module merge_unit
     end
   end
 
+  // After a reset of this domain alone, the crossed watermarks and write pointers read zero until
+  // their Gray stages have refilled, while the sample-domain ready indicator is back after two
+  // cycles. The clear is held until the counts are real, so the marker source starts from them.
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      counts_wait <= 3'(COUNTS_WAIT);
+    end else if (counts_wait != '0) begin
+      counts_wait <= counts_wait - 3'd1;
+    end
+  end
+
   // the held write pointers cross within the settle time, so the sum is taken on its last cycle
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
@@ -133,7 +146,7 @@ module merge_unit
       end
       flush_sum <= flush_sum_next;
       flush_acknowledge <= flush_state_next == ACKNOWLEDGE;
-      read_clear <= !sample_ready || flush_state_next == ACKNOWLEDGE;
+      read_clear <= !sample_ready || counts_wait != '0 || flush_state_next == ACKNOWLEDGE;
     end
   end
 
