@@ -38,4 +38,13 @@ set_false_path -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_link hcl
 # the same, from the functional clocks to scan_clk
 set_false_path -from [get_clocks {clk_smp clk_link hclk}] -to [get_clocks scan_clk]
 
+# Shift drives and strobes every port on scan_clk. These delays come on top of the functional ones, so
+# that the repair also sees the ports' hold checks against the scan_clk trees.
+set shift_inputs [get_ports {adc_sample* link_ready ts_sync ahb_h*} -filter "direction == input"]
+set_input_delay -clock scan_clk -min 0.5 -add_delay $shift_inputs
+set_input_delay -clock scan_clk -max 20.0 -add_delay $shift_inputs
+set shift_outputs [get_ports {adc_* link_* ahb_hreadyout ahb_hresp ahb_hrdata*} -filter "direction == output"]
+set_output_delay -clock scan_clk -min 0.0 -add_delay $shift_outputs
+set_output_delay -clock scan_clk -max 20.0 -add_delay $shift_outputs
+
 source [file join $constraints crossings.sdc]

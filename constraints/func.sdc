@@ -22,3 +22,7 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 set_output_delay -clock scan_clk -max 20.0 [get_ports scan_out*]
 
 source [file join $constraints crossings.sdc]
+
+# Scan inputs reach only the scan data pins of the first flip-flop of each chain, which scan_en = 0
+# deselects in this mode, so their paths are cut.
+set_false_path -from [get_ports scan_in*]

@@ -1,9 +1,10 @@
-# Two groups of registers sit away from the middle of their clock window. The adc output registers
-# are moved up the sample tree, to the last net of their own polarity that the clock reaches by
-# port_clock_arrival, because the output budget leaves them 1.83 ns of insertion at most. The SRAM
-# read capture registers get one buffer of their own on the clock, because the read data arrives
-# 6.7 ns after the SRAM's clock and the capture may stand up to 0.4 ns late.
-set port_clock_arrival 1.55
+# Two groups of registers sit away from the middle of their clock window. The registers on the
+# sample-clock ports move together up the sample tree, to the last net of their own polarity that the
+# clock reaches by port_clock_arrival, because the output budget leaves them 1.83 ns of insertion and
+# the port registers of a clock must stay within 0.5 ns of their mean. The SRAM read capture
+# registers get one buffer of their own on the clock, because the read data arrives 6.7 ns after the
+# SRAM's clock and the capture may stand up to 0.4 ns late.
+set port_clock_arrival 1.45
 set block [ord::get_db_block]
 
 set port_pins [dict create]
@@ -14,11 +15,32 @@ foreach inst [$block getInsts] {
   if { $clock_pin == "NULL" || $clock_pin == "" || [$clock_pin getNet] == "NULL" } {
     continue
   }
-  if { [regexp {^g_channel\[([0-9]+)\]\.u_channel\.u_port\.adc_(offset|trigger)} $name -> channel] } {
-    dict lappend port_pins $channel $clock_pin
-  } elseif { [regexp {(u_event_buffer|u_fifo)\.read_capture} $name] } {
+  if { [regexp {(u_event_buffer|u_fifo)\.read_capture} $name] } {
     dict lappend capture_pins [[$clock_pin getNet] getId] $clock_pin
   }
+}
+
+# every register on a path from or to a sample-clock port, grouped by channel
+set port_ends [concat \
+  [get_fanout -flat -endpoints_only -from [get_ports {adc_sample* ts_sync}]] \
+  [get_fanin -flat -startpoints_only -to [get_ports {adc_offset* adc_trigger*}]]]
+set seen [dict create]
+foreach pin $port_ends {
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if { $inst == "NULL" || [dict exists $seen [$inst getId]] } {
+    continue
+  }
+  dict set seen [$inst getId] 1
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || $clock_pin == "" || [$clock_pin getNet] == "NULL" } {
+    continue
+  }
+  set group top
+  regexp {^g_channel\\?\[([0-9]+)\\?\]} [$inst getName] -> group
+  dict lappend port_pins $group $clock_pin
 }
 
 dict for {channel pins} $port_pins {
@@ -59,7 +81,7 @@ dict for {channel pins} $port_pins {
     }
   }
   if { $target eq "" } {
-    error "clock_shaping: no net of the sample tree early enough for the adc registers of channel $channel"
+    error "clock_shaping: no net of the sample tree early enough for the port registers of group $channel"
   }
   set names {}
   set x 0
@@ -75,9 +97,9 @@ dict for {channel pins} $port_pins {
   # the buffer stands among the registers, and the tree's inverter drives the wire to it
   set units [$block getDbUnitsPerMicron]
   set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $location \
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $names] -location $location \
     -buffer_name port_clock_$channel -net_name port_clock_$channel
-  puts "clock_shaping: adc registers of channel $channel moved to [$target getName] ([format %.3f $arrival] ns)"
+  puts "clock_shaping: [llength $pins] port registers of group $channel moved to [$target getName] ([format %.3f $arrival] ns)"
 }
 
 set late 0

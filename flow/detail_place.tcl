@@ -24,3 +24,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "detail_place: $adopted cells joined the fence they stand in"
+
+# each clock controller stands at its clock pin, so that its tree starts there
+foreach {prefix port} {u_clock_smp clk_smp u_clock_link clk_link u_clock_hclk hclk} {
+  set bterm [$block findBTerm $port]
+  if { $bterm == "NULL" } {
+    error "detail_place: no port $port"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set inset [expr { 15 * [$block getDbUnitsPerMicron] }]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset) }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [string match "$prefix.*" [$inst getName]] } {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "detail_place: $moved cells of $prefix moved to its clock pin"
+  if { $moved == 0 } {
+    error "detail_place: no cells found for $prefix"
+  }
+}

@@ -126,6 +126,7 @@ proc port_net { name } {
 
 # serpentine order over horizontal strips, cut into equal chains
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set test_mode_net [port_net test_mode]
 set strip [expr { round($strip_height * [$block getDbUnitsPerMicron]) }]
 set map_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
@@ -140,6 +141,35 @@ foreach domain [lsort [dict keys $domains]] {
     lappend placed [list $row $key $inst]
   }
   set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $entry 2 }]
+
+  # A synchronizer stage may feed only its next stage, so the later stages of each synchronizer
+  # follow its earliest scanned stage in pipeline order, and its scan path joins the same flip-flops.
+  set stages [dict create]
+  foreach inst $ordered {
+    if { [regexp {^(.*)\.stage\[([0-9]+)\](\[[0-9]+\])?\$} [string map {\\ {}} [$inst getName]] -> prefix stage bit] } {
+      dict lappend stages "$prefix$bit" [list $stage $inst]
+    }
+  }
+  set follow [dict create]
+  set later [dict create]
+  dict for {key entries} $stages {
+    set entries [lsort -integer -index 0 $entries]
+    dict set follow [[lindex $entries 0 1] getId] [lmap entry [lrange $entries 1 end] { lindex $entry 1 }]
+    foreach entry [lrange $entries 1 end] {
+      dict set later [[lindex $entry 1] getId] 1
+    }
+  }
+  set chained {}
+  foreach inst $ordered {
+    if { [dict exists $later [$inst getId]] } {
+      continue
+    }
+    lappend chained $inst
+    if { [dict exists $follow [$inst getId]] } {
+      lappend chained {*}[dict get $follow [$inst getId]]
+    }
+  }
+  set ordered $chained
   set count [dict get $chains_of $domain]
   set length [llength $ordered]
   for { set part 0 } { $part < $count } { incr part } {
@@ -177,10 +207,17 @@ foreach domain [lsort [dict keys $domains]] {
     set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
     [$gate findITerm A] connect $test_mode_net
     [$gate findITerm B] connect [net_of [$previous findITerm Q] scan_q_[$previous getId]]
-    [$gate findITerm X] connect $out_net
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $gated_net
     lassign [$previous getLocation] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    # the port gets a buffer of its own, as every switching port does
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $out_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 
     puts "scan_stitch: chain $chain $domain [llength $members] flip-flops"
     incr chain
