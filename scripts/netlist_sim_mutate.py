@@ -43,31 +43,11 @@ def find_cell(text, name):
 
 
 def third_pulse(text):
-    # the sample controller's term for the second pulse is double_pulse && step == 2; with its
-    # step[1] input tied high it also holds in step 0, so a double capture gives three pulses
-    step = r"\u_clock_smp.step[1]"
-    every = list(cells(text))
-
-    # a placed netlist may have buffers on the way, so each input is followed back through them
-    buffered = {cell[4]["X"]: cell[4]["A"] for cell in every
-                if cell[2].startswith("sg13g2_buf_") and "X" in cell[4] and "A" in cell[4]}
-
-    def source(net):
-        while net in buffered:
-            net = buffered[net]
-        return net
-
-    found = []
-    for cell in every:
-        if cell[2].startswith("sg13g2_nand3"):
-            sources = {pin: source(net) for pin, net in cell[4].items() if pin != "Y"}
-            if step in sources.values() and "test_occ_double" in sources.values():
-                found.append((cell, [pin for pin, net in sources.items() if net == step][0]))
-    if len(found) != 1:
-        fail(f"{len(found)} gates take u_clock_smp.step[1] and test_occ_double, expected one")
-    cell, pin = found[0]
-    print(f"{cell[3]} ({cell[2]}): pin {pin} tied high, was {cell[4][pin]}")
-    return set_pin(text, cell, pin, "1'b1")
+    # the sample controller's functional gate held open: a capture then passes every clock edge,
+    # a third pulse among them, whatever shape synthesis gave the sequencer
+    cell = find_cell(text, "u_clock_smp.u_functional_gate.u_cell")
+    print(f"{cell[3]} ({cell[2]}): pin GATE tied high, was {cell[4].get('GATE')}")
+    return set_pin(text, cell, "GATE", "1'b1")
 
 
 def tie_reset(text, register):
