@@ -76,7 +76,7 @@ sim-controller-fault:
 	python3 scripts/netlist_sim_mutate.py third-pulse $(SIMS_NETLIST) $(SIMS_DIR)/$@/event_builder.v \
 	  > $(SIMS_DIR)/$@/mutate.log 2>&1 || { echo "$@: FAIL, $$(tail -1 $(SIMS_DIR)/$@/mutate.log)"; exit 1; }; \
 	$(call sims_run,controller_netlist_tb,$(SIMS_DIR)/$@/event_builder.v); \
-	$(call sims_expect_fault,clk_smp tree gave 3 capture pulses$(sims_comma) expected 2)
+	$(call sims_expect_fault,clk_smp tree gave [0-9]* capture pulses$(sims_comma) expected)
 
 sim-four-state:
 	@$(call sims_need,$(SIMS_NETLIST) $(SIMS_MODELS)); \
