@@ -1,7 +1,7 @@
 CHANNELS ?= 5
 BUILD := build
 
-.PHONY: all ci handoff signoff signoff-early check-floorplan picture clean
+.PHONY: all ci handoff signoff signoff-early check-floorplan clock-windows picture clean
 
 all: handoff
 
@@ -24,11 +24,14 @@ signoff-early: place
 check-floorplan:
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+clock-windows:
+	openroad -exit -no_init scripts/clock_windows.tcl
+
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 
-# continuous integration: function, synthesis, placement, early sign-off, floorplan and equivalence
-SIGNOFF_CI := lock,design,bench
+# continuous integration: function, synthesis, layout to GDS, own checks, equivalence and timing
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/event_builder.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci
@@ -36,7 +39,10 @@ ci:
 	$(MAKE) place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan
-	$(MAKE) equiv NETLIST=$(BUILD)/flow/placed.v SCAN=1
+	$(MAKE) final
+	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
+	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
+	signoff run signoff/event_builder.toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
 clean:
 	rm -rf $(BUILD)/*

@@ -74,18 +74,33 @@ scheme = "qualified"
 from = ["u_sample_status.hold", "u_link_status.hold"]
 reason = "hold registers held in the fast domain while the loop is closed, copied on the synchronized acknowledge toggle"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-reason = "scan_en into the capture sequencer of each clock controller, two-stage synchronizer"
+# scan_en reaches the capture sequencer of each controller through a two-stage synchronizer, but every
+# mode holds scan_en by case analysis, so no mode shows that crossing; the controller netlist
+# simulation covers it
 
 [[crossing]]
 scheme = "static"
 from = ["test_occ_smp", "test_occ_link", "test_occ_double"]
 reason = "static for each pattern, set before scan_en falls, and read by the capture sequencers only in test mode"
 
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["capture"]
+reason = "the last flip-flop of each chain takes its capture pulse from its functional clock, and the tester strobes scan_out on scan_clk only while the chains shift, after scan_en has risen and the capture pulses have ended"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "the slave takes single 32-bit transfers on word addresses, so the burst type, the protection bits and the byte offset are not used (interface manual, Registers)"
+
+# the kit's extra rules take over an hour on this die; a release run leaves them out too
+[decks]
+extra_rules = false
