@@ -77,7 +77,7 @@ module fast_trigger (
     end else begin
       fire <= fire_next;
       if (fire_next) begin
-        holdoff_count <= holdoff - 8'd1;
+        holdoff_count <= holdoff;
       end else if (holdoff_active) begin
         holdoff_count <= holdoff_count - 8'd1;
       end
