@@ -100,7 +100,8 @@
       "+test=link_stall",
       "+test=ts_sync",
       "+test=coincidence",
-      "+test=filters"
+      "+test=filters",
+      "+test=pulses"
     ]
   },
   "spec": "doc/spec.rst",

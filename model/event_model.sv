@@ -33,6 +33,7 @@ package event_model;
     bit cfd_valid;
     int energy[CANDIDATES];
     bit energy_dc;
+    bit energy_exact;
     bit pileup;
     bit pileup_dc;
     bit lost;
@@ -395,7 +396,8 @@ package event_model;
         bit [CANDIDATES-1:0] lock = energy_lock.exists(lock_key(x)) ? energy_lock[lock_key(x)] : '1;
         for (int i = 0; i < CANDIDATES; i++) begin
           int e = x.energy[i];
-          if (lock[i] && energy - e <= energy_tolerance(e) && e - energy <= energy_tolerance(e))
+          int tolerance = x.energy_exact ? 0 : energy_tolerance(e);
+          if (lock[i] && energy - e <= tolerance && e - energy <= tolerance)
             mask[i] = 1;
         end
         if (mask == '0) return 0;

@@ -19,7 +19,7 @@ BENCH_FILES := model/event_model.sv tb/bench_pkg.sv tb/adc_source.sv tb/trigger_
 # one entry per run; commas separate the plusargs of a run
 BENCH_RUNS := test=workload test=registers test=resets test=reset_random,seed=1 \
 	test=reset_random,seed=2 test=backpressure test=link_timeout test=link_stall \
-	test=ts_sync test=coincidence test=filters
+	test=ts_sync test=coincidence test=filters test=pulses
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vevent_builder_tb
 

@@ -56,6 +56,9 @@ package bench_pkg;
   bit strict[CHANNELS];
   int generation[CHANNELS];
 
+  // energies of new hits compared exactly, for settings whose result has no rounding to hide
+  bit exact_energy;
+
   int baseline[CHANNELS];
   int samples[CHANNELS][MAX_SAMPLES];
 
@@ -161,6 +164,16 @@ package bench_pkg;
       end
     endfunction
 
+    // a step held for length samples, so c[n] turns positive only D samples after it starts
+    static function automatic void add_step(int c, longint n0, int amplitude, int length);
+      for (longint n = n0; n < n0 + length; n++) begin
+        if (n >= 0 && n < MAX_SAMPLES) begin
+          int value = samples[c][n] + amplitude;
+          samples[c][n] = (value > 32767) ? 32767 : value;
+        end
+      end
+    endfunction
+
     static function automatic void mute(longint n_from, longint n_to);
       for (int c = 0; c < CHANNELS; c++) begin
         for (longint n = n_from; n <= n_to; n++) begin
@@ -227,6 +240,17 @@ package bench_pkg;
       return sum;
     endfunction
 
+    // sum of floor(M x d[j] / 256) over the steps after step_early up to step_late
+    static function automatic longint pole_zero_sum(longint v[], longint bin_low, longint step_early,
+                                                    longint step_late, int k, int l, int pole_zero);
+      longint sum = 0;
+      for (longint j = step_early + 1; j <= step_late; j++) begin
+        longint d = v[j - bin_low] - v[j - k - bin_low] - v[j - l - bin_low] + v[j - k - l - bin_low];
+        sum += (longint'(pole_zero) * d) >>> 8;
+      end
+      return sum;
+    endfunction
+
     static function automatic void predict_energy(int c, longint n_t, channel_setting_t s, item h);
       int k, m, l;
       longint bin_low, bin_high;
@@ -247,7 +271,10 @@ package bench_pkg;
           longint step = floor_div8(n_t + offset - OFFSETS / 2 - phase);
           longint s_late = trapezoid_sum(v, bin_low, step + k + m / 2, k, l);
           longint s_early = trapezoid_sum(v, bin_low, step - 2, k, l);
-          longint energy = (s_late - s_early) >>> s.shift;
+          longint energy;
+          if (s.pole_zero != 0)
+            s_late += pole_zero_sum(v, bin_low, step - 2, step + k + m / 2, k, l, s.pole_zero);
+          energy = (s_late - s_early) >>> s.shift;
           if (energy < 0) energy = 0;
           if (energy > 65535) energy = 65535;
           h.energy[phase * OFFSETS + offset] = int'(energy);
@@ -281,7 +308,8 @@ package bench_pkg;
       h.epoch = model::epoch_of(coarse_n);
       h.ts = model::ts_of(coarse_n);
       predict_energy(c, n_t, s, h);
-      h.energy_dc = (s.pole_zero != 0);
+      h.energy_dc = 0;
+      h.energy_exact = exact_energy;
 
       // pile-up with the channel's previous trigger
       trapezoid_of(s, k, m);

@@ -484,7 +484,7 @@ module event_builder_tb;
   endtask
 
   task automatic finish_run();
-    errors += u_rx.errors + u_ahb.hangs;
+    errors += u_rx.errors + u_ahb.hangs + u_monitor.failures;
     if (u_rx.received.size() == 0) fail("no record reached the link");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
@@ -1376,6 +1376,136 @@ module event_builder_tb;
     check_conservation();
   endtask
 
+  // every channel to the given settings through a disabled and drained channel
+  task automatic reconfigure(channel_setting_t s[CHANNELS]);
+    enable(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_setting(c, s[c]);
+      wait_drained(c);
+    end
+    enable(ALL);
+  endtask
+
+  task automatic test_pulses();
+    channel_setting_t s[CHANNELS];
+    bit [31:0] value;
+    longint n_from;
+    int spacings[5];
+    spacings = '{20, 30, 36, 45, 60};
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0900_0000);
+
+    // settings written to running channels are held: hits keep the standard threshold, shift and CFD
+    n_from = traffic(ALL, 40, 1500, 40, 90, 300, 2500);
+    wait_samples(300);
+    foreach (s[c]) begin
+      s[c] = standard_setting();
+      s[c].threshold = 200;
+      s[c].holdoff = 40;
+      s[c].rise = 5;
+      s[c].flat = 6;
+      s[c].shift = 0;
+      s[c].pole_zero = 300 + 211 * c;
+      s[c].cfd_delay = 14 + c % 2;
+      s[c].cfd_fraction = 4 + c % 4;
+      write_setting(c, s[c]);
+    end
+    wait_samples(n_from + 1500 + 100 - smp_edge);
+    read(STATUS, value);
+    expect_equal("STATUS drained bits with new settings held", value[16 +: CHANNELS], 0);
+    reconfigure(s);
+
+    // pole-zero energies at SHIFT 0 compared exactly, pairs inside and outside a hold-off of 40,
+    // and steps whose CFD crossing falls after the search window
+    exact_energy = 1;
+    n_from = smp_edge + 40;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 15; i++) begin
+        longint n = n_from + 200 * i + 7 * c;
+        case (i % 3)
+          0: stimulus::add_pulse(c, n, stimulus::random_range(300, 3000));
+          1: begin
+            stimulus::add_pulse(c, n, stimulus::random_range(300, 1500));
+            stimulus::add_pulse(c, n + spacings[(i / 3 + c) % 5], stimulus::random_range(300, 1500));
+          end
+          default: stimulus::add_step(c, n, stimulus::random_range(300, 450), 24);
+        endcase
+      end
+    end
+    wait_samples(40 + 200 * 15 + 600);
+    exact_energy = 0;
+
+    // large pulses whose baseline-restored samples pass 16384
+    foreach (s[c]) begin
+      s[c].shift = 3;
+      s[c].cfd_delay = 2;
+      s[c].cfd_fraction = 4;
+    end
+    reconfigure(s);
+    n_from = smp_edge + 40;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 8; i++)
+        stimulus::add_pulse(c, n_from + 200 * i + 7 * c, stimulus::random_range(17000, 25000));
+    end
+    wait_samples(40 + 200 * 8 + 600);
+    #6000;
+    compare_stream();
+    check_channel_counters(1);
+    check_link_counters();
+    check_conservation();
+
+    // the configuration handshakes are held cleared while their domain is in reset
+    all_loose();
+    stimulus::mute(smp_edge + 1, MAX_SAMPLES - 1);
+    for (int round = 0; round < 2; round++) begin
+      rst_smp_n = 1'b0;
+      #300;
+      read(STATUS, value);
+      expect_equal($sformatf("SAMPLE_READY in sample reset %0d", round), value[0], 0);
+      expect_equal($sformatf("SAMPLE_BUSY in sample reset %0d", round), value[2], 0);
+      rst_smp_n = 1'b1;
+      after_smp_reset(smp_edge);
+      wait_ready();
+      #600;
+    end
+    rx_base = u_rx.received.size();
+    link_reset_seen = 1;
+    for (int round = 0; round < 2; round++) begin
+      rst_link_n = 1'b0;
+      #300;
+      read(STATUS, value);
+      expect_equal($sformatf("LINK_READY in link reset %0d", round), value[1], 0);
+      expect_equal($sformatf("LINK_BUSY in link reset %0d", round), value[3], 0);
+      rst_link_n = 1'b1;
+      wait_ready();
+      #600;
+    end
+
+    // in capture mode the sample clock stops after its one or two pulses, so a pulse at the pins
+    // that arrives later can give no strobe. test_mode changes while hclk and scan_clk are both
+    // low, because the hclk tree switches between them.
+    for (int pulses = 1; pulses <= 2; pulses++) begin
+      bit strobed = 0;
+      wait_samples(100);
+      do #0.5; while (hclk || scan_clk);
+      test_occ_smp = 1'b1;
+      test_occ_double = (pulses == 2);
+      test_mode = 1'b1;
+      #200;
+      for (int c = 0; c < CHANNELS; c++) stimulus::add_pulse(c, smp_edge + 2, 2500);
+      repeat (150) begin
+        @(posedge clk_smp);
+        if (adc_trigger !== '0) strobed = 1;
+      end
+      if (strobed) fail($sformatf("adc_trigger changed after the capture pulses (%0d pulses)", pulses));
+      do #0.5; while (hclk || scan_clk);
+      test_mode = 1'b0;
+      test_occ_smp = 1'b0;
+      test_occ_double = 1'b0;
+    end
+  endtask
+
   initial begin
     realtime limit = 900000;
     int seed_value = 1;
@@ -1478,7 +1608,15 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
-    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters"})) begin
+    if (test_name == "pulses") begin
+      test_pulses();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
