@@ -98,8 +98,8 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow; the RT
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]"]
-reason = "the slave takes single 32-bit transfers on word addresses, so the burst type, the protection bits and the byte offset are not used (interface manual, Registers)"
+names = ["ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the slave takes single 32-bit transfers on word addresses, so the burst type, the protection bits and the byte offset are not used, and IDLE and BUSY get the same response, so only the upper bit of htrans is read (interface manual, Registers and Bus transfers)"
 
 # the kit's extra rules take over an hour on this die; a release run leaves them out too
 [decks]
