@@ -18,14 +18,15 @@ set_output_delay -clock scan_clk -max 20.0 [get_ports {ahb_hreadyout ahb_hresp a
 source [file join $constraints crossings.sdc]
 
 # Scan inputs reach only the scan data pins of the first flip-flop of each chain, which scan_en = 0
-# deselects in this mode, so their paths are cut.
-set_false_path -from [get_ports scan_in*]
+# deselects in this mode. They cross from scan_clk like the other crossings, so they are bounded at
+# the scan_clk period, which is what a shift gives them, and their hold check is cut.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_smp clk_link}]
+# scan inputs, no hold check across the clocks
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_smp clk_link}]
 
-# The scan_en synchronizer of each controller opens its scan gate. scan_clk stays low for 100 ns after
-# every scan_en change and the sequencer settles well within that, so the crossing from the functional
-# clock into the scan gate is bounded at the functional period, like the other crossings.
-set scan_gate_sources [get_cells {u_clock_smp.u_scan_en_sync.stage[1]* u_clock_link.u_scan_en_sync.stage[1]*}]
-set scan_gate_enables [get_pins {u_clock_smp.u_scan_gate.u_cell/GATE u_clock_link.u_scan_gate.u_cell/GATE}]
-set_max_delay 8.0 -ignore_clock_latency -from $scan_gate_sources -to $scan_gate_enables
-# scan gate enables, no hold check across the clocks
-set_false_path -hold -from $scan_gate_sources -to $scan_gate_enables
+# The last flip-flop of each chain takes its capture pulse from its functional clock, and the tester
+# strobes scan_out on scan_clk only once the chains shift again, so these paths are bounded at the
+# scan_clk period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk_smp clk_link}] -to [get_ports scan_out*]
+# chain ends, no hold check across the clocks
+set_false_path -hold -from [get_clocks {clk_smp clk_link}] -to [get_ports scan_out*]

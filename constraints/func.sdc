@@ -24,5 +24,8 @@ set_output_delay -clock scan_clk -max 20.0 [get_ports scan_out*]
 source [file join $constraints crossings.sdc]
 
 # Scan inputs reach only the scan data pins of the first flip-flop of each chain, which scan_en = 0
-# deselects in this mode, so their paths are cut.
-set_false_path -from [get_ports scan_in*]
+# deselects in this mode. They cross from scan_clk like the other crossings, so they are bounded at
+# the scan_clk period, which is what a shift gives them, and their hold check is cut.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_smp clk_link hclk}]
+# scan inputs, no hold check across the clocks
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_smp clk_link hclk}]
