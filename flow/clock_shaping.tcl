@@ -1,9 +1,10 @@
 # Two groups of registers sit away from the middle of their clock window. The registers on the
 # sample-clock ports move together up the sample tree, to the last net of their own polarity that the
-# clock reaches by port_clock_arrival, because the output budget leaves them 1.83 ns of insertion and
-# the port registers of a clock must stay within 0.5 ns of their mean. The SRAM read capture
-# registers get one buffer of their own on the clock, because the read data arrives 6.7 ns after the
-# SRAM's clock and the capture may stand up to 0.4 ns late.
+# clock reaches by port_clock_arrival, because the output budget leaves them 1.83 ns of insertion.
+# The tree itself ends later than its specified window, so they stand more than the allowed 0.5 ns
+# before its mean until the tree is shortened. The SRAM read capture registers get one buffer of
+# their own on the clock, because the read data arrives 6.7 ns after the SRAM's clock and the
+# capture may stand up to 0.4 ns late.
 set port_clock_arrival 1.45
 set block [ord::get_db_block]
 
@@ -83,22 +84,40 @@ dict for {channel pins} $port_pins {
   if { $target eq "" } {
     error "clock_shaping: no net of the sample tree early enough for the port registers of group $channel"
   }
-  set names {}
-  set x 0
-  set y 0
   foreach pin $pins {
     $pin disconnect
     $pin connect $target
-    lappend names "[[$pin getInst] getName]/CLK"
+  }
+  # A buffer for the group at its middle, then one for each eight registers, since the kit allows a
+  # fanout of eight on clocks too.
+  set units [$block getDbUnitsPerMicron]
+  set x 0
+  set y 0
+  foreach pin $pins {
     set box [[$pin getInst] getBBox]
     set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
     set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
   }
-  # the buffer stands among the registers, and the tree's inverter drives the wire to it
-  set units [$block getDbUnitsPerMicron]
   set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $names] -location $location \
-    -buffer_name port_clock_$channel -net_name port_clock_$channel
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap pin $pins { string cat [[$pin getInst] getName] /CLK }]] \
+    -location $location -buffer_name port_clock_$channel -net_name port_clock_$channel
+  set sorted [lsort -integer -index 1 [lmap pin $pins { list $pin [lindex [[$pin getInst] getLocation] 0] }]]
+  for { set start 0 } { $start < [llength $sorted] } { incr start 8 } {
+    set names {}
+    set x 0
+    set y 0
+    set group [lrange $sorted $start [expr { $start + 7 }]]
+    foreach entry $group {
+      set pin [lindex $entry 0]
+      lappend names "[[$pin getInst] getName]/CLK"
+      set box [[$pin getInst] getBBox]
+      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    set location [list [expr { $x / [llength $group] / $units }] [expr { $y / [llength $group] / $units }]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $location \
+      -buffer_name port_clock_${channel}_$start -net_name port_clock_${channel}_$start
+  }
   puts "clock_shaping: [llength $pins] port registers of group $channel moved to [$target getName] ([format %.3f $arrival] ns)"
 }
 

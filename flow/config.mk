@@ -46,12 +46,15 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Setup read 0.2 ns better at global route than once extracted (the AHB read mux went from +0.24
+# to -0.68 ns), so the repairs before routing keep a margin.
+export SETUP_SLACK_MARGIN = 0.3
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_checks.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_checks.tcl

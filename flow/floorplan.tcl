@@ -45,7 +45,7 @@ set slice_width [expr { $core_width / $channels }]
 # band heights
 set row_height 3.78
 set site_width 0.48
-set channel_band_height 850.0
+set channel_band_height 880.0
 set macro_spacing 40.0
 set sram_master [[lindex $channel_srams 0 1] getMaster]
 set sram_width [to_um [$sram_master getWidth]]

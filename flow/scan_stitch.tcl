@@ -160,22 +160,32 @@ foreach domain [lsort [dict keys $domains]] {
     }
   }
   set chained {}
+  set linked [dict create]
   foreach inst $ordered {
     if { [dict exists $later [$inst getId]] } {
       continue
     }
     lappend chained $inst
     if { [dict exists $follow [$inst getId]] } {
-      lappend chained {*}[dict get $follow [$inst getId]]
+      set group [concat [list $inst] [dict get $follow [$inst getId]]]
+      lappend chained {*}[lrange $group 1 end]
+      foreach member [lrange $group 0 end-1] {
+        dict set linked [$member getId] 1
+      }
     }
   }
   set ordered $chained
   set count [dict get $chains_of $domain]
   set length [llength $ordered]
+  # no chain ends inside a synchronizer, so a cut moves past its last stage
+  set first 0
   for { set part 0 } { $part < $count } { incr part } {
-    set first [expr { $part * $length / $count }]
     set last [expr { ($part + 1) * $length / $count - 1 }]
+    while { $last < $length - 1 && [dict exists $linked [[lindex $ordered $last] getId]] } {
+      incr last
+    }
     set members [lrange $ordered $first $last]
+    set first [expr { $last + 1 }]
 
     [[lindex $members 0] findITerm SCD] connect [port_net scan_in\[$chain\]]
     set position 0

@@ -1,0 +1,49 @@
+# Setup repair on the routed design, timed with extracted parasitics. Global route read the AHB read
+# mux 1.3 ns better than extraction did, so its last misses are mended here and routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+read_spef $::env(RESULTS_DIR)/5_eco.spef
+set eco_before [expr { [sta::worst_slack_cmd max] * 1e9 }]
+puts [format "eco: worst setup slack %.3f ns after extraction" $eco_before]
+if { $eco_before < 0.0 } {
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+  detailed_placement
+  check_placement
+
+  # wires of nets whose cells moved, changed or came new are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if { [dict exists $places $id] && [dict get $places $id] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+        dict set touched [$net getId] $net
+      }
+    }
+  }
+  dict for {id net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  global_connect
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_eco.spef
+  puts [format "eco: worst setup slack %.3f ns after the repair" [expr { [sta::worst_slack_cmd max] * 1e9 }]]
+}
