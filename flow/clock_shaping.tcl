@@ -1,11 +1,9 @@
 # Two groups of registers sit away from the middle of their clock window. The registers on the
-# sample-clock ports move together up the sample tree, to the last net of their own polarity that the
-# clock reaches by port_clock_arrival, because the output budget leaves them 1.83 ns of insertion.
-# The tree itself ends later than its specified window, so they stand more than the allowed 0.5 ns
-# before its mean until the tree is shortened. The SRAM read capture registers get one buffer of
-# their own on the clock, because the read data arrives 6.7 ns after the SRAM's clock and the
-# capture may stand up to 0.4 ns late.
-set port_clock_arrival 1.45
+# sample-clock ports are clocked from the source of the sample tree through buffers of their own,
+# because the output budget leaves them 1.83 ns of insertion. The tree itself ends later than its
+# specified window, so they stand more than the allowed 0.5 ns before its mean until the tree is
+# shortened. The SRAM read capture registers get one buffer of their own on the clock, because the
+# read data arrives 6.7 ns after the SRAM's clock and the capture may stand up to 0.4 ns late.
 set block [ord::get_db_block]
 
 set port_pins [dict create]
@@ -44,53 +42,49 @@ foreach pin $port_ends {
   dict lappend port_pins $group $clock_pin
 }
 
+# the source of the sample tree, above its first buffer, with the registers' polarity
+set source_net ""
 dict for {channel pins} $port_pins {
   set net [[lindex $pins 0] getNet]
   set parity 0
-  set target ""
-  while { $target eq "" } {
+  while { 1 } {
     set driver NULL
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
       }
     }
-    if { $driver == "NULL" } {
+    if { $driver == "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
       break
     }
-    set master [[[$driver getInst] getMaster] getName]
-    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
-      break
-    }
-    if { [string match sg13g2_inv_* $master] } {
+    if { [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
       set parity [expr { 1 - $parity }]
     }
     set net [[[$driver getInst] findITerm A] getNet]
-    set source NULL
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set source $iterm
-      }
-    }
-    if { $source == "NULL" } {
-      break
-    }
-    set source_name "[[$source getInst] getName]/[[$source getMTerm] getName]"
-    set arrival [get_property [get_pins $source_name] arrival_max_rise]
-    if { $parity == 0 && $arrival <= $port_clock_arrival } {
-      set target $net
-    }
   }
-  if { $target eq "" } {
-    error "clock_shaping: no net of the sample tree early enough for the port registers of group $channel"
+  if { $parity != 0 || ($source_net ne "" && $net ne $source_net) } {
+    error "clock_shaping: the port registers of group $channel do not share the sample tree's source"
   }
+  set source_net $net
+  set source_driver $driver
+}
+
+# one buffer at the source, one for each group at its middle, then one for each eight registers,
+# since the kit allows a fanout of eight on clocks too
+set units [$block getDbUnitsPerMicron]
+set all_pins {}
+dict for {channel pins} $port_pins {
   foreach pin $pins {
     $pin disconnect
-    $pin connect $target
+    $pin connect $source_net
+    lappend all_pins $pin
   }
-  # A buffer for the group at its middle, then one for each eight registers, since the kit allows a
-  # fanout of eight on clocks too.
-  set units [$block getDbUnitsPerMicron]
+}
+set location [lmap value [[$source_driver getInst] getLocation] { expr { $value / double($units) } }]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap pin $all_pins { string cat [[$pin getInst] getName] /CLK }]] \
+  -location $location -buffer_name port_clock -net_name port_clock
+
+proc middle { pins units } {
   set x 0
   set y 0
   foreach pin $pins {
@@ -98,27 +92,19 @@ dict for {channel pins} $port_pins {
     set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
     set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
   }
-  set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
+  return [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
+}
+
+dict for {channel pins} $port_pins {
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap pin $pins { string cat [[$pin getInst] getName] /CLK }]] \
-    -location $location -buffer_name port_clock_$channel -net_name port_clock_$channel
-  set sorted [lsort -integer -index 1 [lmap pin $pins { list $pin [lindex [[$pin getInst] getLocation] 0] }]]
+    -location [middle $pins $units] -buffer_name port_clock_$channel -net_name port_clock_$channel
+  set sorted [lmap entry [lsort -integer -index 1 [lmap pin $pins { list $pin [lindex [[$pin getInst] getLocation] 0] }]] { lindex $entry 0 }]
   for { set start 0 } { $start < [llength $sorted] } { incr start 8 } {
-    set names {}
-    set x 0
-    set y 0
-    set group [lrange $sorted $start [expr { $start + 7 }]]
-    foreach entry $group {
-      set pin [lindex $entry 0]
-      lappend names "[[$pin getInst] getName]/CLK"
-      set box [[$pin getInst] getBBox]
-      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
-      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
-    }
-    set location [list [expr { $x / [llength $group] / $units }] [expr { $y / [llength $group] / $units }]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $location \
-      -buffer_name port_clock_${channel}_$start -net_name port_clock_${channel}_$start
+    set part [lrange $sorted $start [expr { $start + 7 }]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap pin $part { string cat [[$pin getInst] getName] /CLK }]] \
+      -location [middle $part $units] -buffer_name port_clock_${channel}_$start -net_name port_clock_${channel}_$start
   }
-  puts "clock_shaping: [llength $pins] port registers of group $channel moved to [$target getName] ([format %.3f $arrival] ns)"
+  puts "clock_shaping: [llength $pins] port registers of group $channel clocked from [$source_net getName]"
 }
 
 set late 0

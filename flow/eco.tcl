@@ -1,9 +1,42 @@
 # Setup repair on the routed design, timed with extracted parasitics. Global route read the AHB read
-# mux 1.3 ns better than extraction did, so its last misses are mended here and routed again.
+# mux 1.3 ns better than extraction did, so its last misses are mended here and routed again. The
+# extraction rules are nominal, and setup is judged with the slow corner's capacitance, 12% higher,
+# so the repair sees every capacitance of the extraction scaled by that.
+proc scale_spef { source target factor } {
+  set input [open $source r]
+  set output [open $target w]
+  set values 0
+  while { [gets $input line] >= 0 } {
+    if { [string index $line 0] eq "*" } {
+      set keyword [lindex [split $line " "] 0]
+      if { $keyword eq "*CAP" } {
+        set values 1
+      } elseif { $keyword eq "*D_NET" } {
+        set values 0
+        set fields [split $line " "]
+        set line [join [lreplace $fields end end [expr { [lindex $fields end] * $factor }]] " "]
+      } else {
+        set values 0
+      }
+    } elseif { $values && $line ne "" } {
+      set fields [split $line " "]
+      set line [join [lreplace $fields end end [expr { [lindex $fields end] * $factor }]] " "]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+proc extract_slow { } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco.spef
+  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_slow.spef 1.12
+  read_spef $::env(RESULTS_DIR)/5_eco_slow.spef
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
-read_spef $::env(RESULTS_DIR)/5_eco.spef
+extract_slow
 set eco_before [expr { [sta::worst_slack_cmd max] * 1e9 }]
 puts [format "eco: worst setup slack %.3f ns after extraction" $eco_before]
 if { $eco_before < 0.0 } {
@@ -42,8 +75,6 @@ if { $eco_before < 0.0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   global_connect
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_eco.spef
+  extract_slow
   puts [format "eco: worst setup slack %.3f ns after the repair" [expr { [sta::worst_slack_cmd max] * 1e9 }]]
 }
