@@ -24,8 +24,9 @@ signoff-early: place
 check-floorplan:
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# arrivals on the final database with its extracted parasitics
 clock-windows:
-	openroad -exit -no_init scripts/clock_windows.tcl
+	SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_windows.tcl
 
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
