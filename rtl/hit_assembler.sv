@@ -40,10 +40,10 @@ module hit_assembler
   logic [31:0] entry_coarse [DEPTH];
   logic [7:0]  entry_fine [DEPTH];
   logic [15:0] entry_energy [DEPTH];
-  logic        entry_found [DEPTH];
-  logic        entry_pileup [DEPTH];
-  logic        entry_timed [DEPTH];
-  logic        entry_measured [DEPTH];
+  logic [DEPTH-1:0] entry_found;
+  logic [DEPTH-1:0] entry_pileup;
+  logic [DEPTH-1:0] entry_timed;
+  logic [DEPTH-1:0] entry_measured;
 
   logic [3:0]  head;
   logic [3:0]  tail;
@@ -80,7 +80,7 @@ module hit_assembler
   logic [2:0]         rise_low_index;
   logic [11:0]        rise_low;
   logic [11:0]        middle_part [2];
-  logic               middle_carry [2];
+  logic [1:0]         middle_carry;
   logic [10:0]        top_part [2];
   logic [22:0]        rise_high;
   logic               rise_valid;
