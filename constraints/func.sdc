@@ -16,16 +16,16 @@ set_output_delay -clock hclk -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hr
 set_output_delay -clock hclk -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # scan and test control
-set_input_delay -clock scan_clk -min 0.5 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay -clock scan_clk -max 20.0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay -clock scan_clk -min 0.5 [get_ports {scan_en test_mode}]
+set_input_delay -clock scan_clk -max 20.0 [get_ports {scan_en test_mode}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 set_output_delay -clock scan_clk -max 20.0 [get_ports scan_out*]
 
 source [file join $constraints crossings.sdc]
 
-# Scan inputs reach only the scan data pins of the first flip-flop of each chain, which scan_en = 0
-# deselects in this mode. They cross from scan_clk like the other crossings, so they are bounded at
-# the scan_clk period, which is what a shift gives them, and their hold check is cut.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_smp clk_link hclk}]
-# scan inputs, no hold check across the clocks
+# The tester holds the scan inputs outside a shift, so they get no budget in this mode. They reach
+# only the scan data pins of each chain's first flip-flop, which scan_en = 0 deselects, and are
+# bounded at the functional period with their hold check cut.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_smp clk_link hclk}]
+# scan inputs, no hold check
 set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_smp clk_link hclk}]
