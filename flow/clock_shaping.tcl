@@ -1,9 +1,8 @@
-# Two groups of registers sit away from the middle of their clock window. The registers on the
-# sample-clock ports are clocked from the source of the sample tree through buffers of their own,
-# because the output budget leaves them 1.83 ns of insertion. The tree itself ends later than its
-# specified window, so they stand more than the allowed 0.5 ns before its mean until the tree is
-# shortened. The SRAM read capture registers get one buffer of their own on the clock, because the
-# read data arrives 6.7 ns after the SRAM's clock and the capture may stand up to 0.4 ns late.
+# Two groups of registers sit away from the middle of their clock window. The registers on the adc
+# ports are clocked from the source of the sample tree through buffers of their own, because the
+# output budget leaves them 1.83 ns of insertion. The SRAM read capture registers get one buffer of
+# their own on the clock, because the read data arrives 6.7 ns after the SRAM's clock and the
+# capture may stand up to 0.4 ns late.
 set block [ord::get_db_block]
 
 set port_pins [dict create]
@@ -19,9 +18,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every register on a path from or to a sample-clock port, grouped by channel
+# every register on a path from or to an adc port, grouped by channel
 set port_ends [concat \
-  [get_fanout -flat -endpoints_only -from [get_ports {adc_sample* ts_sync}]] \
+  [get_fanout -flat -endpoints_only -from [get_ports adc_sample*]] \
   [get_fanin -flat -startpoints_only -to [get_ports {adc_offset* adc_trigger*}]]]
 set seen [dict create]
 foreach pin $port_ends {
@@ -99,10 +98,23 @@ dict for {channel pins} $port_pins {
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap pin $pins { string cat [[$pin getInst] getName] /CLK }]] \
     -location [middle $pins $units] -buffer_name port_clock_$channel -net_name port_clock_$channel
   set sorted [lmap entry [lsort -integer -index 1 [lmap pin $pins { list $pin [lindex [[$pin getInst] getLocation] 0] }]] { lindex $entry 0 }]
+  set parts {}
   for { set start 0 } { $start < [llength $sorted] } { incr start 8 } {
     set part [lrange $sorted $start [expr { $start + 7 }]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap pin $part { string cat [[$pin getInst] getName] /CLK }]] \
       -location [middle $part $units] -buffer_name port_clock_${channel}_$start -net_name port_clock_${channel}_$start
+    foreach iterm [[[lindex $part 0] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend parts [$iterm getInst]
+      }
+    }
+  }
+  # The registers must stand within 0.5 ns of the tree's mean arrival. At the slow corner they came
+  # 0.6 ns before it from the source, so two short stages at the group delay them by about 0.2 ns.
+  foreach stage {1 2} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap inst $parts { string cat [$inst getName] /A }]] \
+      -location [middle [lmap inst $parts { $inst findITerm A }] $units] \
+      -buffer_name port_clock_${channel}_delay$stage -net_name port_clock_${channel}_delay$stage
   }
   puts "clock_shaping: [llength $pins] port registers of group $channel clocked from [$source_net getName]"
 }
