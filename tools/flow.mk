@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/event_builder.v
 FLOW_SDC ?= constraints/flow.sdc
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 FLOW_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/event_builder/base
 LAYPNR = /usr/local/bin/laypnr
 

@@ -1,5 +1,5 @@
 CHANNELS ?= 5
-SYNTH_THREADS ?= 4
+SYNTH_THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
