@@ -83,13 +83,6 @@ scheme = "static"
 from = ["test_occ_smp", "test_occ_link", "test_occ_double"]
 reason = "static for each pattern, set before scan_en falls, and read by the capture sequencers only in test mode"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["capture"]
-reason = "the last flip-flop of each chain takes its capture pulse from its functional clock, and the tester strobes scan_out on scan_clk only while the chains shift, after scan_en has risen and the capture pulses have ended"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
