@@ -19,3 +19,10 @@ $(SYNTH_DIR)/event_builder.v: tools/synthesis.tcl design.json $(RTL_FILES) $(wil
 	  || { tail -n 30 $(SYNTH_DIR)/synthesis.log; exit 1; }
 	grep -E '^(Note|Warning): \[FLOW-04' $(SYNTH_DIR)/synthesis.log || true
 	test -s $@
+
+# the tools that this folder names must be installed
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
