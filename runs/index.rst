@@ -99,6 +99,27 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - \-
      - channel band 75% (over the 70% limit)
 
+   * - signoff-r1 (commit 8ac8670, whole sign-off run)
+     - GDS, whole sign-off
+     - 5
+     - 113,676 synthesized, 138,505 placed
+     - -0.377 at sign-off (AHB read path)
+     - -0.589
+     - +0.022
+     - 147 tracks on 140 gcell edges, none short of tracks
+     - 0
+     - 6.18 die
+   * - signoff-r2 (commit 5d400c1, whole sign-off run)
+     - GDS, whole sign-off
+     - 5
+     - 113,661 synthesized, 139,339 placed
+     - +0.083 at sign-off; -1.77 after the placement repair, ideal clocks
+     - 0 (sign-off); -274.65 at placement
+     - +0.055
+     - 265 tracks on 255 gcell edges, none short of tracks
+     - 0
+     - 6.18 die (3516 x 1758 um), 2.90 cells, 1.05 macros
+
 Records:
 
 .. toctree::
@@ -107,3 +128,4 @@ Records:
    placement_c8
    placement_c5
    congestion_c5
+   first_pass

@@ -19,4 +19,4 @@ The flow ran on the eight-channel netlist through placement and the clock tree, 
 
 Most of the overflow (54,611) was vertical in the gaps beside the four SRAM stacks, and 16,647 more just below them, because every wire between the channel band and the north band must pass there: only Metal5 runs east to west over a macro. Blocking cells from those gaps raised the overflow to 471,808 and was undone. At five channels the band holds three stacks with far wider gaps, which is where the next floorplan starts.
 
-Two constraint faults of the flow SDC showed up: the asynchronous bound on ``test_mode`` also covered the new AND gate at ``scan_out`` (-17.2 ns), and setup from ``scan_clk`` to the hclk scan enables was not cut as it is for the other domains (-2.5 ns). Laypnr's crosstalk buffering added 12,000 buffers (7% of the area) and was turned off, since no limit asks for it. Partial placement blockages with a maximum density were taken as hard by the legalizer (4,697 cells failed to place), so each region's density comes from the placer's target and is measured by the check.
+Two constraint faults of the flow SDC showed up: the asynchronous bound on ``test_mode`` also covered the new AND gate at ``scan_out`` (-17.2 ns), and setup from ``scan_clk`` to the hclk scan enables was not cut as it is for the other domains (-2.5 ns). The layout tool's crosstalk buffering added 12,000 buffers (7% of the area) and was turned off, since no limit asks for it. Partial placement blockages with a maximum density were taken as hard by the legalizer (4,697 cells failed to place), so each region's density comes from the placer's target and is measured by the check.
