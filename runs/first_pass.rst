@@ -3,7 +3,7 @@ First full pass to GDS and whole sign-off
 
 The five-channel design was taken from synthesis through scan insertion, the clock trees, global and detailed routing, the routed-design ECO and the GDS merge, and then through whole sign-off runs in the func, shift and capture modes at the slow, typical and fast corners. The flow from the netlist to the GDS takes about nine minutes on twelve threads, and a whole sign-off run about 35 minutes.
 
-Run signoff-r1 (commit 8ac8670) was the first whole run on a routed layout. Run signoff-r2 (commit 5d400c1) followed the fixes below, and run signoff-r3 repeated it after the last configuration change.
+Run signoff-r1 (commit 8ac8670) was the first whole run on a routed layout. Run signoff-r2 (commit 5d400c1) followed the fixes below. Run signoff-r3 repeated it on the same layout after the crossing entry was removed (commit 6829367); it passed the crossing check and the 17 other checks that it reached, and was stopped before it reported clocks, sdc, constrained, exceptions, rtl, ir, lvs, drc and routing, so no whole run has yet ended in SIGNOFF PASS.
 
 Failing items by class
 ----------------------
