@@ -52,3 +52,8 @@ puts "scan_replace: $swapped flip-flops swapped to [$scan_master getName], $kept
 if { $swapped == 0 } {
   error "scan_replace: no flip-flop found to swap"
 }
+
+# The swap replaces each flip-flop by a new instance, and the constraints' exceptions that named the
+# old ones (the crossings' set_max_delay -from their source registers) no longer bind. Read the
+# constraints again, so that placement and its repair see the crossings bounded as sign-off does.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
