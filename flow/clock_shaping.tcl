@@ -109,9 +109,10 @@ dict for {channel pins} $port_pins {
       }
     }
   }
-  # The registers must stand within 0.5 ns of the tree's mean arrival. At the slow corner they came
-  # 0.6 ns before it from the source, so two short stages at the group delay them by about 0.2 ns.
-  foreach stage {1 2} {
+  # The registers must stand within 0.5 ns of the tree's mean arrival, and the domain within 0.6 ns.
+  # At the slow corner they came 0.6 ns before the tree's end from the source, so three short stages
+  # at the group delay them by about 0.3 ns, which keeps them below 1.83 ns for the output budget.
+  foreach stage {1 2 3} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap inst $parts { string cat [$inst getName] /A }]] \
       -location [middle [lmap inst $parts { $inst findITerm A }] $units] \
       -buffer_name port_clock_${channel}_delay$stage -net_name port_clock_${channel}_delay$stage
@@ -127,3 +128,11 @@ dict for {net_id pins} $capture_pins {
   incr late [llength $pins]
 }
 puts "clock_shaping: $late read capture registers clocked late"
+
+# In the shift mode scan_clk reaches all three trees. Its branch to the sample controller came about
+# 0.2 ns before the link tree's, whose read capture registers stand late on purpose, so two stages
+# delay it to keep the skew over all registers within 0.6 ns.
+foreach stage {1 2} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_clock_smp.u_scan_gate.u_cell/CLK] \
+    -buffer_name scan_clock_smp_delay$stage -net_name scan_clock_smp_delay$stage
+}
