@@ -72,11 +72,17 @@ final: finish
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff-views
-handoff-views: final
+handoff-views:
+	test -f $(FLOW_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/event_builder.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/event_builder.spef
 	cp constraints/*.sdc $(HANDOFF_DIR)/
 	for corner in slow fast; do \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit tools/handoff.tcl $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR) $$corner \
-	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
+	  HANDOFF_DATABASE=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit tools/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/event_builder_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
 	done
+	test -s $(HANDOFF_DIR)/event_builder.lef && test -s $(HANDOFF_DIR)/event_builder.v
