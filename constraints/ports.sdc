@@ -1,4 +1,8 @@
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views for the parent level are written without the driver, since the parent times its
+# own. With it, the views would count the driver's delay into every arc.
+if { ![info exists ::timing_view] || !$::timing_view } {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 set_load 0.010 [all_outputs]
 set_load 0.010 [all_inputs]
