@@ -123,8 +123,8 @@ dict for {channel pins} $port_pins {
 set late 0
 dict for {net_id pins} $capture_pins {
   set names [lmap pin $pins { string cat [[$pin getInst] getName] /CLK }]
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $names] \
-    -buffer_name capture_clock -net_name capture_clock
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
+    -location [middle $pins $units] -buffer_name capture_clock -net_name capture_clock
   incr late [llength $pins]
 }
 puts "clock_shaping: $late read capture registers clocked late"
