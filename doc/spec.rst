@@ -256,7 +256,7 @@ A ``ts_sync`` flush is a four-phase handshake between the sample and link domain
 
 The link domain starts merging only one cycle after it sees the sample domain ready, and only with the flush request low. A request seen together with ready runs the flush first. The sample domain writes into the FIFOs only while its own ready indicator is high, because a read pointer that the link side advanced just before it saw a reset would otherwise cross back after the write side was cleared. Each channel holds its watermark from the first cycle of a flush until its FIFO is cleared (step 3), so that a timestamp load whose request must wait is not seen as a jump while merging.
 
-Two rules close the cases in which a sample-domain reset meets a flush. The link domain's request synchronizer can resolve a reset's falling request one edge before its ready synchronizer resolves the falling ready, so the link domain resumes merging only a cycle after the request falls and only while ready is still high. An acknowledge from a flush that a reset cut short can still be high when the next ``ts_sync`` comes, so the sample domain ignores the acknowledge and holds the request low while its own ready is low, and raises a new request only after it has seen the acknowledge of the previous handshake low. FIFO writes stay stopped in the meantime. Both cases were found by the watermark protocol model. The same model shows that the ready stretch must exceed the Gray count's stages plus the synchronizer and selection stages (4 + 2 + 1), which the stretch of 32 cycles does with a wide margin.
+Two rules close the cases in which a sample-domain reset meets a flush. The link domain's request synchronizer can resolve a reset's falling request one edge before its ready synchronizer resolves the falling ready, so the link domain resumes merging only a cycle after the request falls and only while ready is still high. An acknowledge from a flush that a reset cut short can still be high when the next ``ts_sync`` comes, so the sample domain ignores the acknowledge and holds the request low while its own ready is low, and raises a new request only after it has seen the acknowledge of the previous handshake low. FIFO writes stay stopped in the meantime. Both cases were found by the watermark protocol model. The same model shows that the ready stretch must exceed the Gray count's stages plus the synchronizer stages (4 + 2 in the RTL), which the stretch of 32 cycles does with a wide margin.
 
 The watermark jumps with the timestamp in step 1. Its four-stage crossing delivers the jump after the link domain has stopped using it, and the 32 cycles of step 3 let it settle before merging resumes.
 
@@ -384,6 +384,6 @@ Every flip-flop is scanned except the controllers' sequencers and the first stag
 Protocol models
 ---------------
 
-Two Murphi models, run by ``make model``, check the record protocol at the smallest sizes at which requests collide. The merge pipeline model follows the link domain cycle by cycle with two channels, head buffers of one record, a credit loop of two stages, an event limit of two, an event buffer of three records, the time marker and its rewrite after a reject, and the formatter with its two-cycle late view of ``link_ready`` and a timeout of four cycles. It checks the order of records, their data, the ownership of event-buffer slots, that no two keys are half the key range apart, and that the writer never stalls for good. It leaves out the crossings, resets, flushes and channel FIFOs. The watermark protocol model follows both domains edge by edge with two channels, one-record FIFOs, Gray counts with four stages and ready, request and acknowledge lines with two, a sample-domain reset and the flush handshake, and treats a message that a state does not expect as an error. It leaves out the event buffer, the formatter, the link-domain reset and hclk.
+Two Murphi models, run by ``make model``, check the record protocol at the smallest sizes at which requests collide. The merge pipeline model follows the link domain cycle by cycle with two channels, head buffers of one record, a credit loop of two stages, an event limit of two, an event buffer of three records, the time marker and its rewrite after a reject, and the formatter with its two-cycle late view of ``link_ready`` and a timeout of four cycles. It checks the order of records, their data, the ownership of event-buffer slots, that no two keys are half the key range apart, and that the writer never stalls for good. It leaves out the crossings, resets, flushes and channel FIFOs. The watermark protocol model follows both domains edge by edge with two channels, one-record FIFOs, Gray counts with three stages and ready, request and acknowledge lines with one, a sample-domain reset and the flush handshake, and treats a message that a state does not expect as an error. Its crossings are one stage shorter than the RTL's, so the counts still trail the ready indicators by two stages, and its ready stretch of six cycles exceeds the Gray, synchronizer and selection stages (3 + 1 + 1). The sample side drops the flush request two cycles after it sees the acknowledge, and more than seven link cycles without progress count as a stall. Only channel 1 writes records, at the latency limit, while channel 0 offers its watermark. Every time is held as an offset from the sample timestamp, so keys compare exactly and states that differ only in the time of day are one state. Keys in the model lie up to nine counts apart, which a modulo compare over a range of 16 would misorder. A timestamp load or a reset moves the timestamp back by two counts, a jump that no Gray capture resolves. The model leaves out the event buffer, the formatter, the link-domain reset, hclk, records on a second channel and the time marker as a key, whose order and window the merge pipeline model checks. It keeps the marker's uses of the crossed watermark, on the first merging cycle and in every cycle after, as checks that the watermark is not in transit.
 
-The models found the rules of the Flush, Keys and selection and Link formatter sections on the ready stretch, the start of merging, the stale acknowledge, FIFO writes during the stretch, the watermark hold, the marker window and the idle word before a restart. Each seeded fault (the watermark offered with a read in the credit loop, a record confirmed after its third word, a lag equal to the latency limit, an event buffer smaller than the event limit) gives a counterexample. The merge pipeline model passes with 2,724,361 states in 147 s. The watermark protocol model had not finished within five minutes at a key range of 16 (12 million states, no error found), and at a range of 8 the keys spread over half the range, which makes the modulo compare ambiguous in the model only. It is therefore listed as open.
+The models found the rules of the Flush, Keys and selection and Link formatter sections on the ready stretch, the start of merging, the stale acknowledge, FIFO writes during the stretch, the watermark hold, the marker window and the idle word before a restart. Each seeded fault (the watermark offered with a read in the credit loop, a record confirmed after its third word, a lag equal to the latency limit, an event buffer smaller than the event limit) gives a counterexample. The watermark protocol model also gives one for a load without the watermark hold, a request raised before the last acknowledge is seen low or while the sample side is not ready, FIFO writes during the stretch, merging resumed in the cycle in which the request is seen low, a stretch of four cycles (the Gray and synchronizer stages alone) and a request dropped one cycle after the acknowledge. In a ``make model`` run with two threads on the 15-core development machine, the merge pipeline model passed with 2,724,361 states in 116 s and the watermark protocol model with 1,537,198 states in 33 s.

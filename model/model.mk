@@ -25,7 +25,7 @@ $(MODEL_DIR)/%.checker: $(MODEL_DIR)/%.c
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.checker
 	@rm -f $@
 	@echo "model: $* with $(MODEL_THREADS) threads, limit $(MODEL_TIME_LIMIT) s"
-	@timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_DIR)/$*.log 2>&1; \
+	@timeout $(MODEL_TIME_LIMIT) $(abspath $<) > $(MODEL_DIR)/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -A4 'Status:' $(MODEL_DIR)/$*.log; \
 	  if [ $$status -eq 124 ]; then echo "model: $* did not finish within $(MODEL_TIME_LIMIT) s"; exit 1; fi; \

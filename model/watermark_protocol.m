@@ -1,14 +1,18 @@
 -- channel FIFO, watermark and window protocol between clk_smp and clk_link
 
--- Sizes are the smallest at which the requests collide. Timestamps count
--- modulo TS_RANGE and compare modulo TS_RANGE, as the keys do modulo 2^32.
+-- Sizes are the smallest at which the requests collide. Every time is held as an
+-- offset from the sample timestamp, so that states which differ only in the time
+-- of day are one state, and keys compare as plain integers. An offset outside
+-- time_t stops the run with an error.
 const
   CHANNELS: 2;
-  TS_RANGE: 16;
-  HALF: 8;
-  QUARTER: 4;
-  MARKER_MARGIN: 1;
-  PRESETS: 2;
+  -- channel 1 writes at the latency limit, channel 0 only offers its watermark
+  WRITER: 1;
+  TIME_MIN: -40;
+  TIME_MAX: 24;
+  TRANSIT: TIME_MAX + 1;
+  -- a load or a reset moves the timestamp back by two, a jump that no capture resolves
+  JUMP: -2;
   LATENCY_LIMIT: 1;
   WATERMARK_LAG: 3;
   WINDOW: 2;
@@ -16,31 +20,30 @@ const
   POINTER_RANGE: 2;
   GRAY_STAGES: 3;
   SYNC_STAGES: 1;
-  READY_STRETCH: 7;
-  FLUSH_SETTLE: 2;
+  READY_STRETCH: GRAY_STAGES + SYNC_STAGES + 2;
+  FLUSH_SETTLE: 1;
   LOOP_STAGES: 2;
-  STALL_LIMIT: 12;
+  STALL_LIMIT: 7;
 
 type
-  timestamp_t: 0..TS_RANGE-1;
-  crossed_timestamp_t: 0..TS_RANGE;
+  time_t: TIME_MIN..TIME_MAX;
+  crossed_time_t: TIME_MIN..TRANSIT;
   pointer_t: 0..POINTER_RANGE-1;
   crossed_pointer_t: 0..POINTER_RANGE;
   channel_t: 0..CHANNELS-1;
-  source_t: 0..CHANNELS;
   slot_t: 0..FIFO_RECORDS-1;
   gray_stage_t: 0..GRAY_STAGES-1;
   sync_stage_t: 0..SYNC_STAGES-1;
   loop_stage_t: 0..LOOP_STAGES-1;
-  preset_t: 0..PRESETS-1;
 
+  -- the pointer is kept only in the FIFO, and a stale record's time is cleared
   record_t: record
-    coarse: timestamp_t;
+    coarse: time_t;
     pointer: pointer_t;
     stale: boolean;
   end;
 
-  key_kind_t: enum { NO_KEY, HEAD_KEY, WATERMARK_KEY, MARKER_KEY };
+  key_kind_t: enum { NO_KEY, HEAD_KEY, WATERMARK_KEY };
 
   sample_flush_t: enum { FLUSH_IDLE, FLUSH_PENDING, FLUSH_REQUEST, FLUSH_SETTLE_WAIT, FLUSH_RELEASE };
   link_state_t: enum { LINK_HOLD, LINK_RUN, LINK_FLUSH, LINK_RESUME };
@@ -52,7 +55,6 @@ var
   -- sample domain
   smp_reset: boolean;
   smp_stretch: 0..READY_STRETCH;
-  timestamp: timestamp_t;
   write_pointer: array [channel_t] of pointer_t;
   read_pointer_seen: array [channel_t] of array [gray_stage_t] of crossed_pointer_t;
   ack_seen: array [sync_stage_t] of boolean;
@@ -60,11 +62,10 @@ var
   settle: 0..FLUSH_SETTLE;
   flush_request: boolean;
   ts_sync_pending: boolean;
-  ts_preset: preset_t;
-  watermark_hold: timestamp_t;
+  watermark_hold: time_t;
 
   -- sample outputs before the last sample edge, equal to them once a link edge has passed
-  watermark_prev: timestamp_t;
+  watermark_prev: time_t;
   write_pointer_prev: array [channel_t] of pointer_t;
   ready_prev: boolean;
   request_prev: boolean;
@@ -76,7 +77,7 @@ var
   ready_seen: array [sync_stage_t] of boolean;
   request_seen: array [sync_stage_t] of boolean;
   -- every channel's watermark is the same count, resolved alike
-  watermark_seen: array [gray_stage_t] of crossed_timestamp_t;
+  watermark_seen: array [gray_stage_t] of crossed_time_t;
   write_pointer_seen: array [channel_t] of array [gray_stage_t] of crossed_pointer_t;
   link_state: link_state_t;
   flush_ack: boolean;
@@ -85,12 +86,10 @@ var
   head: array [channel_t] of record_t;
   pop_phase: boolean;
   winner_kind: key_kind_t;
-  winner_source: source_t;
-  winner_key: timestamp_t;
+  winner_source: channel_t;
+  winner_key: time_t;
   window_open: boolean;
-  window_end: timestamp_t;
-  marker_on: boolean;
-  boundary: timestamp_t;
+  window_end: time_t;
   stall: 0..STALL_LIMIT;
 
   -- link outputs before the last link edge
@@ -98,34 +97,12 @@ var
   ack_prev: boolean;
 
   -- oldest key that the stream may still carry, undefined after a clear
-  stream_floor: timestamp_t;
+  stream_floor: time_t;
 
--- compare modulo the range, a < b when a - b has its top bit set
-function older(a: timestamp_t; b: timestamp_t): boolean;
-begin
-  return (a - b + TS_RANGE) % TS_RANGE >= HALF;
-end;
-
-function preset_value(p: preset_t): timestamp_t;
-begin
-  return (p * 5) % TS_RANGE;
-end;
-
-function latency(c: channel_t): timestamp_t;
-begin
-  if c = 0 then return 0; endif;
-  return LATENCY_LIMIT;
-end;
-
-function watermark_of(t: timestamp_t): timestamp_t;
-begin
-  return (t + TS_RANGE - WATERMARK_LAG) % TS_RANGE;
-end;
-
-function watermark_out(): timestamp_t;
+function watermark_out(): time_t;
 begin
   if !isundefined(watermark_hold) then return watermark_hold; endif;
-  return watermark_of(timestamp);
+  return -WATERMARK_LAG;
 end;
 
 function smp_ready(): boolean;
@@ -134,20 +111,36 @@ begin
 end;
 
 -- a Gray count that moved by one resolves to either value, a jump to none
-function gray_capture(current: 0..TS_RANGE-1; previous: 0..TS_RANGE-1; range: 0..TS_RANGE; old: boolean): 0..TS_RANGE;
+function time_capture(current: time_t; previous: time_t; old: boolean): crossed_time_t;
 begin
   if current = previous then return current; endif;
-  if current = (previous + 1) % range then
+  if current = previous + 1 then
     if old then return previous; endif;
     return current;
   endif;
-  return range;
+  return TRANSIT;
 end;
 
-function gray_choice_ok(current: 0..TS_RANGE-1; previous: 0..TS_RANGE-1; range: 0..TS_RANGE; old: boolean): boolean;
+function time_choice_ok(current: time_t; previous: time_t; old: boolean): boolean;
 begin
   if !old then return true; endif;
-  return current = (previous + 1) % range;
+  return current = previous + 1;
+end;
+
+function pointer_capture(current: pointer_t; previous: pointer_t; old: boolean): crossed_pointer_t;
+begin
+  if current = previous then return current; endif;
+  if current = (previous + 1) % POINTER_RANGE then
+    if old then return previous; endif;
+    return current;
+  endif;
+  return POINTER_RANGE;
+end;
+
+function pointer_choice_ok(current: pointer_t; previous: pointer_t; old: boolean): boolean;
+begin
+  if !old then return true; endif;
+  return current = (previous + 1) % POINTER_RANGE;
 end;
 
 function flag_capture(current: boolean; previous: boolean; old: boolean): boolean;
@@ -167,6 +160,44 @@ begin
   return (value / (1 << position)) % 2 = 1;
 end;
 
+function moved(t: time_t; step: time_t): time_t;
+var
+  result: time_t;
+begin
+  result := t - step;
+  return result;
+end;
+
+-- the timestamp moved on by step, so every time that is held moves back by it
+procedure shift_times(step: time_t);
+begin
+  if !isundefined(watermark_hold) then watermark_hold := moved(watermark_hold, step); endif;
+  watermark_prev := moved(watermark_prev, step);
+  for i: gray_stage_t do
+    if watermark_seen[i] != TRANSIT then
+      watermark_seen[i] := moved(watermark_seen[i], step);
+    endif;
+  endfor;
+  for c: channel_t do
+    for s: slot_t do
+      if !isundefined(fifo[c][s].coarse) & !fifo[c][s].stale then
+        fifo[c][s].coarse := moved(fifo[c][s].coarse, step);
+      endif;
+    endfor;
+    for i: loop_stage_t do
+      if !isundefined(credit_loop[c][i].coarse) then
+        credit_loop[c][i].coarse := moved(credit_loop[c][i].coarse, step);
+      endif;
+    endfor;
+    if !isundefined(head[c].coarse) then
+      head[c].coarse := moved(head[c].coarse, step);
+    endif;
+  endfor;
+  if !isundefined(winner_key) then winner_key := moved(winner_key, step); endif;
+  if !isundefined(window_end) then window_end := moved(window_end, step); endif;
+  if !isundefined(stream_floor) then stream_floor := moved(stream_floor, step); endif;
+end;
+
 -- every record left in the FIFO when a pointer is cleared is discarded
 procedure discard_fifo();
 begin
@@ -174,6 +205,7 @@ begin
     for s: slot_t do
       if !isundefined(fifo[c][s].coarse) then
         fifo[c][s].stale := true;
+        fifo[c][s].coarse := 0;
       endif;
     endfor;
   endfor;
@@ -193,35 +225,15 @@ begin
   undefine winner_key;
   window_open := false;
   undefine window_end;
-  marker_on := false;
-  undefine boundary;
   undefine stream_floor;
   stall := 0;
   pop_phase := false;
 end;
 
-procedure start_merge();
-var
-  seen: crossed_timestamp_t;
-begin
-  seen := watermark_seen[GRAY_STAGES-1];
-  assert seen != TS_RANGE "marker boundary set from a watermark in transit";
-  marker_on := true;
-  boundary := (((seen + TS_RANGE - MARKER_MARGIN) % TS_RANGE / HALF + 1) * HALF) % TS_RANGE;
-end;
-
--- The marker is a candidate while its boundary lies less than a quarter of the range
--- above or below channel 0's watermark. Taken as a signed difference alone, a boundary
--- that has just advanced by half the range would count as overdue.
-function candidate(b: timestamp_t; mark: timestamp_t): boolean;
-begin
-  return (b - mark + QUARTER + TS_RANGE) % TS_RANGE < HALF;
-end;
-
-procedure stream_check(key: timestamp_t);
+procedure stream_check(key: time_t);
 begin
   if !isundefined(stream_floor) then
-    assert !older(key, stream_floor) "record leaves after a newer record or after its window closed";
+    assert key >= stream_floor "record leaves after a newer record or after its window closed";
   endif;
   stream_floor := key;
 end;
@@ -231,13 +243,11 @@ begin
   skew := 1;
   smp_reset := false;
   smp_stretch := READY_STRETCH;
-  timestamp := 0;
   flush_state := FLUSH_IDLE;
   undefine settle;
   flush_request := false;
   ts_sync_pending := false;
-  undefine ts_preset;
-  watermark_prev := watermark_of(0);
+  watermark_prev := -WATERMARK_LAG;
   undefine watermark_hold;
   ready_prev := true;
   request_prev := false;
@@ -259,7 +269,7 @@ begin
     request_seen[i] := false;
   endfor;
   for i: gray_stage_t do
-    watermark_seen[i] := watermark_of(0);
+    watermark_seen[i] := -WATERMARK_LAG;
   endfor;
   link_state := LINK_HOLD;
   flush_ack := false;
@@ -268,24 +278,20 @@ begin
 end;
 
 -- ts_sync is high at the next sample edge
-ruleset preset: preset_t do
-  rule "ts_sync"
-    !smp_reset & !ts_sync_pending
-  ==>
-  begin
-    ts_sync_pending := true;
-    ts_preset := preset;
-  end;
-endruleset;
+rule "ts_sync"
+  !smp_reset & !ts_sync_pending
+==>
+begin
+  ts_sync_pending := true;
+end;
 
--- rst_smp_n falls, asynchronously
+-- rst_smp_n falls, asynchronously, and the timestamp jumps back to zero
 rule "sample reset"
   !smp_reset
 ==>
 begin
   smp_reset := true;
   smp_stretch := 0;
-  timestamp := 0;
   for c: channel_t do
     write_pointer[c] := 0;
     for i: gray_stage_t do
@@ -299,34 +305,35 @@ begin
   undefine settle;
   flush_request := false;
   ts_sync_pending := false;
-  undefine ts_preset;
   undefine watermark_hold;
   discard_fifo();
+  shift_times(JUMP);
 end;
 
--- write 1 and 2 bring a record on channel 0 or 1
-ruleset write_channel: 0..CHANNELS; capture: 0..7 do
+ruleset write: boolean; capture: 0..7 do
   rule "sample edge"
     skew >= 1
-    & (!smp_reset | (write_channel = 0 & capture = 0))
-    & gray_choice_ok(read_pointer[0], read_pointer_prev[0] , POINTER_RANGE, bit(capture, 0))
-    & gray_choice_ok(read_pointer[1], read_pointer_prev[1], POINTER_RANGE, bit(capture, 1))
+    & (!smp_reset | (!write & capture = 0))
+    & pointer_choice_ok(read_pointer[0], read_pointer_prev[0], bit(capture, 0))
+    & pointer_choice_ok(read_pointer[1], read_pointer_prev[1], bit(capture, 1))
     & flag_choice_ok(flush_ack, ack_prev, bit(capture, 2))
   ==>
   var
     ack: boolean;
     room: boolean;
-    write: boolean;
     slot: slot_t;
+    step: time_t;
   begin
     skew := 0;
     watermark_prev := watermark_out();
     write_pointer_prev := write_pointer;
     ready_prev := smp_ready();
     request_prev := flush_request;
+    step := 1;
 
     if smp_reset then
       smp_reset := false;
+      step := 0;
     else
       ack := ack_seen[SYNC_STAGES-1];
       if smp_stretch < READY_STRETCH then
@@ -335,23 +342,18 @@ ruleset write_channel: 0..CHANNELS; capture: 0..7 do
 
       -- Writes wait for the ready indicator, because a read pointer that the link
       -- side advanced before it saw the reset still crosses back during the stretch.
-      for c: channel_t do
-        write := write_channel = c + 1;
-        if write & smp_ready() & (flush_state = FLUSH_IDLE | flush_state = FLUSH_RELEASE) then
-          if !ts_sync_pending then
-            assert read_pointer_seen[c][GRAY_STAGES-1] != POINTER_RANGE "room computed from a read pointer in transit";
-            room := (write_pointer[c] + POINTER_RANGE - read_pointer_seen[c][GRAY_STAGES-1]) % POINTER_RANGE < FIFO_RECORDS;
-            if room then
-              slot := write_pointer[c] % FIFO_RECORDS;
-              assert isundefined(fifo[c][slot].coarse) | fifo[c][slot].stale "slot overwritten before it was read";
-              fifo[c][slot].coarse := (timestamp + TS_RANGE - latency(c)) % TS_RANGE;
-              fifo[c][slot].pointer := write_pointer[c];
-              fifo[c][slot].stale := false;
-              write_pointer[c] := (write_pointer[c] + 1) % POINTER_RANGE;
-            endif;
-          endif;
+      if write & smp_ready() & (flush_state = FLUSH_IDLE | flush_state = FLUSH_RELEASE) & !ts_sync_pending then
+        assert read_pointer_seen[WRITER][GRAY_STAGES-1] != POINTER_RANGE "room computed from a read pointer in transit";
+        room := (write_pointer[WRITER] + POINTER_RANGE - read_pointer_seen[WRITER][GRAY_STAGES-1]) % POINTER_RANGE < FIFO_RECORDS;
+        if room then
+          slot := write_pointer[WRITER] % FIFO_RECORDS;
+          assert isundefined(fifo[WRITER][slot].coarse) | fifo[WRITER][slot].stale "slot overwritten before it was read";
+          fifo[WRITER][slot].coarse := -LATENCY_LIMIT;
+          fifo[WRITER][slot].pointer := write_pointer[WRITER];
+          fifo[WRITER][slot].stale := false;
+          write_pointer[WRITER] := (write_pointer[WRITER] + 1) % POINTER_RANGE;
         endif;
-      endfor;
+      endif;
 
       -- flush handshake
       switch flush_state
@@ -399,9 +401,8 @@ ruleset write_channel: 0..CHANNELS; capture: 0..7 do
             watermark_hold := watermark_out();
           endif;
         endif;
-        timestamp := preset_value(ts_preset);
+        step := JUMP;
         ts_sync_pending := false;
-        undefine ts_preset;
         -- an acknowledge may still be up from the last flush or from before a reset
         switch flush_state
         case FLUSH_IDLE:
@@ -417,8 +418,6 @@ ruleset write_channel: 0..CHANNELS; capture: 0..7 do
           settle := 0;
         else
         endswitch;
-      else
-        timestamp := (timestamp + 1) % TS_RANGE;
       endif;
 
       -- captures from clk_link
@@ -426,7 +425,7 @@ ruleset write_channel: 0..CHANNELS; capture: 0..7 do
         for i: gray_stage_t do
           if i > 0 then read_pointer_seen[c][GRAY_STAGES-i] := read_pointer_seen[c][GRAY_STAGES-i-1]; endif;
         endfor;
-        read_pointer_seen[c][0] := gray_capture(read_pointer[c], read_pointer_prev[c], POINTER_RANGE, bit(capture, c));
+        read_pointer_seen[c][0] := pointer_capture(read_pointer[c], read_pointer_prev[c], bit(capture, c));
       endfor;
       for i: sync_stage_t do
         if i > 0 then ack_seen[SYNC_STAGES-i] := ack_seen[SYNC_STAGES-i-1]; endif;
@@ -436,29 +435,29 @@ ruleset write_channel: 0..CHANNELS; capture: 0..7 do
 
     read_pointer_prev := read_pointer;
     ack_prev := flush_ack;
+    shift_times(step);
   end;
 endruleset;
 
 ruleset capture: 0..31 do
   rule "link edge"
     skew <= 1
-    & gray_choice_ok(watermark_out(), watermark_prev, TS_RANGE, bit(capture, 0))
-    & gray_choice_ok(write_pointer[0], write_pointer_prev[0], POINTER_RANGE, bit(capture, 1))
-    & gray_choice_ok(write_pointer[1], write_pointer_prev[1], POINTER_RANGE, bit(capture, 2))
+    & time_choice_ok(watermark_out(), watermark_prev, bit(capture, 0))
+    & pointer_choice_ok(write_pointer[0], write_pointer_prev[0], bit(capture, 1))
+    & pointer_choice_ok(write_pointer[1], write_pointer_prev[1], bit(capture, 2))
     & flag_choice_ok(smp_ready(), ready_prev, bit(capture, 3))
     & flag_choice_ok(flush_request, request_prev, bit(capture, 4))
   ==>
   var
     ready: boolean;
     request: boolean;
-    kind: array [source_t] of key_kind_t;
-    key: array [source_t] of timestamp_t;
+    kind: array [channel_t] of key_kind_t;
+    key: array [channel_t] of time_t;
     all_keys: boolean;
-    best: source_t;
+    best: channel_t;
     seen_pointer: crossed_pointer_t;
     empty: boolean;
     arriving: record_t;
-    read: record_t;
     slot: slot_t;
     progress: boolean;
     credit: boolean;
@@ -494,9 +493,10 @@ ruleset capture: 0..31 do
         link_state := LINK_RESUME;
       endif;
 
+    -- the marker boundary is taken from the crossed watermark here
     elsif link_state = LINK_RESUME & !request then
+      assert watermark_seen[GRAY_STAGES-1] != TRANSIT "marker boundary set from a watermark in transit";
       link_state := LINK_RUN;
-      start_merge();
 
     elsif request then
       clear_link_side();
@@ -525,7 +525,7 @@ ruleset capture: 0..31 do
             endif;
           endfor;
           if empty then
-            assert watermark_seen[GRAY_STAGES-1] != TS_RANGE "key from a watermark in transit";
+            assert watermark_seen[GRAY_STAGES-1] != TRANSIT "key from a watermark in transit";
             kind[c] := WATERMARK_KEY;
             key[c] := watermark_seen[GRAY_STAGES-1];
           else
@@ -533,31 +533,20 @@ ruleset capture: 0..31 do
           endif;
         endif;
       endfor;
-      undefine key[CHANNELS];
-      kind[CHANNELS] := NO_KEY;
-      if marker_on then
-        assert watermark_seen[GRAY_STAGES-1] != TS_RANGE "marker candidacy from a watermark in transit";
-        if candidate(boundary, watermark_seen[GRAY_STAGES-1]) then
-          kind[CHANNELS] := MARKER_KEY;
-          key[CHANNELS] := boundary;
-        endif;
-      endif;
 
+      -- the marker window compares the boundary with the crossed watermark every cycle
+      assert watermark_seen[GRAY_STAGES-1] != TRANSIT "marker candidacy from a watermark in transit";
 
       if !pop_phase then
-        -- selection, marker first on a tie, then the lower channel
+        -- selection, the lower channel first on a tie
         all_keys := true;
         for c: channel_t do
           if kind[c] = NO_KEY then all_keys := false; endif;
         endfor;
         if all_keys then
-          if kind[CHANNELS] = MARKER_KEY then
-            best := CHANNELS;
-          else
-            best := 0;
-          endif;
+          best := 0;
           for c: channel_t do
-            if older(key[c], key[best]) then
+            if key[c] < key[best] then
               best := c;
             endif;
           endfor;
@@ -574,7 +563,7 @@ ruleset capture: 0..31 do
       else
         -- pop the registered winner
         if winner_kind != NO_KEY then
-          if window_open & !older(winner_key, window_end) then
+          if window_open & winner_key >= window_end then
             stream_check(window_end);
             window_open := false;
             undefine window_end;
@@ -584,13 +573,9 @@ ruleset capture: 0..31 do
             stream_check(winner_key);
             if !window_open then
               window_open := true;
-              window_end := (winner_key + WINDOW) % TS_RANGE;
+              window_end := winner_key + WINDOW;
             endif;
             undefine head[winner_source];
-            progress := true;
-          elsif winner_kind = MARKER_KEY then
-            stream_check(winner_key);
-            boundary := (boundary + HALF) % TS_RANGE;
             progress := true;
           elsif !window_open then
             -- a watermark that wins with no window open bounds every later key
@@ -624,6 +609,7 @@ ruleset capture: 0..31 do
             assert !isundefined(fifo[c][slot].coarse) "slot read before it was written";
             assert fifo[c][slot].pointer = read_pointer[c] "record read differs from the record written";
             credit_loop[c][0] := fifo[c][slot];
+            undefine credit_loop[c][0].pointer;
             undefine fifo[c][slot];
             read_pointer[c] := (read_pointer[c] + 1) % POINTER_RANGE;
           endif;
@@ -647,12 +633,12 @@ ruleset capture: 0..31 do
     for i: gray_stage_t do
       if i > 0 then watermark_seen[GRAY_STAGES-i] := watermark_seen[GRAY_STAGES-i-1]; endif;
     endfor;
-    watermark_seen[0] := gray_capture(watermark_out(), watermark_prev, TS_RANGE, bit(capture, 0));
+    watermark_seen[0] := time_capture(watermark_out(), watermark_prev, bit(capture, 0));
     for c: channel_t do
       for i: gray_stage_t do
         if i > 0 then write_pointer_seen[c][GRAY_STAGES-i] := write_pointer_seen[c][GRAY_STAGES-i-1]; endif;
       endfor;
-      write_pointer_seen[c][0] := gray_capture(write_pointer[c], write_pointer_prev[c], POINTER_RANGE, bit(capture, 1 + c));
+      write_pointer_seen[c][0] := pointer_capture(write_pointer[c], write_pointer_prev[c], bit(capture, 1 + c));
     endfor;
     for i: sync_stage_t do
       if i > 0 then ready_seen[SYNC_STAGES-i] := ready_seen[SYNC_STAGES-i-1]; endif;
