@@ -119,6 +119,36 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 265 tracks on 255 gcell edges, none short of tracks
      - 0
      - 6.18 die (3516 x 1758 um), 2.90 cells, 1.05 macros
+   * - signoff-r4 (commit aaa6400, the layout of signoff-r2, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 113,661 synthesized, 139,339 placed
+     - +0.083 at sign-off
+     - 0
+     - +0.055
+     - as signoff-r2
+     - 0
+     - 6.18 die
+   * - signoff-r5 (commit 1f6ec79, placement constraints bound, whole sign-off run)
+     - GDS, whole sign-off; failed clocks (clock slew at the typical corner) and record
+     - 5
+     - 113,661 synthesized, 132,957 placed
+     - +0.044 at sign-off; +0.03 after the placement repair, ideal clocks
+     - 0 (sign-off); 0 at placement
+     - +0.056
+     - 25 tracks on 24 gcell edges, none short of tracks
+     - 0
+     - 6.18 die, 2.90 cells
+   * - signoff-r6 (commit e1c4026, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 113,661 synthesized, 132,957 placed
+     - +0.046 at sign-off; +0.03 after the placement repair, ideal clocks
+     - 0 (sign-off); 0 at placement
+     - +0.035
+     - 38 tracks on 37 gcell edges, none short of tracks
+     - 0
+     - 6.18 die, 2.90 cells
 
 Records:
 
@@ -129,3 +159,4 @@ Records:
    placement_c5
    congestion_c5
    first_pass
+   second_pass
