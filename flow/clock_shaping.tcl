@@ -129,10 +129,15 @@ dict for {net_id pins} $capture_pins {
 }
 puts "clock_shaping: $late read capture registers clocked late"
 
-# In the shift mode scan_clk reaches all three trees. Its branch to the sample controller came about
-# 0.2 ns before the link tree's, whose read capture registers stand late on purpose, so two stages
-# delay it to keep the skew over all registers within 0.6 ns.
+# In the shift mode scan_clk reaches all three trees, and its branches are delayed so that the
+# three trees' arrivals line up within 0.15 ns. The sample controller's branch came about 0.2 ns
+# before the link tree's, whose read capture registers stand late on purpose, and the link and hclk
+# trees ended about 0.1 and 0.2 ns before the sample tree.
 foreach stage {1 2} {
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_clock_smp.u_scan_gate.u_cell/CLK] \
     -buffer_name scan_clock_smp_delay$stage -net_name scan_clock_smp_delay$stage
 }
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_clock_link.u_scan_gate.u_cell/CLK] \
+  -buffer_name scan_clock_link_delay -net_name scan_clock_link_delay
+insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins u_clock_hclk.u_cell/A1] \
+  -buffer_name scan_clock_hclk_delay -net_name scan_clock_hclk_delay
