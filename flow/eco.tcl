@@ -39,7 +39,11 @@ define_process_corner -ext_model_index 0 X
 extract_slow
 set eco_before [expr { [sta::worst_slack_cmd max] * 1e9 }]
 puts [format "eco: worst setup slack %.3f ns after extraction" $eco_before]
-if { $eco_before < 0.0 } {
+
+# Sign-off read an adc output path 0.05 ns worse than this extraction (+0.045 here, -0.006 there),
+# so the repair runs whenever the margin that it keeps is not met, not only on a miss.
+set eco_margin 0.1
+if { $eco_before < $eco_margin } {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -47,7 +51,7 @@ if { $eco_before < 0.0 } {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+  repair_timing -setup -setup_margin $eco_margin -skip_pin_swap
   detailed_placement
   check_placement
 
