@@ -149,6 +149,26 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 38 tracks on 37 gcell edges, none short of tracks
      - 0
      - 6.18 die, 2.90 cells
+   * - signoff-r7 (commit 607e184, scan_clk branches lined up, whole sign-off run)
+     - GDS, whole sign-off, stopped after slack failed (adc_offset[26] output, -0.006 ns)
+     - 5
+     - 113,661 synthesized, 132,957 placed
+     - -0.006 at sign-off
+     - -0.006
+     - \-
+     - 33 tracks on 32 gcell edges, none short of tracks
+     - 0
+     - 6.18 die
+   * - signoff-r8 (commit 1afe80f, ECO below its margin, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 113,661 synthesized, 132,957 placed, 139,351 final
+     - +0.054 at sign-off; +0.03 after the placement repair, ideal clocks
+     - 0 (sign-off); 0 at placement
+     - +0.034
+     - 33 tracks on 32 gcell edges, none short of tracks
+     - 0
+     - 6.18 die, 2.90 cells
 
 Records:
 

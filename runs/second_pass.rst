@@ -18,18 +18,18 @@ The scan swap after the floorplan replaces every flip-flop by a new instance, so
 .. list-table::
    :header-rows: 1
 
-   * - figure, func, slow corner, ideal clocks
+   * - figure, func, slow corner, ideal clocks where placed
      - before (signoff-r2 flow)
-     - after (commit e1c4026)
+     - after (commits e1c4026 and 1afe80f)
    * - worst setup after the placement repair
      - -1.77 ns
      - +0.03 ns
    * - TNS after the placement repair
      - -274.65 ns
      - 0
-   * - worst setup after extraction, before the routed ECO (AHB read path in both)
-     - -0.70 ns
-     - -0.65 ns, 7 endpoints, met by resizing 13 cells
+   * - worst setup after extraction, before the routed ECO
+     - -0.70 ns (AHB read path)
+     - -0.65 ns at commit e1c4026 (AHB read path, met by resizing 13 cells); +0.045 ns at commit 1afe80f, repaired to +0.103 ns
    * - placed cells
      - 139,339
      - 132,957
@@ -63,7 +63,7 @@ Clock shaping and global route
 
 In the shift mode scan_clk reaches all three trees. The adc port registers stood at 1.76 ns and the link tree's read capture registers at 2.53 ns, so the project's own measurement read 0.768 ns of skew against 0.6 ns in the 8-thread trial. A third buffer stage now delays the port registers by about 0.1 ns (they stay below the 1.83 ns of the output budget), and two buffers delay scan_clk's branch to the sample controller by about 0.2 ns (commit 1f6ec79).
 
-Global route left its overflow on the status buses from the channel band to the north band, on gcell edges that still had free tracks. Lighter layer adjustments (Metal1 0.8, Metal3 0.25, Metal5 0.1 in place of 0.85, 0.3 and 0.15) reduced it from 197 tracks to 42 in the trial (commit 4358280). On twelve threads it is 25 tracks on 24 edges at commit 1f6ec79 and 38 tracks on 37 edges at commit e1c4026. Detailed routing ends with 0 violations.
+Global route left its overflow on the status buses from the channel band to the north band, on gcell edges that still had free tracks. Lighter layer adjustments (Metal1 0.8, Metal3 0.25, Metal5 0.1 in place of 0.85, 0.3 and 0.15) reduced it from 197 tracks to 42 in the trial (commit 4358280). On twelve threads it is 25 tracks on 24 edges at commit 1f6ec79, 38 tracks on 37 edges at commit e1c4026 and 33 tracks on 32 edges at commit 607e184. Lighter adjustments on Metal1 (0.7) and Metal2 (0.35) left 26 to 27 tracks, most of them on Metal1, and were not kept. Detailed routing ends with 0 violations.
 
 Run signoff-r5 (commit 1f6ec79) passed every check except two. The clock check failed the slew limit at the typical corner on two read capture registers of channel 1, and the record check failed because the excepted endpoints had moved from the recorded figure::
 
@@ -74,10 +74,26 @@ Run signoff-r5 (commit 1f6ec79) passed every check except two. The clock check f
 
 The capture registers' clock buffer was a buf_2 left at its driver's place. It is now a buf_4 at the registers' centre (commit e1c4026). On that layout a run of the clock, slack and electrical checks passed all three (clocks 27 of 27, setup +0.046 ns, hold +0.035 ns).
 
+Run signoff-r6 (commit e1c4026, recorded) then ended in SIGNOFF PASS, with setup +0.046 ns and hold +0.035 ns. Run signoff-r7 (commit 607e184, with the scan_clk branches lined up as below) was stopped once its slack check had failed on one output path::
+
+    FAIL  slack        55 of 57 items passed
+            fail output_setup/func/slow_1p08V_125C: -0.005785 ns (at least 0), g_channel[4].u_channel.u_port.adc_offset[2]$_DFF_PP0_/Q to adc_offset[26]; 1 of 86 endpoints miss, by 0.005785 ns in all
+
+The routed ECO had read that design at +0.045 ns and so had not repaired it, since it repaired only a miss. It now repairs whenever setup is under its margin of 0.1 ns (commit 1afe80f), which mended 4 endpoints and read +0.103 ns afterwards. Run signoff-r8 (commit 1afe80f, recorded) ended in SIGNOFF PASS::
+
+    PASS  slack        57 of 57 items passed
+    PASS  clocks       27 of 27 items passed
+    figures: ... power_mw=167.63 period_ns=8 setup_slack_ns=0.053781 hold_slack_ns=0.033512 ...
+    SIGNOFF PASS event_builder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its worst setup path is the adc_offset output of channel 4 (+0.054 ns, func and capture, slow corner), its worst hold path ends on a scan data input at the fast corner (+0.034 ns), the port registers lie 0.274 ns from their domain's mean arrival, IR drop is 0.53%, and DRC, LVS and antennas are clean (the kit's optional extra DRC rules were not run).
+
 Own measurement of the clock trees
 ----------------------------------
 
-``make clock-windows`` on the routed design of commit e1c4026 passes. At the slow corner:
+On the layout of signoff-r6, the three trees' latest arrivals in the shift mode spread 0.216 ns against the plan's 0.15 ns, because the link and hclk trees ended before the sample tree. One buffer on scan_clk's branch to the link controller (buf_4) and one on the hclk mux's scan input (buf_1) line them up (commit 607e184). A trial that built the trees from buf_8 and buf_16 alone, to shorten the sample tree, made them deeper (up to 22 levels) and later (clk_smp up to 2.353 ns), and was dropped.
+
+``make clock-windows`` passes on the routed design of commit 1afe80f, whose trees are those of commit 607e184. At the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -86,21 +102,21 @@ Own measurement of the clock trees
      - registers from the clock port
      - skew (limit 0.6 ns)
    * - clk_smp, func and capture
-     - 1.668 to 2.011 ns (adc port registers 1.668 to 1.750 ns)
-     - 0.343 ns
+     - 1.680 to 2.029 ns (adc port registers 1.680 to 1.762 ns)
+     - 0.349 ns
    * - clk_link, func and capture
-     - 1.681 to 1.960 ns (read capture registers 1.821 to 1.960 ns)
-     - 0.279 ns
+     - 1.678 to 1.926 ns (read capture registers 1.820 to 1.926 ns)
+     - 0.248 ns
    * - hclk, func
-     - 0.935 to 1.022 ns
-     - 0.088 ns
+     - 0.940 to 1.027 ns
+     - 0.087 ns
    * - scan_clk, shift, over all three trees
-     - 2.063 to 2.479 ns
-     - 0.416 ns
+     - 2.151 to 2.501 ns
+     - 0.349 ns
 
-The plan's windows are met in part. Of the sample tree's other registers, 7,562 of 21,278 lie past 1.90 ns (up to 2.011 ns), and 6 read capture registers lie past the link window's end. In the shift mode the three trees' earliest arrivals lie within 0.112 ns and their latest within 0.216 ns, against 0.15 ns.
+In the shift mode the three trees' earliest arrivals now lie within 0.125 ns and their latest within 0.137 ns. The link domain's registers all lie inside its window of 1.50 to 1.95 ns. The sample tree does not meet its window: 13,233 of its 21,278 other registers lie past 1.90 ns, up to 2.029 ns. The tree is rooted at the die's centre, and its eastern half ends about 0.2 ns after its western half.
 
 Hand-off views
 --------------
 
-``make handoff`` had never written a view, because the tool that writes them took its settings as arguments that it does not accept. It now writes, from the final database of commit e1c4026, the GDS, the abstract LEF, the netlist, the SPEF, the constraints, and a Liberty model for each corner, each corner in a session of its own with only that corner's libraries loaded. Clock to ``link_data[0]`` at the smallest load reads 2.09 ns in the slow model and 0.93 ns in the fast one. The models leave out the path exceptions that have ``-through`` or ``-to``, so they can be tighter than the block.
+``make handoff`` had never written a view, because the tool that writes them took its settings as arguments that it does not accept. It now writes, from the final database of commit 1afe80f, the GDS, the abstract LEF, the netlist, the SPEF, the constraints, and a Liberty model for each corner, each corner in a session of its own with only that corner's libraries loaded. Clock to ``link_data[0]`` at the smallest load reads 2.10 ns in the slow model and 0.93 ns in the fast one. The models leave out the path exceptions that have ``-through`` or ``-to``, so they can be tighter than the block.
