@@ -97,3 +97,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_link_mrecords_per_s"
 min = 31.0
+
+# outline frozen with the rtl: a 2:1 core at 62% of the placed area of cells and macros
+# (3,891,520 um2), which with the flow's margins gives a die of 3562.26 x 1794.21 um
+[[goal]]
+figure = "die_area_um2"
+min = 6360000
+max = 6425000
