@@ -68,8 +68,20 @@ finish:
 
 final: finish
 
+# own checks, read from DEF and SPEF
+.PHONY: check-floorplan clock-windows
+
+check-floorplan:
+	$(LAYPNR) -threads 1 -exit -no_init scripts/check_floorplan.tcl
+
+# arrivals on the final layout with its extracted parasitics
+clock-windows: SPEF ?= $(FLOW_RESULTS)/6_final.spef
+clock-windows:
+	SPEF=$(SPEF) $(LAYPNR) -threads 1 -exit -no_init scripts/clock_windows.tcl
+
 # hand-off views, one session a corner so that each model holds its own corner's delays
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
 
 .PHONY: handoff-views
 handoff-views:
@@ -77,7 +89,27 @@ handoff-views:
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/event_builder.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/event_builder.spef
-	cp constraints/*.sdc $(HANDOFF_DIR)/
+	# mode constraints and every file that they source, at the same paths relative to each other
+	# A source line in another form cannot be followed, so it fails the target.
+	rm -f $(HANDOFF_DIR)/*.sdc
+	cd constraints && pending="$(HANDOFF_MODES:%=%.sdc)" && copied= && \
+	while [ -n "$$pending" ]; do \
+	  set -- $$pending; file=$$1; shift; pending="$$*"; \
+	  case " $$copied " in *" $$file "*) continue ;; esac; \
+	  test -f $$file || { echo "handoff: constraints/$$file is missing"; exit 1; }; \
+	  mkdir -p $(abspath $(HANDOFF_DIR))/$$(dirname $$file); \
+	  cp $$file $(abspath $(HANDOFF_DIR))/$$file; \
+	  copied="$$copied $$file"; \
+	  sourced=$$(sed -n 's/^[[:space:]]*source \[file join \$$constraints \([^] ]*\)\][[:space:]]*$$/\1/p' $$file); \
+	  test $$(grep -c '^[[:space:]]*source[[:space:]]' $$file) -eq $$(echo $$sourced | wc -w) \
+	    || { echo "handoff: constraints/$$file has a source line that is not [file join \$$constraints NAME]"; exit 1; }; \
+	  for name in $$sourced; do \
+	    path=$$(dirname $$file)/$$name; path=$${path#./}; \
+	    test -f $$path || { echo "handoff: constraints/$$file sources constraints/$$path, which is missing"; exit 1; }; \
+	    pending="$$pending $$path"; \
+	  done; \
+	done; \
+	echo "handoff: copied$$copied"
 	for corner in slow fast; do \
 	  HANDOFF_DATABASE=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \

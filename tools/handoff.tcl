@@ -19,7 +19,8 @@ file mkdir $out
 # the views carry no input driver, since the parent level times its own
 set ::timing_view 1
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# read from the handed-off copy, so that a file missing there stops the session
+read_sdc $out/func.sdc
 read_spef $spef
 report_checks -path_delay max -format end -group_path_count 1
 write_timing_model -library_name event_builder_$corner $out/event_builder_$corner.lib
