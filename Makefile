@@ -1,7 +1,7 @@
 CHANNELS ?= 5
 BUILD := build
 
-.PHONY: all ci handoff signoff signoff-early check-floorplan clock-windows picture clean
+.PHONY: all ci handoff signoff signoff-early picture clean
 
 all: handoff
 
@@ -12,6 +12,7 @@ handoff: handoff-views
 -include tools/flow.mk
 -include tools/netlist_sims.mk
 -include sim/bench.mk
+-include sim/rate8.mk
 -include model/model.mk
 
 # sign-off
@@ -20,13 +21,6 @@ signoff: final
 
 signoff-early: place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
-
-check-floorplan:
-	openroad -exit -no_init scripts/check_floorplan.tcl
-
-# arrivals on the final database with its extracted parasitics
-clock-windows:
-	SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit -no_init scripts/clock_windows.tcl
 
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl

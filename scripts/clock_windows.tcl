@@ -45,7 +45,7 @@ proc plural { count word } {
   return [expr { $count == 1 ? "$count $word" : "$count ${word}es" }]
 }
 
-# Each mode runs in its own openroad process, because the constraints of one mode cannot be
+# Each mode runs in its own process of the same tool, because the constraints of one mode cannot be
 # removed before the next is read. The processes run side by side and share the thread budget.
 if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
   set started [clock seconds]
@@ -84,7 +84,7 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
   foreach mode $modes {
     set ::env(CLOCK_WINDOWS_MODE) $mode
     set output($mode) {}
-    set pipe [open |[list openroad -exit -no_init -threads $child_threads $script 2>@1] r]
+    set pipe [open |[list [info nameofexecutable] -exit -no_init -threads $child_threads $script 2>@1] r]
     fconfigure $pipe -blocking 0
     fileevent $pipe readable [list collect $mode $pipe]
     incr running
