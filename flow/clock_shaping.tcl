@@ -109,10 +109,10 @@ dict for {channel pins} $port_pins {
       }
     }
   }
-  # The registers must stand within 0.5 ns of the tree's mean arrival, and the domain within 0.6 ns.
-  # At the slow corner they came 0.6 ns before the tree's end from the source, so three short stages
-  # at the group delay them by about 0.3 ns, which keeps them below 1.83 ns for the output budget.
-  foreach stage {1 2 3} {
+  # The registers must stand within 0.6 ns of the tree's latest arrival. With the controller at the
+  # south pin they came 0.8 ns before it at the slow corner, so five short stages at the group delay
+  # them by about 0.5 ns, which keeps them below 1.83 ns for the output budget.
+  foreach stage {1 2 3 4 5} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap inst $parts { string cat [$inst getName] /A }]] \
       -location [middle [lmap inst $parts { $inst findITerm A }] $units] \
       -buffer_name port_clock_${channel}_delay$stage -net_name port_clock_${channel}_delay$stage

@@ -18,13 +18,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# floorplan: a 2:1 outline for 62% utilization of the placed cells and macros.
-# Eight channels placed 4,197,253 um2 of cells from a netlist of 3,096,460 um2 without macros (x1.356).
-# Five channels have 2,017,703 um2 without macros, so about 2,735,000 um2 placed. The first placement
-# gave 2,691,350 um2, which with 1,053,454 um2 of seven srams and 14,000 um2 of fixed cells over 0.62
-# asks for 6,062,000 um2 of rows: 459 rows of 3496.8 um.
-export DIE_AREA = 0 0 3516 1758
-export CORE_AREA = 9.6 11.34 3506.4 1746.66
+# floorplan: the outline is frozen with the RTL. The cells and macros of run signoff-r8 occupy
+# 3,891,520 um2 after placement and its repair; at 62% and 2:1 that asks for a core of about
+# 3543 x 1772 um. The core is 7,382 sites of 0.48 um (3543.36 um) by 469 rows of 3.78 um
+# (1772.82 um), which is 2:1 within 1.14 um, 6,281,739 um2 and 61.95% for that area. With margins of
+# 9.6 um east and west and 11.34 um north and south the die is 3562.56 x 1795.50 um (6.397 mm2).
+export DIE_AREA = 0 0 3562.56 1795.5
+export CORE_AREA = 9.6 11.34 3552.96 1784.16
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

@@ -36,10 +36,23 @@ foreach {prefix port} {u_clock_smp clk_smp u_clock_link clk_link u_clock_hclk hc
   set inset [expr { 15 * [$block getDbUnitsPerMicron] }]
   set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset) }]
   set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset) }]
+  # A controller whose pin lies inside a fence joins that fence, since the legalizer would otherwise
+  # push it out of every fence, to the middle of the core, and root the tree there.
+  set home NULL
+  foreach fence $fences {
+    lassign $fence region x0 y0 x1 y1
+    if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+      set home $region
+      break
+    }
+  }
   set moved 0
   foreach inst [$block getInsts] {
     if { [string match "$prefix.*" [$inst getName]] } {
       $inst setLocation $x $y
+      if { $home != "NULL" && [$inst getRegion] == "NULL" } {
+        $home addInst $inst
+      }
       incr moved
     }
   }

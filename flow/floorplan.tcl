@@ -45,7 +45,9 @@ set slice_width [expr { $core_width / $channels }]
 # band heights
 set row_height 3.78
 set site_width 0.48
-set channel_band_height 880.0
+# The channel band takes the same share of the core's height as at the first outline (233 of 459
+# rows), so that the channel slices and the north band keep their densities as the outline grows.
+set channel_band_height [expr { ($core_top - $core_bottom) * 233.0 / 459.0 }]
 set macro_spacing 40.0
 set sram_master [[lindex $channel_srams 0 1] getMaster]
 set sram_width [to_um [$sram_master getWidth]]

@@ -5,6 +5,10 @@ set config_file flow/config.mk
 
 set core_target 62.0
 set core_tolerance 2.0
+set outline_width 3543.06
+set outline_height 1771.53
+set site_width 0.48
+set row_height 3.78
 set region_limit 70.0
 set macro_spacing 40.0
 set chain_count 16
@@ -62,8 +66,29 @@ set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 set die_width [um [$die dx]]
 set centre [expr { $die_width / 2 }]
-puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width [um [$die dy]] \
-  [expr { $core_right - $core_left }] [expr { $core_top - $core_bottom }]]
+set core_width [expr { $core_right - $core_left }]
+set core_height [expr { $core_top - $core_bottom }]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width [um [$die dy]] $core_width $core_height]
+
+# frozen outline: whole sites and rows, 2:1 within a row, and within a site and a row of its size
+set sites [expr { $core_width / $site_width }]
+set rows [expr { $core_height / $row_height }]
+set outline_misses [llength $failures]
+if { abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 } {
+  fail [format "core of %.4f sites by %.4f rows is not whole" $sites $rows]
+}
+if { abs($core_width / 2 - $core_height) > $row_height } {
+  fail [format "core %.2f x %.2f um is not 2:1 within a row height" $core_width $core_height]
+}
+if { abs($core_width - $outline_width) > $site_width || abs($core_height - $outline_height) > $row_height } {
+  fail [format "core %.2f x %.2f um is not the frozen outline of %.2f x %.2f um" \
+    $core_width $core_height $outline_width $outline_height]
+}
+if { [llength $failures] == $outline_misses } {
+  pass [format "core of %d sites by %d rows, 2:1 within %.2f um, frozen outline %.2f x %.2f um" \
+    [expr { round($sites) }] [expr { round($rows) }] [expr { abs($core_width / 2 - $core_height) }] \
+    $outline_width $outline_height]
+}
 
 # macros
 set channel_srams {}
@@ -267,6 +292,7 @@ foreach region $regions {
   set utilization [expr { 100.0 * $area / (($x1 - $x0) * ($y1 - $y0)) }]
   set line [format "%-16s utilization %5.1f%%" $name $utilization]
   if { $name == "core" } {
+    set line [format "%s after placement and its repair, against the %.0f%% the outline was sized for" $line $core_target]
     if { abs($utilization - $core_target) > $core_tolerance } {
       fail "$line, target $core_target% +- $core_tolerance"
     } else {
