@@ -118,3 +118,12 @@ handoff-views:
 	  test -s $(HANDOFF_DIR)/event_builder_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
 	done
 	test -s $(HANDOFF_DIR)/event_builder.lef && test -s $(HANDOFF_DIR)/event_builder.v
+
+# exceptions: endpoints of each one per mode, and the proof for those that shift times inside scan_clk
+.PHONY: check-exceptions
+check-exceptions:
+	mkdir -p $(BUILD)/exceptions
+	DEF=$(FLOW_DIR)/final.def SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv THREADS=3 \
+	  REPORT=$(BUILD)/exceptions/tables.rst ENDPOINT_LIST=$(BUILD)/exceptions/endpoints.tsv \
+	  $(LAYPNR) -threads 3 -exit -no_init scripts/exception_endpoints.tcl
+	python3 scripts/shift_exception_proof.py $(FLOW_DIR)/final.v $(BUILD)/exceptions/endpoints.tsv
