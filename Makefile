@@ -37,6 +37,7 @@ ci:
 	$(MAKE) final
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
+	$(MAKE) check-exceptions
 	signoff run signoff/event_builder.toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
 clean:

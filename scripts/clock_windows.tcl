@@ -23,8 +23,9 @@ set mode_clocks {
 set windows {
   clk_smp {1.45 1.90}
   clk_link {1.50 1.95}
-  hclk {1.55 2.00}
+  hclk {below 2.00}
 }
+set window_width 0.45
 set port_register_limit 1.83
 set alignment_target 0.15
 
@@ -275,6 +276,12 @@ if { $mode == "func" } {
       continue
     }
     lassign $window low high
+    # hclk's window may lie anywhere below its end, so it is placed at the latest register
+    if { $low == "below" } {
+      set latest [tcl::mathfunc::max {*}[lmap entry $arrivals(slow,$clock) { lindex $entry 1 }]]
+      set high [expr { min($high, $latest) }]
+      set low [expr { $high - $window_width }]
+    }
     set centre [expr { ($low + $high) / 2 }]
     set groups [dict create other {} port {} capture {}]
     foreach entry $arrivals(slow,$clock) {
