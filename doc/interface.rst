@@ -414,6 +414,28 @@ Each reset is asynchronous when asserted. It is released inside its domain throu
 
 A reset shorter than its minimum may leave a domain partly reset. Reset lengths above the minimum are free, and the resets may overlap in any order. While ``test_mode`` is high every reset and every crossed reset follows its reset pin directly.
 
+Resets during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of at least its minimum length may meet a transfer between clocks in any cycle, alone or together with the other resets. Apart from the records that the table above discards without a count, no record is lost, sent twice or sent out of stream order, and an event is sent whole or not at all. A bus transfer whose address phase ends while ``hresetn`` is low is not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - transfer
+     - outcome
+   * - settings of the sample or link domain
+     - A write that has completed on the bus stays in the register, unless ``hresetn`` returns the register to its reset value. Once both domains are ready, the domain holds the current register values. Until then it holds the values of its last completed handshake, or its reset values, and never part of one register's new value (``adc_offset`` shows the old code, the new code or 0x20).
+   * - counter copy to hclk
+     - A counter read returns no less than an earlier read of the same counter, unless the counter's own domain was reset between them, and no more than the count. This holds for the first transfer after ``hresetn`` rises as for every other.
+   * - ``ts_sync`` flush
+     - ``rst_smp_n`` ends the flush and the timestamp restarts from 0. With ``rst_link_n`` alone the sample domain completes the flush without the acknowledge and the timestamp keeps TS_PRESET. With ``hresetn`` alone the flush completes unchanged, since the preset was taken when ``ts_sync`` was sampled. RECORDS_FLUSHED counts a flush's records at most once, and the next ``ts_sync`` runs a complete flush.
+   * - FIFO write and read
+     - A hit whose record has not been written when the sample domain sees the link domain leave ready is counted in LOST, and a record written before is discarded with the FIFO. Once a channel is idle, RECORDS + LOST equals HITS.
+   * - watermark
+     - After any reset the link domain takes its keys and the time-marker boundary from the crossed watermarks only once they are real again, so records keep stream order across the reset.
+
 Scan
 ----
 

@@ -1,6 +1,7 @@
 package event_model;
 
-  localparam int CHANNELS = 5;
+  // room for the largest channel count the block accepts
+  localparam int CHANNELS = 9;
   localparam int EVENT_LIMIT = 255;
   localparam int MARKER_CHANNEL = 15;
   localparam longint WATERMARK_LAG = 384;

@@ -180,3 +180,4 @@ Records:
    congestion_c5
    first_pass
    second_pass
+   eight_channels

@@ -19,7 +19,11 @@ BENCH_FILES := model/event_model.sv tb/bench_pkg.sv tb/adc_source.sv tb/trigger_
 # one entry per run; commas separate the plusargs of a run
 BENCH_RUNS := test=workload test=registers test=resets test=reset_random,seed=1 \
 	test=reset_random,seed=2 test=backpressure test=link_timeout test=link_stall \
-	test=ts_sync test=coincidence test=filters test=pulses
+	test=ts_sync test=coincidence test=filters test=pulses \
+	test=reset_sweep,transfer=settings_smp test=reset_sweep,transfer=settings_link \
+	test=reset_sweep,transfer=counters_smp test=reset_sweep,transfer=counters_link \
+	test=reset_sweep,transfer=flush test=reset_sweep,transfer=fifo test=reset_sweep,transfer=watermark \
+	test=reset_sweep,transfer=counters_smp,kind=0,dense
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vevent_builder_tb
 

@@ -2,8 +2,9 @@ package bench_pkg;
 
   import event_model::*;
 
-  localparam int CHANNELS = 5;
-  localparam int MAX_SAMPLES = 48000;
+  // room for the largest channel count the block accepts; the testbench loops over its own
+  localparam int CHANNELS = 9;
+  localparam int MAX_SAMPLES = 640000;
   localparam int SHAPE_LENGTH = 11;
 
   // pulse shape in 1/256 of the amplitude: fast rise, the constant-fraction crossing on the fall

@@ -5,7 +5,12 @@ module event_builder_tb;
   import bench_pkg::*;
   import event_model::*;
 
+  // the design's own channel count, unless a build sets BENCH_CHANNELS (the eight-channel rate run)
+`ifdef BENCH_CHANNELS
+  localparam int CHANNELS = `BENCH_CHANNELS;
+`else
   localparam int CHANNELS = 5;
+`endif
   localparam int ALL = (1 << CHANNELS) - 1;
 
   // registers
@@ -101,7 +106,11 @@ module event_builder_tb;
     forever #20.0 scan_clk = ~scan_clk;
   end
 
+`ifdef BENCH_CHANNELS
+  event_builder #(.CHANNELS(CHANNELS)) dut (
+`else
   event_builder dut (
+`endif
     .clk_smp(clk_smp),
     .adc_sample(adc_sample),
     .adc_trigger(adc_trigger),
@@ -606,7 +615,8 @@ module event_builder_tb;
     configure(s, ALL);
     set_builder_registers(16, 1, 15, 0, 0);
     sync_timestamp(48'h0000_1000_0000);
-    void'(traffic(ALL, 40, 3750, 17, 23, 300, 2500));
+    // each channel offers its share of the link, one pulse per 4 x CHANNELS samples on average
+    void'(traffic(ALL, 40, 3750, 4 * CHANNELS - 3, 4 * CHANNELS + 3, 300, 2500));
     wait_samples(40);
     start = $realtime;
     u_rx.window_from = start + 6000;
@@ -1506,10 +1516,543 @@ module event_builder_tb;
     end
   endtask
 
+  // reset sweep over the transfers between clocks
+
+  localparam int KINDS = 4;
+
+  string sweep_name = "";
+  string sweep_misses[$];
+  int sweep_cases = 0;
+  bit bus_free = 1;
+  bit offset_watch = 0;
+  int offset_before[CHANNELS];
+  int offset_after[CHANNELS];
+  int multiplicity_now = 32'h0F01;
+  realtime reset_at = 0;
+  realtime domain_reset_at = -1000.0;
+  realtime h_release_at = 0;
+  int smp_resets = 0;
+  int link_resets = 0;
+  int h_resets = 0;
+
+  // the sample port while its domain is in reset, and offset codes while a setting is in flight
+  always @(negedge clk_smp) begin
+    #0.1;
+    if (!rst_smp_n) begin
+      if (adc_trigger !== '0) fail($sformatf("%s adc_trigger %b while rst_smp_n is low", sweep_name, adc_trigger));
+      if (adc_offset !== {CHANNELS{6'h20}}) fail($sformatf("%s adc_offset %h while rst_smp_n is low", sweep_name, adc_offset));
+    end
+    if (offset_watch) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        int code;
+        code = adc_offset[6*c +: 6];
+        if (code != 32 && code != offset_before[c] && code != offset_after[c])
+          fail($sformatf("%s adc_offset of channel %0d is %02h, neither the old %02h nor the new %02h",
+                         sweep_name, c, code, offset_before[c], offset_after[c]));
+      end
+    end
+  end
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "rst_smp_n";
+      1: return "rst_link_n";
+      2: return "hresetn";
+      default: return "all resets";
+    endcase
+  endfunction
+
+  function automatic bit has_smp(int kind);
+    return kind == 0 || kind == 3;
+  endfunction
+
+  function automatic bit has_link(int kind);
+    return kind == 1 || kind == 3;
+  endfunction
+
+  function automatic bit has_h(int kind);
+    return kind == 2 || kind == 3;
+  endfunction
+
+  // resets of one kind at their minimum length
+  task automatic sweep_reset(int kind);
+    reset_at = $realtime;
+    if (has_smp(kind) || has_link(kind)) domain_reset_at = $realtime;
+    // the baseline restarts from the first sample after a sample reset, which must not lie in a pulse
+    if (has_smp(kind) && !$test$plusargs("dense")) stimulus::mute(smp_edge + 1, smp_edge + 120);
+    if (has_link(kind)) begin
+      rx_base = u_rx.received.size();
+      link_reset_seen = 1;
+      link_resets++;
+    end
+    fork
+      if (has_smp(kind)) begin
+        smp_resets++;
+        smp_reset_pulse();
+        after_smp_reset(smp_edge);
+      end
+      if (has_link(kind)) link_reset_pulse();
+      if (has_h(kind)) begin
+        realtime release_at = $realtime + 40.0;
+        h_resets++;
+        hresetn = 1'b0;
+        // released just after the edge, as a flip-flop of the bus would release it
+        do @(posedge hclk); while ($realtime < release_at);
+        #0.5;
+        hresetn = 1'b1;
+        h_release_at = $realtime;
+        after_h_reset();
+      end
+      // a write presented while hresetn is low is not taken
+      if (has_h(kind) && bus_free) begin
+        transfer_t t[$];
+        response_t r[$];
+        t.push_back(stimulus::make(1, WINDOW, 32'h2AA));
+        hand_over(t);
+        collect(r);
+      end
+    join
+  endtask
+
+  // registers of a domain in reset answer ERROR and keep their value
+  task automatic refused_while_reset(int kind);
+    while ($realtime < reset_at + 120.0) @(posedge hclk);
+    if (has_smp(kind)) expect_error(1, channel_register(2, BASELINE), 3'd2, 32'h9);
+    if (has_link(kind)) expect_error(1, VETO_MASK, 3'd2, 32'(ALL));
+  endtask
+
+  task automatic refused_values(int kind);
+    if (has_smp(kind) || has_h(kind)) read_expect(channel_register(2, BASELINE), 32'(written[2].baseline_shift), "after a refused write");
+    if (has_link(kind) || has_h(kind)) read_expect(VETO_MASK, 0, "after a refused write");
+    if (has_h(kind)) read_expect(WINDOW, 16, "after a write during hresetn");
+  endtask
+
+  // back to running traffic after the case's resets
+  task automatic sweep_recover(int kind);
+    #100;
+    wait_ready();
+    if (has_h(kind)) configure_standard();
+  endtask
+
+  // hit records taken on the link since the given index
+  function automatic int hit_records_since(int index);
+    int count = 0;
+    for (int g = index; g < u_rx.received.size(); g++) if (u_rx.received[g][59:56] != 4'd15) count++;
+    return count;
+  endfunction
+
+  typedef struct {
+    longint written;
+    longint flushed;
+    longint expired;
+    longint truncated;
+    int taken;
+  } tally_t;
+
+  task automatic take_tally(output tally_t tally);
+    bit [31:0] value;
+    read_sum(RECORDS, tally.written);
+    read(RECORDS_FLUSHED, value);
+    tally.flushed = value;
+    read(RECORDS_EXPIRED, value);
+    tally.expired = value;
+    read(RECORDS_TRUNCATED, value);
+    tally.truncated = value;
+    tally.taken = u_rx.received.size();
+  endtask
+
+  // with hresetn alone every record written is sent or counted where it went
+  task automatic check_tally(tally_t opening);
+    tally_t closing;
+    take_tally(closing);
+    expect_equal($sformatf("%s records written against records sent, flushed, expired and truncated", sweep_name),
+                 closing.written - opening.written,
+                 hit_records_since(opening.taken) + closing.flushed - opening.flushed
+                 + closing.expired - opening.expired + closing.truncated - opening.truncated);
+  endtask
+
+  task automatic case_start(string transfer, int kind, int cycle, output longint n_mark);
+    sweep_name = $sformatf("[%s %s cycle %0d]", transfer, kind_name(kind), cycle);
+    sweep_cases++;
+    if (smp_edge + 20000 > MAX_SAMPLES) fail($sformatf("%s the sample table ends at %0d", sweep_name, MAX_SAMPLES));
+    all_loose();
+    n_mark = smp_edge;
+  endtask
+
+  task automatic case_end(int kind, longint n_mark, int errors_before, bit keep_records = 0);
+    if (kind != 2 || !keep_records) model::add_zone(n_mark - 1500, smp_edge + 150);
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+    if (errors != errors_before) sweep_misses.push_back(sweep_name);
+  endtask
+
+  // a few isolated pulses whose records travel after the case
+  task automatic check_traffic();
+    longint n = smp_edge + 300;
+    for (int c = 0; c < CHANNELS; c++) stimulus::add_pulse(c, n + 23 * c, stimulus::random_range(600, 2000));
+  endtask
+
+  // sample settings by one CONTROL write that flips every offset bit
+  task automatic sweep_settings_smp(int kind, int cycle, realtime phase);
+    longint n_mark;
+    int errors_before = errors;
+    int c = cycle % CHANNELS;
+    int code = (~offset[c]) & 6'h3F;
+    transfer_t t[$];
+    response_t r[$];
+    case_start("settings_smp", kind, cycle, n_mark);
+    foreach (offset_before[i]) begin
+      offset_before[i] = offset[i];
+      offset_after[i] = offset[i];
+    end
+    offset_after[c] = code;
+    offset_watch = 1;
+    t.push_back(stimulus::make(1, channel_register(c, CONTROL), (32'(code) << 8) | 32'(enabled[c])));
+    hand_over(t);
+    wait (batch_done);
+    r = batch_result;
+    if (r[0].error) fail($sformatf("%s CONTROL write answered ERROR", sweep_name));
+    offset[c] = code;
+    #(cycle * smp_period + phase);
+    sweep_reset(kind);
+    refused_while_reset(kind);
+    sweep_recover(kind);
+    #600;
+    offset_watch = 0;
+    for (int i = 0; i < CHANNELS; i++) begin
+      bit [31:0] value;
+      read(channel_register(i, CONTROL), value);
+      expect_equal($sformatf("%s OFFSET of channel %0d", sweep_name, i), value[13:8], offset[i]);
+      expect_equal($sformatf("%s adc_offset of channel %0d against its register", sweep_name, i), adc_offset[6*i +: 6], value[13:8]);
+    end
+    refused_values(kind);
+    check_traffic();
+    case_end(kind, n_mark, errors_before);
+    wait_samples(600);
+  endtask
+
+  // builder settings by one MULTIPLICITY write that changes both fields
+  task automatic sweep_settings_link(int kind, int cycle, realtime phase);
+    longint n_mark, n;
+    int errors_before = errors;
+    int next = (multiplicity_now == 32'h0F01) ? 32'h0202 : 32'h0F01;
+    bit [31:0] value;
+    transfer_t t[$];
+    response_t r[$];
+    case_start("settings_link", kind, cycle, n_mark);
+    t.push_back(stimulus::make(1, MULTIPLICITY, next));
+    hand_over(t);
+    wait (batch_done);
+    r = batch_result;
+    if (r[0].error) fail($sformatf("%s MULTIPLICITY write answered ERROR", sweep_name));
+    multiplicity_now = next;
+    #(cycle * smp_period + phase);
+    sweep_reset(kind);
+    refused_while_reset(kind);
+    sweep_recover(kind);
+    if (has_h(kind)) multiplicity_now = 32'h0F01;
+    read(MULTIPLICITY, value);
+    expect_equal($sformatf("%s MULTIPLICITY", sweep_name), value, multiplicity_now);
+    refused_values(kind);
+    case_end(kind, n_mark, errors_before);
+    #600;
+
+    // events of one, two and three channels against the applied MIN and MAX
+    model::set_builder(smp_edge, 16, value[3:0], value[11:8], 0, 0);
+    n = smp_edge + 300;
+    stimulus::add_pulse(cycle % CHANNELS, n, 1500);
+    for (int i = 0; i < 2; i++) stimulus::add_pulse((cycle + i) % CHANNELS, n + 100 + 5 * i, 1400);
+    for (int i = 0; i < 3; i++) stimulus::add_pulse((cycle + i) % CHANNELS, n + 200 + 5 * i, 1300);
+    wait_samples(1100);
+  endtask
+
+  // back-to-back reads of one counter never go back nor pass the count
+  task automatic watch_counter(bit [11:0] address, int c, realtime stop_at);
+    longint previous = -1;
+    int smp_seen = smp_resets;
+    int link_seen = link_resets;
+    while ($realtime < stop_at) begin
+      transfer_t t[$];
+      response_t r[$];
+      realtime started;
+      bit taken;
+      int h_count;
+      bit judged;
+      longint bound;
+      t.push_back(stimulus::make(0, address));
+      hand_over(t);
+
+      // an address phase that sees hresetn high is taken, and one near a domain's reset may see either side
+      #11.0;
+      started = $realtime;
+      taken = hresetn;
+      h_count = h_resets;
+      collect(r);
+      judged = !r[0].error && taken && h_resets == h_count
+               && (started > domain_reset_at + 100.0 || $realtime < domain_reset_at);
+      if (c >= 0 && smp_resets != smp_seen) previous = -1;
+      if (c < 0 && link_resets != link_seen) previous = -1;
+      smp_seen = smp_resets;
+      link_seen = link_resets;
+      if (!judged) continue;
+      bound = (c >= 0) ? strobes[c] + 1 : u_rx.received.size() - rx_base + 1;
+      if (r[0].data > bound)
+        fail($sformatf("%s counter %03h reads %0d, more than the %0d that happened", sweep_name, address, r[0].data, bound));
+      if (longint'(r[0].data) < previous)
+        fail($sformatf("%s counter %03h went from %0d to %0d", sweep_name, address, previous, r[0].data));
+      previous = r[0].data;
+    end
+  endtask
+
+  task automatic sweep_counters(string transfer, int kind, int cycle, realtime phase);
+    longint n_mark;
+    int errors_before = errors;
+    int c = cycle % CHANNELS;
+    bit smp_side = transfer == "counters_smp";
+    tally_t tally;
+    realtime launch;
+    case_start(transfer, kind, cycle, n_mark);
+    if (kind == 2) take_tally(tally);
+    // the pulses end at the launch, since a channel that hresetn disables tracks every later pulse
+    // into its baseline. With +dense they run on through the reset, closer than the 32 cycles at
+    // the full rate, and over the first sample after a sample reset.
+    if ($test$plusargs("dense")) void'(traffic(ALL, 5, 400, 25, 40, 300, 2500));
+    else void'(traffic(ALL, 5, 140, 20, 40, 300, 2500));
+    wait_samples(150);
+    @(posedge hclk);
+    launch = $realtime;
+    bus_free = 0;
+    fork
+      watch_counter(smp_side ? channel_register(c, HITS) : RECORDS_SENT, smp_side ? c : -1, launch + 1200.0);
+      begin
+        #(cycle * smp_period + phase);
+        sweep_reset(kind);
+      end
+    join
+    bus_free = 1;
+    sweep_recover(kind);
+    wait_samples(1200);
+    check_channel_counters();
+    check_link_counters(0);
+    if (kind == 2) check_tally(tally);
+    case_end(kind, n_mark, errors_before, 1);
+  endtask
+
+  // ts_sync in traffic, with the resets from the edge that samples it to the end of the handshake
+  task automatic sweep_flush(int kind, int cycle, realtime phase);
+    longint n_mark;
+    int errors_before = errors;
+    tally_t tally;
+    case_start("flush", kind, cycle, n_mark);
+    if (kind == 2) take_tally(tally);
+    write_preset(48'h0000_0C00_0000 + 48'h10_0000 * stimulus::random_range(0, 255));
+    #300;
+    void'(traffic(ALL, 5, 500, 30, 60, 300, 2500));
+    wait_samples(250);
+    stimulus::mute(smp_edge + 1, smp_edge + 110);
+    sync_preset = preset_written;
+    sync_cycles = 1;
+    sync_done = 0;
+    sync_request = 1;
+    @(posedge ts_sync);
+    @(posedge clk_smp);
+    #(cycle * smp_period + phase);
+    sweep_reset(kind);
+    refused_while_reset(kind);
+    while (!sync_done) @(posedge clk_smp);
+    sweep_recover(kind);
+    refused_values(kind);
+    wait_samples(400);
+    case_end(kind, n_mark, errors_before);
+
+    // a clean flush afterwards must complete, with the records after it on the new timestamp
+    sync_timestamp(48'h0000_0D00_0000 + 48'h10_0000 * stimulus::random_range(0, 255));
+    check_traffic();
+    wait_samples(1200);
+    if (kind == 2) check_tally(tally);
+  endtask
+
+  // a lone record per case, the resets placed around its FIFO write
+  task automatic record_written_before_reset(int c, int delay, output bit written_first);
+    bit [31:0] records_before, records_after;
+    longint n_strobe;
+    read(channel_register(c, RECORDS), records_before);
+    stimulus::add_pulse(c, smp_edge + 20, 1500);
+    n_strobe = smp_edge + 20;
+    while (smp_edge < n_strobe) @(posedge clk_smp);
+    repeat (40) begin
+      @(negedge clk_smp);
+      if (adc_trigger[c]) break;
+    end
+    repeat (delay) @(posedge clk_smp);
+    #1.3;
+    rx_base = u_rx.received.size();
+    link_reset_seen = 1;
+    link_resets++;
+    rst_link_n = 1'b0;
+    #2000;
+    rst_link_n = 1'b1;
+    sweep_recover(1);
+    read(channel_register(c, RECORDS), records_after);
+    written_first = records_after != records_before;
+  endtask
+
+  // strobe to the first cycle at which a link reset no longer stops the record from being written
+  task automatic find_write_cycle(output int cycle);
+    int low = 0;
+    int high = 255;
+    longint n_mark = smp_edge;
+    sweep_name = "[fifo calibration]";
+    all_loose();
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+      bit written_first;
+      record_written_before_reset(0, middle, written_first);
+      if (written_first) high = middle;
+      else low = middle;
+      wait_samples(200);
+    end
+    cycle = high;
+    model::add_zone(n_mark - 1500, smp_edge + 150);
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+    $display("fifo write seen %0d sample cycles after the strobe", cycle);
+  endtask
+
+  task automatic sweep_fifo(int kind, int cycle, int write_cycle, realtime phase);
+    longint n_mark;
+    int errors_before = errors;
+    int c = cycle % CHANNELS;
+    tally_t tally;
+    case_start("fifo", kind, cycle, n_mark);
+    if (kind == 2) take_tally(tally);
+    stimulus::add_pulse(c, smp_edge + 20, stimulus::random_range(800, 2500));
+    repeat (60) begin
+      @(negedge clk_smp);
+      if (adc_trigger[c]) break;
+    end
+    if (!adc_trigger[c]) fail($sformatf("%s no strobe for the pulse", sweep_name));
+    repeat (write_cycle - 6 + cycle) @(posedge clk_smp);
+    #(phase);
+    sweep_reset(kind);
+    refused_while_reset(kind);
+    sweep_recover(kind);
+    refused_values(kind);
+    check_traffic();
+    wait_samples(1200);
+    check_channel_counters();
+    if (kind == 2) check_tally(tally);
+    case_end(kind, n_mark, errors_before, 1);
+  endtask
+
+  // a three-channel event that the crossed watermarks release and close
+  task automatic sweep_watermark(int kind, int cycle, realtime phase);
+    longint n_mark, n0;
+    int errors_before = errors;
+    int c = cycle % CHANNELS;
+    tally_t tally;
+    case_start("watermark", kind, cycle, n_mark);
+    if (kind == 2) take_tally(tally);
+    n0 = smp_edge + 40;
+    stimulus::add_pulse(c, n0, 1500);
+    stimulus::add_pulse((c + 1) % CHANNELS, n0 + 4, 1400);
+    stimulus::add_pulse((c + 2) % CHANNELS, n0 + 9, 1300);
+    if (kind != 2) model::add_zone(n0 - 10, n0 + 20, 700, 0, 1);
+    while (smp_edge < n0 + 4 + WATERMARK_LAG - 4 + cycle) @(posedge clk_smp);
+    #(phase);
+    sweep_reset(kind);
+    refused_while_reset(kind);
+    sweep_recover(kind);
+    refused_values(kind);
+    check_traffic();
+    wait_samples(1200);
+    if (kind == 2) check_tally(tally);
+    case_end(kind, n_mark, errors_before, 1);
+  endtask
+
+  // hclk cycles from a write landing to the end of its handshake, by back-to-back STATUS reads
+  task automatic measure_handshake(bit link_side, int span);
+    transfer_t t[$];
+    response_t r[$];
+    int cycles = -1;
+    int first_busy = -1;
+    if (link_side) t.push_back(stimulus::make(1, MULTIPLICITY, multiplicity_now));
+    else t.push_back(stimulus::make(1, channel_register(0, CONTROL), control_word(0, enabled[0])));
+    repeat (16) t.push_back(stimulus::make(0, STATUS));
+    bus(t, r);
+    for (int i = 1; i < r.size(); i++) begin
+      bit busy = r[i].data[link_side ? 3 : 2];
+      if (busy && first_busy < 0) first_busy = i;
+      if (!busy && first_busy > 0) begin
+        cycles = i;
+        break;
+      end
+    end
+    $display("%s handshake ends %0d hclk cycles after the write lands", link_side ? "link" : "sample", cycles);
+    if (cycles < 0 || 20.0 * cycles > span * smp_period)
+      fail($sformatf("the sweep of %0d cycles does not cover the handshake", span));
+  endtask
+
+  task automatic test_reset_sweep();
+    string transfer = "settings_smp";
+    int kind_first = 0;
+    int kind_last = KINDS - 1;
+    int span;
+    int write_cycle = 0;
+    if ($value$plusargs("transfer=%s", transfer)) begin end
+    if ($value$plusargs("kind=%d", kind_first)) kind_last = kind_first;
+    case (transfer)
+      "settings_smp", "settings_link": span = 16;
+      "counters_smp", "counters_link": span = 40;
+      "flush": span = 48;
+      "fifo": span = 22;
+      "watermark": span = 32;
+      default: begin
+        fail($sformatf("unknown transfer %s", transfer));
+        return;
+      end
+    endcase
+
+    // random start state
+    for (int c = 0; c < CHANNELS; c++) offset[c] = stimulus::random_range(0, 63);
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0B00_0000);
+    void'(traffic(ALL, 40, 800, 40, 120, 300, 2500));
+    wait_samples(stimulus::random_range(200, 900));
+    wait_samples(1200);
+    if (transfer == "settings_smp") measure_handshake(0, span);
+    if (transfer == "settings_link") measure_handshake(1, span);
+    if (transfer == "fifo") find_write_cycle(write_cycle);
+
+    for (int kind = kind_first; kind <= kind_last; kind++) begin
+      for (int cycle = 0; cycle < span; cycle++) begin
+        realtime phase = 0.5 + 0.07 * stimulus::random_range(0, 100);
+        case (transfer)
+          "settings_smp": sweep_settings_smp(kind, cycle, phase);
+          "settings_link": sweep_settings_link(kind, cycle, phase);
+          "counters_smp", "counters_link": sweep_counters(transfer, kind, cycle, phase);
+          "flush": sweep_flush(kind, cycle, phase);
+          "fifo": sweep_fifo(kind, cycle, write_cycle, phase);
+          default: sweep_watermark(kind, cycle, phase);
+        endcase
+      end
+    end
+
+    sweep_name = "";
+    void'(traffic(ALL, 40, 600, 40, 120, 300, 2500));
+    wait_samples(700);
+    #7000;
+    compare_stream();
+    check_channel_counters();
+    check_link_counters(0);
+    $display("reset sweep of %s: %0d cases, %0d with a miss", transfer, sweep_cases, sweep_misses.size());
+    foreach (sweep_misses[i]) $display("miss %s", sweep_misses[i]);
+  endtask
+
   initial begin
     realtime limit = 900000;
     int seed_value = 1;
     if ($value$plusargs("test=%s", test_name)) begin end
+    if (test_name == "reset_sweep") limit = 20000000;
     if ($value$plusargs("seed=%d", seed_value)) begin end
     stimulus::seed(seed_value);
     stimulus::reset_bench();
@@ -1616,7 +2159,15 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
-    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses"})) begin
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
