@@ -169,6 +169,27 @@ foreach entry $channel_srams {
   }
 }
 
+# Global route overflowed above the stacks, where the wires that leave the gaps turn along their top
+# edges. A band of soft blockage along those edges leaves the gcells there to the wires; the read
+# strips above the odd channels' srams stay free.
+set mouth_depth 30.0
+set band_left $core_left
+foreach entry [concat $channel_srams [list [list 1 {}]]] {
+  lassign $entry channel inst
+  if { $channel % 2 == 0 } {
+    continue
+  }
+  set band_right [expr { $inst eq {} ? $core_right : [to_um [[$inst getBBox] xMin]] }]
+  if { $band_right > $band_left } {
+    set blockage [odb::dbBlockage_create $block [to_dbu $band_left] [to_dbu $stack_top] [to_dbu $band_right] \
+      [to_dbu [expr { $stack_top + $mouth_depth }]]]
+    $blockage setSoft
+  }
+  if { $inst ne {} } {
+    set band_left [to_um [[$inst getBBox] xMax]]
+  }
+}
+
 # pins
 set adc_pins [lmap bterm [$block getBTerms] {
   set name [$bterm getName]
