@@ -345,7 +345,7 @@ Every register is 32 bits wide and is accessed by 32-bit transfers only (HSIZE =
      - LOST
      - RO
      - sample
-     - hits without a record: hit queue full, FIFO full, flush or link-domain reset
+     - hits without a record: hit queue full, FIFO full, flush, link-domain reset or a settings restart
    * - 0x12C + 0x40c
      - PILEUPS
      - RO
@@ -356,7 +356,7 @@ Every other address in 0x000 to 0xFFF, and channel numbers at or above CHANNELS,
 
 Counters count up from 0 at their domain's reset and wrap at 2^32. A counter read returns a copy that is refreshed continuously by the status handshake, at most 16 hclk cycles old.
 
-Channel settings (TRIGGER, HOLDOFF, ENERGY, POLE_ZERO, CFD, BASELINE) are applied only while the channel is disabled and drained (STATUS.DRAINED). Written at other times, they are held and applied as soon as the channel is next disabled and drained. ENABLE, OFFSET and TS_PRESET apply as soon as they reach the sample domain.
+Channel settings (TRIGGER, HOLDOFF, ENERGY, POLE_ZERO, CFD, BASELINE) are applied only while the channel is disabled and drained (STATUS.DRAINED). Written at other times, they are held and applied as soon as the channel is next disabled and drained. ENABLE, OFFSET and TS_PRESET apply as soon as they reach the sample domain. When new channel settings and ENABLE arrive in one handshake, as they do after a sample-domain reset, a trigger within the next eight sample cycles can come before the energy filter has restarted on the new settings. Such a hit is counted in LOST.
 
 Bus transfers
 -------------
@@ -384,7 +384,7 @@ The slave responds with zero wait states, except as listed below. A read returns
    * - transfer with ``ahb_hsel`` low
      - ignored
    * - address phase in the first hclk cycle after ``hresetn`` rises
-     - the transfer is taken; ``ahb_hreadyout`` stays low until the hclk logic has left reset (three hclk cycles), then it completes normally
+     - the transfer is taken; ``ahb_hreadyout`` stays low until the hclk logic has left reset and has taken its first counter copies (four hclk cycles), then it completes normally
    * - hclk reset alone
      - registers return to their reset values, which are sent to both domains; counters keep counting in their domains
    * - read-back of a write to the same address in the next transfer

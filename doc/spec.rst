@@ -130,6 +130,8 @@ Every record is written at most LATENCY_LIMIT = 352 sample cycles after the samp
 
 A channel is drained when it is disabled, its queue is empty and no record is being written. Channel settings are applied only while it is drained, so a channel's latency is fixed while it runs and its records leave the FIFO in timestamp order.
 
+New settings restart the energy filter at the next decimation strobe, and the restart renumbers the steps. A trigger that comes between the apply and the restart would have its sample point counted in the old numbering and wait for the step counter to wrap, 1024 cycles later, with the queue blocked behind it. Such a trigger is therefore not queued and is counted in LOST. It can only occur when the settings arrive in the same handshake as the enable bit, as after a sample-domain reset.
+
 Channel FIFO and watermark
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -240,7 +242,7 @@ A link-domain reset alone clears the link side of every Gray count, which then r
 
 The minimum lengths in the interface manual cover the reset synchronizer (2 cycles) and the reset recovery of the flip-flops, with margin. The stretch of 32 cycles covers the other domains' synchronizers and the hclk handshakes, which need at most 3 hclk cycles = 60 ns to see a change, against 256 ns.
 
-``hresetn`` is released on an hclk edge, so the AHB bus interface takes it directly and captures an address phase in the first cycle after release. The rest of the hclk logic uses the synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until that copy is released.
+``hresetn`` is released on an hclk edge, so the AHB bus interface takes it directly and captures an address phase in the first cycle after release. The rest of the hclk logic uses the synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until one cycle after that copy is released. The status handshakes take their first counter copies in that cycle, and a read before it would return the cleared copies.
 
 With ``test_mode`` high, each synchronized or crossed reset is taken from its reset pin through a mux after the synchronizer, so the tester holds every domain out of reset while it shifts and captures.
 

@@ -159,7 +159,6 @@ module ahb_regs #(
   logic [CHANNELS-1:0] drained;
 
   // bus interface, on hresetn directly so that it takes a transfer in the first cycle after release
-  assign logic_ready = rst_hclk_n;
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign use_held = state == BUS_HOLD || state == BUS_WAIT;
   assign decide_address = use_held ? held_address : ahb_haddr[11:2];
@@ -182,6 +181,16 @@ module ahb_regs #(
       default: begin
       end
     endcase
+  end
+
+  // The status handshakes take their first counter copies at the edge after the hclk logic leaves
+  // reset, so transfers are held one cycle longer to avoid returning the cleared copies.
+  always_ff @(posedge hclk or negedge rst_hclk_n) begin
+    if (!rst_hclk_n) begin
+      logic_ready <= 1'b0;
+    end else begin
+      logic_ready <= 1'b1;
+    end
   end
 
   always_ff @(posedge hclk or negedge hresetn) begin

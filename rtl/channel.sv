@@ -217,6 +217,7 @@ module channel
     .enable(settings.enable),
     .flushing(flushing),
     .fifo_clear(fifo_clear),
+    .restart_pending(settings_waiting || settings_restart),
     .fire(fire),
     .pileup_close(pileup_close),
     .step(step),

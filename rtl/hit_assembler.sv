@@ -8,6 +8,7 @@ module hit_assembler
   input  logic            enable,
   input  logic            flushing,
   input  logic            fifo_clear,
+  input  logic            restart_pending,
   input  logic            fire,
   input  logic            pileup_close,
   input  logic [6:0]      step,
@@ -114,7 +115,9 @@ module hit_assembler
 
   // admission and sample point j_t + k + floor(m/2)
   // y[n_t] enters the step after the current one, or the one after that if the current step ends with the trigger
-  assign accept = fire && !flushing && (count != 4'(DEPTH));
+  // A trigger that comes before the energy filter has restarted on new settings is counted lost,
+  // because its sample point would be counted in the step numbering that the restart replaces.
+  assign accept = fire && !flushing && !restart_pending && (count != 4'(DEPTH));
   assign cfd_tag = accept;
   assign target = step + 7'd1 + 7'(step_ending) + 7'(energy_offset);
 

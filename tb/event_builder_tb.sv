@@ -1578,8 +1578,9 @@ module event_builder_tb;
   task automatic sweep_reset(int kind);
     reset_at = $realtime;
     if (has_smp(kind) || has_link(kind)) domain_reset_at = $realtime;
-    // the baseline restarts from the first sample after a sample reset, which must not lie in a pulse
-    if (has_smp(kind) && !$test$plusargs("dense")) stimulus::mute(smp_edge + 1, smp_edge + 120);
+    // The baseline restarts from the first sample after a sample reset, which must not lie in a
+    // pulse. With +dense the pulses resume after 40 samples, while the settings are still in flight.
+    if (has_smp(kind)) stimulus::mute(smp_edge + 1, smp_edge + ($test$plusargs("dense") ? 40 : 120));
     if (has_link(kind)) begin
       rx_base = u_rx.received.size();
       link_reset_seen = 1;
@@ -1814,7 +1815,7 @@ module event_builder_tb;
     if (kind == 2) take_tally(tally);
     // the pulses end at the launch, since a channel that hresetn disables tracks every later pulse
     // into its baseline. With +dense they run on through the reset, closer than the 32 cycles at
-    // the full rate, and over the first sample after a sample reset.
+    // the full rate, and resume soon after a sample reset.
     if ($test$plusargs("dense")) void'(traffic(ALL, 5, 400, 25, 40, 300, 2500));
     else void'(traffic(ALL, 5, 140, 20, 40, 300, 2500));
     wait_samples(150);
