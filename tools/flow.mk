@@ -119,6 +119,13 @@ handoff-views:
 	done
 	test -s $(HANDOFF_DIR)/event_builder.lef && test -s $(HANDOFF_DIR)/event_builder.v
 
+# the models beside the block's own timing, for a few port arcs at both corners
+.PHONY: model-arcs
+model-arcs: DEF ?= $(FLOW_DIR)/final.def
+model-arcs: SPEF ?= $(FLOW_RESULTS)/6_final.spef
+model-arcs:
+	HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(DEF) SPEF=$(SPEF) $(LAYPNR) -threads 1 -exit -no_init scripts/model_arcs.tcl
+
 # exceptions: endpoints of each one per mode, and the proof for those that shift times inside scan_clk
 .PHONY: check-exceptions
 check-exceptions:
