@@ -18,6 +18,11 @@ handoff: handoff-views
 # sign-off
 signoff: final
 	signoff run signoff/event_builder.toml
+	$(MAKE) check-floorplan
+	$(MAKE) clock-windows
+	$(MAKE) check-exceptions
+	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
+	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
 
 signoff-early: place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
