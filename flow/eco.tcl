@@ -43,7 +43,11 @@ puts [format "eco: worst setup slack %.3f ns after extraction" $eco_before]
 # Sign-off read an adc output path 0.05 ns worse than this extraction (+0.045 here, -0.006 there),
 # so the repair runs whenever the margin that it keeps is not met, not only on a miss.
 set eco_margin 0.1
-if { $eco_before < $eco_margin } {
+# An SRAM data pin (limit 0.5952 ns) met its slew at global route and missed it once extracted
+# (0.649 ns), so slew misses after extraction start the repair too.
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit after extraction"
+if { $eco_before < $eco_margin || $slew_misses > 0 } {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -51,6 +55,9 @@ if { $eco_before < $eco_margin } {
   }
 
   global_route -start_incremental
+  if { $slew_misses > 0 } {
+    repair_design -slew_margin 10
+  }
   repair_timing -setup -setup_margin $eco_margin -skip_pin_swap
   detailed_placement
   check_placement
@@ -81,4 +88,5 @@ if { $eco_before < $eco_margin } {
 
   extract_slow
   puts [format "eco: worst setup slack %.3f ns after the repair" [expr { [sta::worst_slack_cmd max] * 1e9 }]]
+  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the repair"
 }
