@@ -109,10 +109,11 @@ dict for {channel pins} $port_pins {
       }
     }
   }
-  # The registers must stand within 0.6 ns of the tree's latest arrival. With the controller at the
-  # south pin they came 0.8 ns before it at the slow corner, so five short stages at the group delay
-  # them by about 0.5 ns, which keeps them below 1.83 ns for the output budget.
-  foreach stage {1 2 3 4 5} {
+  # The registers must stand within 0.5 ns of the domain's mean arrival. With the controller at the
+  # south pin and five short stages at the group they still stood 0.51 ns before it at the slow
+  # corner (signoff-r11), so a sixth stage delays them about 0.15 ns more, which keeps them below
+  # 1.83 ns for the output budget.
+  foreach stage {1 2 3 4 5 6} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap inst $parts { string cat [$inst getName] /A }]] \
       -location [middle [lmap inst $parts { $inst findITerm A }] $units] \
       -buffer_name port_clock_${channel}_delay$stage -net_name port_clock_${channel}_delay$stage
