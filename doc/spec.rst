@@ -346,6 +346,8 @@ Sizes
      - 384 cycles
      - LATENCY_LIMIT of 352 plus 32 cycles for the crossings
 
+The RTL was frozen at commit a8fcfb1, with the outline below. Since then it has changed only to correct the two faults that the directed reset sweep found (commit 574bd26): the bus interface's hold after reset and the hit assembler's admission while the energy filter restarts.
+
 Floorplan
 ---------
 
@@ -358,13 +360,13 @@ The outline is a 2:1 rectangle with the long edge to the south, sized for 62% st
    * - region
      - place
    * - channel band
-     - the south band, about 850 um high, one slice of width W/CHANNELS per channel, channel 0 at the west
+     - the south band, about 900 um high (238 of the core's 469 rows), one slice of width W/CHANNELS per channel, channel 0 at the west
    * - ``adc_port`` strips
      - along the south edge under each slice, with the pins of channel c inside its slice
    * - channel SRAMs
      - one stack for each pair of channels (2p, 2p+1) above the pair's slices. Channel 2p's SRAM is R0 with its pins facing south onto the channel band, and channel 2p+1's is MX with its pins facing north onto the north band, so the two stand back to back with no pins in the gap between them
    * - head buffers, merge, coincidence
-     - the north band, about 600 um high, centred
+     - the north band, about 430 um high above the row of stacks, centred
    * - event SRAMs
      - north-east corner, side by side, flush with the north edge, with pins facing south. The macro has its pins on its lower edge when unturned, so the event SRAMs are R0. A mirrored (MX) event SRAM would face its pins into the die edge, and its wires would have to cross it, where only Metal5 runs
    * - formatter and link registers
