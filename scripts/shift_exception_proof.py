@@ -166,6 +166,9 @@ class Netlist:
             cell = self.cell(instance)
             if cell is not None and pin in outputs(cell):
                 continue
+            # a cell without outputs, such as an antenna diode, passes nothing on
+            if cell is not None and not outputs(cell):
+                continue
             if cell is not None and is_repeater(cell):
                 (output,) = outputs(cell)
                 found.extend(self.loads(self.instances[instance][1][output]))
