@@ -169,6 +169,46 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 33 tracks on 32 gcell edges, none short of tracks
      - 0
      - 6.18 die, 2.90 cells
+   * - signoff-r9 (commit c3a5d36, frozen outline, whole sign-off run)
+     - GDS, whole sign-off; failed record only (the recorded outline of signoff-r8)
+     - 5
+     - 113,661 synthesized, 132,890 placed
+     - +0.174 at sign-off; +0.04 after the placement repair, ideal clocks
+     - 0 (sign-off); 0 at placement
+     - +0.068
+     - 2 tracks on 2 gcell edges, 4 on 4 after the repair there
+     - 0
+     - 6.397 die (3562.56 x 1795.50 um), 2.90 cells
+   * - signoff-r10 (commit 574bd26, RTL fixes of the reset sweep, whole sign-off run)
+     - GDS, whole sign-off, stopped after electrical failed (slew of one SRAM data pin, 0.649 ns against 0.5952)
+     - 5
+     - 113,728 synthesized, 132,551 placed
+     - +0.163 at sign-off; -0.20 after the placement repair, ideal clocks
+     - 0 (sign-off); -0.60 at placement
+     - +0.050
+     - 7 tracks on 7 gcell edges, 4 on 4 after the repair there
+     - 0
+     - 6.397 die
+   * - signoff-r11 (commit 9b9fa16, ECO repairs slew, whole sign-off run)
+     - GDS, whole sign-off; failed clocks (port skew 0.510 ns against 0.5 at the slow corner)
+     - 5
+     - 113,728 synthesized, 132,551 placed
+     - +0.163 at sign-off; -0.20 after the placement repair, ideal clocks
+     - 0 (sign-off); -0.60 at placement
+     - +0.050
+     - 7 tracks on 7 gcell edges, 4 on 4 after the repair there
+     - 0
+     - 6.397 die, 2.89 cells
+   * - signoff-r12 (commit 79e2519, sixth port delay stage, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 113,728 synthesized, 132,551 placed
+     - +0.091 at sign-off; -0.20 after the placement repair, ideal clocks
+     - 0 (sign-off); -0.60 at placement
+     - +0.068
+     - 7 tracks on 7 gcell edges, 4 on 4 after the repair there
+     - 0
+     - 6.397 die
 
 Records:
 
@@ -180,4 +220,5 @@ Records:
    congestion_c5
    first_pass
    second_pass
+   third_pass
    eight_channels
