@@ -612,8 +612,8 @@ Hand-off views
      - ``event_builder.v``
      - the routed netlist with the scan chains
    * - SPEF
-     - ``event_builder.spef``
-     - the parasitics extracted by the layout flow
+     - ``event_builder.spef``, ``event_builder_slow.spef``, ``event_builder_fast.spef``
+     - the parasitics extracted by the layout flow with the kit's nominal rules, and for each corner a copy with every capacitance scaled by 1.12 (slow) or 0.88 (fast), the maximum and minimum RC at which the block was signed off (``scripts/scale_spef.py``)
    * - SDC
      - ``func.sdc``, ``shift.sdc``, ``capture.sdc`` and the files that they source
      - the constraints of the three modes
@@ -657,12 +657,12 @@ The models leave out the following, and the chip team covers each with the netli
 * the typical corner (1.20 V, 25 C), at which the block was signed off but no model was written,
 * the input driver, as above.
 
-Both models use the one SPEF of the layout flow, while sign-off timed each corner with a scaled extraction of its own.
+Each model was written with its own corner's SPEF. Those scale the layout flow's extraction, while sign-off extracted the layout again with via resistances of its own before scaling it, so the models' wire delays can differ slightly from sign-off's.
 
 Timing model against the block
 ------------------------------
 
-``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with its extracted parasitics and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of commit 79e2519 (run signoff-r12). The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin.
+``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of commit 79e2519 (run signoff-r12), with the views written again from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -674,54 +674,54 @@ Timing model against the block
      - block without derates and uncertainty (ns)
    * - clk_link to link_data[0]
      - slow
-     - 2.379
-     - 2.497
-     - 2.379
+     - 2.449
+     - 2.571
+     - 2.448
    * - clk_link to link_data[0]
      - fast
-     - 1.068
-     - 1.120
-     - 1.067
+     - 1.037
+     - 1.089
+     - 1.037
    * - clk_link to link_data, worst bit [2]
      - slow
-     - 2.444
-     - 2.566
-     - 2.444
+     - 2.517
+     - 2.643
+     - 2.517
    * - clk_link to link_data, worst bit [2]
      - fast
-     - 1.093
-     - 1.147
-     - 1.093
+     - 1.061
+     - 1.114
+     - 1.061
    * - adc_sample[0] setup to clk_smp
      - slow
-     - 1.483
-     - 1.724
-     - 1.484
+     - 1.465
+     - 1.707
+     - 1.467
    * - adc_sample[0] setup to clk_smp
      - fast
-     - 0.606
-     - 0.847
-     - 0.607
+     - 0.615
+     - 0.856
+     - 0.616
    * - adc_sample setup to clk_smp, worst bit [5]
      - slow
-     - 1.719
-     - 1.960
-     - 1.720
+     - 1.705
+     - 1.945
+     - 1.705
    * - adc_sample setup to clk_smp, worst bit [5]
      - fast
-     - 0.686
-     - 0.926
-     - 0.686
+     - 0.693
+     - 0.933
+     - 0.693
    * - hclk to ahb_hrdata, worst bit [31]
      - slow
-     - 2.776
-     - 2.914
-     - 2.775
+     - 2.946
+     - 3.093
+     - 2.946
    * - hclk to ahb_hrdata, worst bit [31]
      - fast
-     - 1.247
-     - 1.310
-     - 1.248
+     - 1.173
+     - 1.232
+     - 1.173
 
 The model's clock-to-output arcs leave out the block's late derate of 1.05, and its setup values leave out the setup uncertainty of 0.24 ns, while both hold the block's own derates otherwise. Timed without them the block agrees with the model within 1 ps. The parent must therefore apply its own derate and uncertainty to the model's arcs, as it does to any cell, or the clock-to-output figures are about 5% optimistic.
 

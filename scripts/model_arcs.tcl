@@ -7,7 +7,10 @@ proc setting { name default } {
 
 set handoff_dir [setting HANDOFF_DIR build/handoff]
 set def_file [setting DEF build/flow/final.def]
-set spef_file [setting SPEF $handoff_dir/event_builder.spef]
+# each corner is timed with the parasitics of its own hand-off view, as its model was written
+proc spef_file { corner } {
+  return [setting SPEF_[string toupper $corner] $::handoff_dir/event_builder_$corner.spef]
+}
 set slew [setting ARC_SLEW 0.15]
 set threads [setting THREADS 4]
 set residual_limit 0.020
@@ -39,10 +42,10 @@ set liberty_files [dict create \
     $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]]
 
 proc inputs { corners } {
-  set files [concat [list $::def_file $::spef_file [file join $::constraints func.sdc] \
+  set files [concat [list $::def_file [file join $::constraints func.sdc] \
     [file join $::constraints ports.sdc]] $::lef_files]
   foreach corner $corners {
-    lappend files $::handoff_dir/event_builder_$corner.lib
+    lappend files [spef_file $corner] $::handoff_dir/event_builder_$corner.lib
     set files [concat $files [dict get $::liberty_files $corner]]
   }
   return $files
@@ -386,14 +389,14 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc [file join $constraints func.sdc]
 set_input_transition $slew [all_inputs]
-read_spef $spef_file
+read_spef [spef_file $corner]
 
 # A SPEF of another layout still loads, with warnings, but leaves nets partly annotated.
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [string trim [sta::redirect_string_end]]
 if { ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial] || $partial > 0 } {
-  puts "model_arcs $corner: $spef_file is not the extraction of $def_file ([lindex [split $annotation "\n"] end])"
+  puts "model_arcs $corner: [spef_file $corner] is not the extraction of $def_file ([lindex [split $annotation "\n"] end])"
   exit 1
 }
 
