@@ -89,6 +89,9 @@ handoff-views:
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/event_builder.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/event_builder.spef
+	# each corner's parasitics, as the block was signed off: nominal capacitance times 1.12 and 0.88
+	python3 scripts/scale_spef.py $(HANDOFF_DIR)/event_builder.spef $(HANDOFF_DIR)/event_builder_slow.spef 1.12
+	python3 scripts/scale_spef.py $(HANDOFF_DIR)/event_builder.spef $(HANDOFF_DIR)/event_builder_fast.spef 0.88
 	# mode constraints and every file that they source, at the same paths relative to each other
 	# A source line in another form cannot be followed, so it fails the target.
 	rm -f $(HANDOFF_DIR)/*.sdc
@@ -111,7 +114,7 @@ handoff-views:
 	done; \
 	echo "handoff: copied$$copied"
 	for corner in slow fast; do \
-	  HANDOFF_DATABASE=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  HANDOFF_DATABASE=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/event_builder_$$corner.spef \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYPNR) -threads $(FLOW_THREADS) -exit tools/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
@@ -122,9 +125,8 @@ handoff-views:
 # the models beside the block's own timing, for a few port arcs at both corners
 .PHONY: model-arcs
 model-arcs: DEF ?= $(FLOW_DIR)/final.def
-model-arcs: SPEF ?= $(FLOW_RESULTS)/6_final.spef
 model-arcs:
-	HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(DEF) SPEF=$(SPEF) $(LAYPNR) -threads 1 -exit -no_init scripts/model_arcs.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(DEF) $(LAYPNR) -threads 1 -exit -no_init scripts/model_arcs.tcl
 
 # exceptions: endpoints of each one per mode, and the proof for those that shift times inside scan_clk
 .PHONY: check-exceptions
