@@ -590,7 +590,7 @@ The slow corner at which the block was timed is 1.08 V at the cells. With the bl
 Hand-off views
 --------------
 
-``make handoff-views`` writes the views from the final database, one session for each corner with only that corner's libraries loaded. The current views were written from the final database of commit 79e2519 (run signoff-r12).
+``make handoff-views`` writes the views from the final database, one session for each corner with only that corner's libraries loaded. The current views were written by the target of commit 6cda7ec from the final database of commit 79e2519 (run signoff-r12), and again in the clone of run release-1.0, which built that database anew with the same result.
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +728,7 @@ The model's clock-to-output arcs leave out the block's late derate of 1.05, and 
 Sign-off coverage
 -----------------
 
-Run signoff-r12 ran the whole sign-off on the routed design of commit 79e2519 and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design.
+Run signoff-r12 ran the whole sign-off on the routed design of commit 79e2519 and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design. Run release-1.0, one ``make signoff`` from a fresh clone on commit 6cda7ec (release 1.0), built the same layout again, to the same final DEF, and ended in SIGNOFF PASS with the same figures; the project's checks passed again, and the hand-off views written in that clone are byte for byte the ones described here.
 
 The table lists what the run left out or took from a simpler model, as its report gives it.
 

@@ -206,7 +206,17 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - +0.091 at sign-off; -0.20 after the placement repair, ideal clocks
      - 0 (sign-off); -0.60 at placement
      - +0.068
-     - 7 tracks on 7 gcell edges, 4 on 4 after the repair there
+     - 6 tracks on 6 gcell edges (Metal1 3, Metal5 3), 6 on 6 after the repair there
+     - 0
+     - 6.397 die
+   * - release-1.0 (commit 6cda7ec, tagged v1.0, make signoff from a fresh clone)
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - 5
+     - 113,728 synthesized, 132,551 placed
+     - +0.091 at sign-off, every figure as signoff-r12
+     - 0 (sign-off)
+     - +0.068
+     - 6 tracks on 6 gcell edges, 6 on 6 after the repair there
      - 0
      - 6.397 die
 
@@ -222,3 +232,4 @@ Records:
    second_pass
    third_pass
    eight_channels
+   release_1_0

@@ -136,6 +136,24 @@ The RTL fixes of commit 574bd26 (below) change the netlist by 67 cells, and on i
 
 Every remaining edge still has free tracks beyond its adjusted capacity, and detailed routing ends with 0 violations. The row global_route stays open with the figure of commit 574bd26: the overflow moves with small changes of the netlist, between edges at the mouths of the stacks, and the trials that removed it for one netlist did not hold for the next.
 
+The sixth port delay stage of commit 79e2519 changed the tree and with it the routes. On that layout, which signoff-r12 signed off and the release commit repeats cell for cell, global route ends with 6 tracks on 6 edges (Metal1 3, Metal5 3), and 6 on 6 after the repair there: three above the west end of the lone SRAM of channel 4 (2894.4, 1130.4 to 1195.2) and three about 40 um west of the north-east corner of the stack of channels 2 and 3 (2404.8 to 2448.0, 1375.2 to 1418.4), where the status and settings wires between the bands turn. Two layer trials were judged at global route alone (``make grt`` on copies of that layout's placement and tree databases, three threads, which gave the flow's own figures unchanged). They give the horizontal layers with free tracks more of them, since Metal5 carries 22% of its capacity and Metal1 keeps the rails and pins. Neither reaches 0, so neither was taken into the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on the layout of commit 79e2519
+     - after the repair at global route
+     - tightest area
+   * - the flow as it stands (Metal1 0.75, Metal2 0.35, Metal3 0.25, Metal4 0.15, Metal5 0.1)
+     - 6 on 6
+     - 100%, at the east pins (3528.0, 907.2)
+   * - Metal3 at 0.2 and Metal5 at 0.05
+     - 3 on 3: (2894.4, 1137.6), (2440.8, 1353.6), (1843.2, 900.0)
+     - \-
+   * - the same, with signal routing from Metal2 up
+     - 2 on 2: (2440.8, 1382.4), (1843.2, 900.0)
+     - 112% at (2894.4, 1195.2), 0.6% of the die above 100%
+
 Faults found by the reset sweep
 -------------------------------
 
