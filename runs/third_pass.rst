@@ -153,6 +153,17 @@ The sixth port delay stage of commit 79e2519 changed the tree and with it the ro
    * - the same, with signal routing from Metal2 up
      - 2 on 2: (2440.8, 1382.4), (1843.2, 900.0)
      - 112% at (2894.4, 1195.2), 0.6% of the die above 100%
+   * - Metal3 at 0.15 and Metal5 at 0.05
+     - 1 on 1: (2476.8, 900.0), below the south-east corner of channel 2's SRAM, at 29 of 29 tracks
+     - 100% at (2390.4, 864.0)
+   * - Metal3 at 0.1 and Metal5 at 0.05
+     - 2 on 2: (1922.4, 900.0), (2844.0, 1123.2)
+     - 108% at (2102.4, 878.4)
+   * - Metal3 at 0.15 and Metal5 at 0
+     - 3 on 3, at the west end of the lone SRAM of channel 4
+     - 107% at (2102.4, 878.4)
+
+The last three trials ran with one or two threads. The best of them, Metal3 at 0.15 and Metal5 at 0.05, was taken through detailed routing and the routed ECO on four threads: global route again left 1 edge, detailed routing ended with 0 violations, and the ECO took setup from -0.613 ns after extraction to +0.106 ns (the flow as it stands: -0.775 to +0.108 ns). The one or two edges left move between the corners of the SRAMs from one setting to the next, with no setting at 0, so the layer settings were not changed, and release 1.0 keeps the layout of signoff-r12.
 
 Faults found by the reset sweep
 -------------------------------
