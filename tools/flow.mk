@@ -5,7 +5,9 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/event_builder.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_THREADS ?= 12
-FLOW_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/event_builder/base
+CLOCK_TREE ?= stock
+FLOW_VARIANT := $(if $(filter trunks,$(CLOCK_TREE)),trunks,base)
+FLOW_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/event_builder/$(FLOW_VARIANT)
 LAYPNR = /usr/local/bin/laypnr
 
 # the synthesized netlist stands in for the flow's own synthesis; -o keeps make from redoing it
@@ -16,6 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
   SDC_FILE=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(FLOW_THREADS) \
+  CLOCK_TREE=$(CLOCK_TREE) FLOW_VARIANT=$(FLOW_VARIANT) \
   PRE_FLOORPLAN_TCL=$(abspath tools/flow_settings.tcl) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
