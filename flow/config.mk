@@ -40,12 +40,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# clock tree
+# clock tree: the tree builder's own structure (release 1.0), or designed trunks with a local tree
+# below each tap
+export CLOCK_TREE ?= stock
+ifeq ($(CLOCK_TREE),trunks)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunks.tcl
+else
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+endif
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The trunk layout's extracted hold at the fast corner came 5 to 10 ps under what the repair saw,
+# into the event SRAMs' data pins and along scan paths, so it repairs with a wider margin.
+ifeq ($(CLOCK_TREE),trunks)
+export HOLD_SLACK_MARGIN = 0.15
+else
 export HOLD_SLACK_MARGIN = 0.1
+endif
 # Setup read 0.2 ns better at global route than once extracted (the AHB read mux went from +0.24
 # to -0.68 ns), so the repairs before routing keep a margin.
 export SETUP_SLACK_MARGIN = 0.3

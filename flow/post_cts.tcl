@@ -2,7 +2,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 estimate_parasitics -placement
-source [file join [file dirname [info script]] clock_shaping.tcl]
+if { $::env(CLOCK_TREE) == "trunks" } {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+} else {
+  source [file join [file dirname [info script]] clock_shaping.tcl]
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
