@@ -42,7 +42,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree: the tree builder's own structure (release 1.0), or designed trunks with a local tree
 # below each tap
-export CLOCK_TREE ?= stock
+export CLOCK_TREE ?= trunks
 ifeq ($(CLOCK_TREE),trunks)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunks.tcl
 else
