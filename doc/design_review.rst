@@ -97,3 +97,43 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - scan_clk is held low for at least 100 ns after every change of scan_en, and the controller completes both switches within that time.
      - controller netlist simulation from several clock phases
+
+Clock structure after release 1.0
+---------------------------------
+
+The designed clock structure of release 1.1 (specification, Clocking) was reviewed before its scripts were written, by working failures of the trunks at their limits, across the mode changes and against the budgets. Each finding below is fixed in the specification. The measurements are from ``make clock-windows`` on the layout of run signoff-r13 at the slow corner, and the record of that pass (``runs/clock_trunks.rst``) gives the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The sample trunk ends in one tap per slice. The ``ts_sync`` port register, the timestamp counter, the sample reset synchronizer and the sample sides of the handshakes belong to no slice. Left on the controller's net they arrive about 1.3 ns early, and added to the nearest slice they stretch its tree 1.3 mm north and make all of its registers late.
+     - high
+     - A common tap, balanced with the slice taps, takes the sample-domain registers placed outside the slices. The trunk script lists every clock pin of each domain and stops when one falls in no group.
+     - Run trunk-c1: with the reset synchronizer left out of the common group, the script stopped on its 8 clock pins and named each. On signoff-r13 every one of the 21,383 clk_smp registers lies below a tap (15,398) or below its slice's energy-line gate (5,985), at 1.722 to 1.987 ns, and the common tap's 851 registers at 1.906 to 1.987 ns.
+   * - C2
+     - With the sample tree 0.47 ns earlier but the scan route to the south controller unchanged, shift insertion would stay near 2.42 ns against 2.30 ns.
+     - medium
+     - The scan routes to the three controllers are built as the trunks are, and the south controller's route takes at most 0.60 ns.
+     - The measurement reports each route: 0.346 ns derated to the south controller, 0.351 ns to the link controller and 0.845 ns to the hclk controller, which carries the stages that line its short tree up. Shift insertion is 2.350 ns with the late derate.
+   * - C3
+     - scan_clk in shift is one clock over three trees. Windows lined up only at their late ends can differ by 0.15 ns more at their early ends, 0.60 ns without derates and about 0.80 ns with them.
+     - medium
+     - The trees are lined up so that all of scan_clk's registers lie within 0.55 ns, and skew is reported with the derates and the common path credited, at most 0.6 ns in every mode.
+     - Over all 27,469 scan_clk registers the nominal span is 0.294 ns and the derated skew 0.503 ns. The earliest arrivals of the three trees lie within 0.105 ns, and their latest within 0.232 ns, because the hclk tree is 0.03 ns wide and stands inside the others.
+   * - C4
+     - With the sample pin below the middle slice, the taps lie 0, 0.7 and 1.4 mm from the root. Balanced by length they would need 2.8 mm of detour, and without it the outer taps trail by about 0.3 ns. The link taps lie 0.1 to 2.8 mm from the east pin.
+     - medium
+     - Both trunks are balanced by delay: stages ahead of the near taps and sized drivers, until the taps lie within 0.10 ns at both corners.
+     - Tap inputs: clk_smp 0.801 to 0.826 ns (slow) and 0.352 to 0.377 ns (fast); clk_link 1.090 to 1.182 ns (slow) and 0.475 to 0.552 ns (fast). Global-route overflow and clock power of the trunks are in the before-and-after table of the record.
+   * - C5
+     - The Clocks section kept the 1.0 windows while the new structure asks for windows ending at 1.70 ns, so a register at 1.30 ns passes one and fails the other.
+     - low
+     - The specification's Clocking section derives one set of windows and replaces the 1.0 windows.
+     - The clock-window measurement judges those windows only. Both domains miss the end at 1.70 ns (clk_smp to 1.987 ns, clk_link to 2.000 ns), which stays open with its three attempts in the record.

@@ -3,7 +3,7 @@ Event builder integration
 
 ``event_builder`` is delivered as a hard block for the readout chip in IHP SG13G2. It is one flat level with ``CHANNELS`` = 5 and seven SRAM macros, and it connects to the chip through its signal pins on the north, east and south edges and its supply straps at the east and west edges. Its behaviour at the ports is given in the event builder interface manual, and its internal design in the event builder specification.
 
-The measured figures in this manual come from the routed design of commit 79e2519 on the frozen outline and its whole sign-off run signoff-r12, unless a figure names another run.
+The measured figures in this manual come from the routed design of release 1.1 on the frozen outline and its whole sign-off run signoff-r13, unless a figure names another run.
 
 Outline
 -------
@@ -448,34 +448,34 @@ In the shift mode all ports are driven and strobed on scan_clk with input delays
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, and places each domain in a window. The measured arrivals are from ``make clock-windows`` on the routed design of commit 79e2519 (run signoff-r12), at the slow corner.
+The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, with the derates applied and the common path credited, and builds the sample and link trees as trunks with a local tree below each tap (Clocking). The measured arrivals are from ``make clock-windows`` on the routed design of release 1.1 (run signoff-r13), at the slow corner. The nominal figures have no derates, and the derated ones take the late derate on the latest register and the early derate on the earliest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 28 30 16
+   :widths: 22 22 32 24
 
    * - domain and mode
-     - planned window from the pin
-     - registers, measured
-     - skew
+     - window from the pin
+     - registers, nominal
+     - derated
    * - clk_smp, func and capture
-     - 1.45 to 1.90 ns
-     - 1.696 to 2.172 ns (adc port registers 1.696 to 1.750 ns)
-     - 0.476 ns
+     - 0.45 ns wide, ending at 1.70 ns at the latest
+     - 1.722 to 1.987 ns (adc port registers 1.722 to 1.781 ns)
+     - 1.636 to 2.086 ns, skew 0.390 ns
    * - clk_link, func and capture
-     - 1.50 to 1.95 ns
-     - 1.837 to 2.084 ns (SRAM read capture registers 1.967 to 2.084 ns)
-     - 0.247 ns
+     - 0.45 ns wide, ending at 1.70 ns at the latest
+     - 1.812 to 2.000 ns (SRAM read capture registers 1.815 to 1.974 ns)
+     - 1.721 to 2.100 ns, skew 0.320 ns
    * - hclk, func
      - 0.45 ns wide, below 2.0 ns
-     - 1.081 to 1.136 ns
-     - 0.055 ns
+     - 1.209 to 1.234 ns
+     - 1.148 to 1.296 ns, skew 0.088 ns
    * - scan_clk, shift, over all three trees
-     - the three trees within 0.15 ns
-     - 2.458 to 2.892 ns, latest arrivals of the three trees within 0.115 ns
-     - 0.434 ns
+     - within 0.55 ns
+     - 1.945 to 2.239 ns
+     - 1.848 to 2.350 ns, skew 0.503 ns
 
-The sample tree misses the late end of its window (21,276 of its 21,278 registers other than the port registers arrive after 1.90 ns, up to 2.172 ns), and the link tree's read capture registers stand past the end of theirs. Skew and insertion delay pass, and sign-off timing includes the late arrivals, so the interface budgets hold.
+Both fast domains end about 0.3 ns past their windows, which stay open in the project's list, and every limit is met. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. Release 1.0's trees, measured in the same way, reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
 
 Resets
 ------
@@ -567,25 +567,25 @@ The controllers' sequencers and the first stages of synchronizers are not scanne
 Power and IR drop
 -----------------
 
-Run signoff-r12 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates.
+Run signoff-r13 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - run signoff-r12 (estimate)
+     - run signoff-r13 (estimate)
+     - run signoff-r12, release 1.0 (estimate)
    * - power, bench workload
      - \-
-     - 162.8 mW, about 136 mA per rail
-   * - worst static drop on VDD
+     - 182.1 mW, about 152 mA per rail, 61.9 mW of it in the clock network
+     - 162.8 mW, 43.3 mW in the clock network
+   * - worst static drop of the two rails
      - 3% (36 mV)
-     - 6.43 mV (0.54%)
-   * - worst static drop on VSS
-     - 3% (36 mV)
-     - 6.3 mV (0.52%)
+     - 7.27 mV (0.61%)
+     - 6.43 mV (0.54%, VDD)
 
-The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of about 12.7 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.093 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
+The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of at most about 14.5 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.095 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
 
 Hand-off views
 --------------
@@ -662,7 +662,7 @@ Each model was written with its own corner's SPEF. Those scale the layout flow's
 Timing model against the block
 ------------------------------
 
-``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of commit 79e2519 (run signoff-r12), with the views written again from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin.
+``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of release 1.1 (run signoff-r13), written with ``make handoff`` from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -674,61 +674,61 @@ Timing model against the block
      - block without derates and uncertainty (ns)
    * - clk_link to link_data[0]
      - slow
-     - 2.449
-     - 2.571
-     - 2.448
+     - 2.507
+     - 2.631
+     - 2.506
    * - clk_link to link_data[0]
      - fast
-     - 1.037
-     - 1.089
-     - 1.037
-   * - clk_link to link_data, worst bit [2]
+     - 1.054
+     - 1.106
+     - 1.053
+   * - clk_link to link_data, worst bit [4]
      - slow
-     - 2.517
-     - 2.643
-     - 2.517
-   * - clk_link to link_data, worst bit [2]
+     - 2.574
+     - 2.702
+     - 2.573
+   * - clk_link to link_data, worst bit [4]
      - fast
-     - 1.061
-     - 1.114
-     - 1.061
+     - 1.079
+     - 1.132
+     - 1.078
    * - adc_sample[0] setup to clk_smp
      - slow
-     - 1.465
-     - 1.707
-     - 1.467
-   * - adc_sample[0] setup to clk_smp
-     - fast
-     - 0.615
-     - 0.856
-     - 0.616
-   * - adc_sample setup to clk_smp, worst bit [5]
-     - slow
-     - 1.705
-     - 1.945
-     - 1.705
-   * - adc_sample setup to clk_smp, worst bit [5]
-     - fast
-     - 0.693
+     - 0.692
      - 0.933
      - 0.693
+   * - adc_sample[0] setup to clk_smp
+     - fast
+     - 0.265
+     - 0.506
+     - 0.266
+   * - adc_sample setup to clk_smp, worst bit [47]
+     - slow
+     - 1.988
+     - 2.228
+     - 1.988
+   * - adc_sample setup to clk_smp, worst bit [47]
+     - fast
+     - 0.829
+     - 1.069
+     - 0.829
    * - hclk to ahb_hrdata, worst bit [31]
      - slow
-     - 2.946
-     - 3.093
-     - 2.946
+     - 2.933
+     - 3.079
+     - 2.933
    * - hclk to ahb_hrdata, worst bit [31]
      - fast
-     - 1.173
-     - 1.232
-     - 1.173
+     - 1.168
+     - 1.227
+     - 1.168
 
 The model's clock-to-output arcs leave out the block's late derate of 1.05, and its setup values leave out the setup uncertainty of 0.24 ns, while both hold the block's own derates otherwise. Timed without them the block agrees with the model within 1 ps. The parent must therefore apply its own derate and uncertainty to the model's arcs, as it does to any cell, or the clock-to-output figures are about 5% optimistic.
 
 Sign-off coverage
 -----------------
 
-Run signoff-r12 ran the whole sign-off on the routed design of commit 79e2519 and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design. Run release-1.0, one ``make signoff`` from a fresh clone on commit 6cda7ec (release 1.0), built the same layout again, to the same final DEF, and ended in SIGNOFF PASS with the same figures; the project's checks passed again, and the hand-off views written in that clone are byte for byte the ones described here.
+Run signoff-r13 ran the whole sign-off on the routed design of release 1.1, with the designed clock trunks, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Release 1.0 (commit 6cda7ec, runs signoff-r12 and release-1.0) was signed off in the same way with the tree builder's own trees.
 
 The table lists what the run left out or took from a simpler model, as its report gives it.
 
@@ -757,4 +757,4 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - test
      - test patterns and fault coverage
 
-Three of the project's targets stay open on this design. The sample tree misses its clock window (see Insertion delay), global routing ends with an overflow of 33 tracks on 32 gcell edges before detailed routing, which ends with no violations, and four mutants that drop a reset survive.
+Four of the project's targets stay open on this design. Both fast domains end about 0.3 ns past their clock windows (see Insertion delay), the clock network takes more power than release 1.0's instead of less, global routing ends with an overflow of 6 tracks on 6 gcell edges before detailed routing, which ends with no violations, and four mutants that drop a reset survive.

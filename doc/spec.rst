@@ -316,10 +316,33 @@ Trigger latency
 
 The front end samples its integrator within 50 ns, so a strobe must leave within six sample cycles (48 ns) of its sample reaching the pin. A sample reaches the pin at least 0.5 ns after one edge (the minimum input delay) and is captured at the next, at most 7.5 ns later. The strobe register loads at the fourth edge after capture, 32 ns later, and the strobe reaches the pin at most 2.56 ns after that. The worst case from pin to pin is 7.5 + 32 + 2.56 = 42.1 ns, 5.9 ns inside the limit. A fifth register stage would give 50.1 ns and miss it.
 
-Clock windows
-~~~~~~~~~~~~~
+Clocking
+~~~~~~~~
 
-Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain, in every mode. Gated and free branches drift apart, so each domain is built to a 0.45 ns window: clk_smp 1.45 to 1.9 ns and clk_link 1.5 to 1.95 ns from the clock port, controller included, and hclk within 0.45 ns below 2.0 ns. The ``adc_`` port registers sit at the early end of the sample window (1.83 ns at most, from the output budget above). The SRAM read capture flip-flops sit at the late end of their window. In the shift mode scan_clk is one domain over all three trees, so its branches to the controllers are delayed to line the three windows up within 0.15 ns.
+Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain in every mode, with the 5% derates applied and the common clock path credited. From release 1.1 the sample and link trees are built in two parts. A trunk of large buffers on a non-default rule (double width and double spacing) runs from each controller to one tap per group of registers, and below each tap the tree builder builds a local tree for that group alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - clock
+     - structure
+   * - clk_smp
+     - The controller stands at the south pin. The trunk rises to the channel band's mid-height and runs east and west along it. It ends in one tap for each channel slice, at the centroid of that slice's sample-domain registers (the write side of its FIFO included, which for an odd channel lies north of its stack), and in one tap for the sample-domain registers placed outside the slices (``ts_sync`` port register, timestamp counter, reset synchronizer and the sample sides of the settings and counter handshakes). Each channel's energy-line clock gate hangs on the trunk beside its slice's tap, and the ``adc_`` port registers of each slice are fed by a branch of their own from the slice's local tree, with no delay stages.
+   * - clk_link
+     - The controller stands at the east pin. The trunk runs west through the north band to the centre of the link-domain registers and branches there, with taps for the formatter and event assembly, the coincidence and merge units, the head buffers, the domain's control registers and the read side of each channel's SRAM (south of an even channel's SRAM and north of an odd one's). A channel's other link-domain registers join the nearest of these groups.
+   * - hclk
+     - a small tree in the north band from the test mux, as in release 1.0
+   * - scan_clk
+     - routes of sized buffers on the same rule from the scan pin on the north edge to the three controllers' scan inputs
+
+The taps of one trunk lie from a few hundred microns to 2.8 mm from its controller, so the trunk is balanced by delay, not by length: the near taps get delay stages ahead of them and the drivers of their routes are sized, until every tap of the trunk arrives within 0.10 ns of the others at both corners. The local trees then differ in depth. Each group is brought to the domain's latest group by delay stages between its tap and its local tree, and the two domains end together, so that the taps keep their balance.
+
+The windows follow from the limits and the budgets. A domain's registers lie in a window 0.45 ns wide that ends at 1.70 ns at the latest, at the slow corner without derates. Over such a window from 1.25 to 1.70 ns the derates give 1.70 x 1.05 - 1.25 x 0.95 = 0.60 ns, the skew limit, with no common path credited. In the shift mode scan_clk reaches each controller through its route (at most 0.60 ns to the south controller) instead of the functional pin, so the latest register lies at about 1.70 + 0.60 = 2.30 ns, and the late derate brings it to about 2.40 ns, 0.6 ns inside the insertion limit. In shift scan_clk is one clock over all three trees, so the routes to the controllers are delayed until the three windows line up at both ends and all of scan_clk's registers lie within 0.55 ns.
+
+The ``adc_trigger`` and ``adc_offset`` registers need a clock arrival of 1.83 ns or less (Timing budgets above), and they stay within 0.5 ns of the sample domain's mean arrival, which the port budgets assume. The SRAM read capture flip-flops are clocked at the late end of their domain's window, because the read data arrives late in the cycle and the capture may stand up to 0.4 ns late.
+
+The trunk script lists every clock pin of the sample and link domains and stops if one falls in no group, so a register left out of every group can never hang on a trunk net unbalanced. ``make clock-windows`` reports the arrivals of every register per tap and per tree in each mode, with and without the derates, the spread of the taps at both corners and the scan route's delay to each controller.
 
 Sizes
 ~~~~~

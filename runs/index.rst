@@ -209,13 +209,53 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 6 tracks on 6 gcell edges (Metal1 3, Metal5 3), 6 on 6 after the repair there
      - 0
      - 6.397 die
-   * - release-1.0 (commit 6cda7ec, tagged v1.0, make signoff from a fresh clone)
+   * - release-1.0 (commit 6cda7ec, make signoff from a fresh clone)
      - GDS, whole sign-off and own checks, SIGNOFF PASS
      - 5
      - 113,728 synthesized, 132,551 placed
      - +0.091 at sign-off, every figure as signoff-r12
      - 0 (sign-off)
      - +0.068
+     - 6 tracks on 6 gcell edges, 6 on 6 after the repair there
+     - 0
+     - 6.397 die
+   * - trunk-t1 (trunks and taps, sign-off timing, electrical and clock checks only)
+     - GDS, partial sign-off FAIL (port branch fanout, clock port buffers, hold -0.010 ns)
+     - 5
+     - 113,721 synthesized
+     - +0.039 at sign-off
+     - \-
+     - -0.010
+     - 9 tracks on 9 gcell edges
+     - 0
+     - 6.397 die
+   * - trunk-t2 to t9 (clock structure trials, own clock measurement)
+     - GDS
+     - 5
+     - 113,721 synthesized
+     - \-
+     - \-
+     - -0.020 to +0.068 where the sign-off's checks ran
+     - 6 to 11 tracks on as many edges
+     - 0
+     - 6.397 die
+   * - trunk-p1, trunk-p2 (buffer sizes for clock power)
+     - clock tree, stopped by the port branch check
+     - 5
+     - 113,721 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6.397 die
+   * - signoff-r13 (layout of trunk-t10, release 1.1 clock trunks, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 113,721 synthesized, 132,551 placed
+     - +0.006 at sign-off
+     - 0 (sign-off)
+     - +0.0004
      - 6 tracks on 6 gcell edges, 6 on 6 after the repair there
      - 0
      - 6.397 die
@@ -233,3 +273,4 @@ Records:
    third_pass
    eight_channels
    release_1_0
+   clock_trunks

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 6cda7ec, tagged ``v1.0``. Its run, release-1.0, is one ``make signoff`` from a fresh clone of the repository with no ``build/`` folder, on the 15-core development machine, with the thread counts that the Makefile fixes (synthesis 8, layout 12). Nothing was built beforehand and nothing was copied in.
+Release 1.0 is commit 6cda7ec. Its run, release-1.0, is one ``make signoff`` from a fresh clone of the repository with no ``build/`` folder, on the 15-core development machine, with the thread counts that the Makefile fixes (synthesis 8, layout 12). Nothing was built beforehand and nothing was copied in.
 
 Run
 ---
