@@ -259,6 +259,16 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 6 tracks on 6 gcell edges, 6 on 6 after the repair there
      - 0
      - 6.397 die
+   * - release-1.1 (commit 925bf0a, make signoff from a fresh clone)
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - 5
+     - 113,721 synthesized, 132,551 placed
+     - +0.006 at sign-off, every figure as signoff-r13
+     - 0 (sign-off)
+     - +0.0004
+     - 6 tracks on 6 gcell edges, 6 on 6 after the repair there
+     - 0
+     - 6.397 die
 
 Records:
 
@@ -274,3 +284,4 @@ Records:
    eight_channels
    release_1_0
    clock_trunks
+   release_1_1
