@@ -1,7 +1,7 @@
 CHANNELS ?= 5
 BUILD := build
 
-.PHONY: all ci handoff signoff signoff-early picture clean
+.PHONY: all ci handoff signoff signoff-early clock-network picture clean
 
 all: handoff
 
@@ -18,11 +18,20 @@ handoff: handoff-views
 # sign-off
 signoff: final
 	signoff run signoff/event_builder.toml
+	$(MAKE) clock-network
 	$(MAKE) check-floorplan
 	$(MAKE) clock-windows
 	$(MAKE) check-exceptions
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
+
+# clock power by part, hold buffers by class and adc output slack, from the sign-off's reports
+SIGNOFF_OUT ?= $(BUILD)/signoff/event_builder
+clock-network:
+	python3 scripts/clock_network.py --def $(SIGNOFF_OUT)/layout/final.def \
+	  --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --power $(SIGNOFF_OUT)/power --timing $(SIGNOFF_OUT)/timing --out $(BUILD)/clock_network
 
 signoff-early: place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
