@@ -6,7 +6,7 @@ FLOW_NETLIST ?= $(BUILD)/synth/event_builder.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_THREADS ?= 12
 CLOCK_TREE ?= trunks
-FLOW_VARIANT := $(if $(filter trunks,$(CLOCK_TREE)),trunks,base)
+FLOW_VARIANT := $(if $(filter trunks loaded,$(CLOCK_TREE)),$(CLOCK_TREE),base)
 FLOW_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/event_builder/$(FLOW_VARIANT)
 LAYPNR = /usr/local/bin/laypnr
 
@@ -68,6 +68,8 @@ finish:
 	$(ORFS) finish
 	$(call write_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_DIR)/final.def)
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
+	# the loaded trees stitch the chains again after the tree is built
+	cp $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_DIR)/scan_chains.tsv
 
 final: finish
 
