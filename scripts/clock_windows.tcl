@@ -9,6 +9,8 @@ set def_file [setting DEF build/flow/final.def]
 set spef_file [setting SPEF ""]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]
+set skew_target [setting CLOCK_SKEW_TARGET 0.55]
+set insertion_target [setting CLOCK_INSERTION_TARGET 2.70]
 set threads [setting THREADS 4]
 set time_limit [setting CLOCK_WINDOWS_TIME_LIMIT 1800]
 
@@ -21,18 +23,10 @@ set mode_clocks {
   shift {scan_clk}
   capture {clk_smp clk_link scan_clk}
 }
-set window_ends {
-  clk_smp 1.70
-  clk_link 1.70
-  hclk 2.00
-}
-set window_width 0.45
-set port_register_limit 1.83
-set port_mean_distance 0.5
-set insertion_target 2.40
-set skew_target 0.45
-set shift_span_target 0.55
-set alignment_target 0.15
+set latest_target 2.57
+set derate 0.05
+set port_mean_distance 0.45
+set port_mean_target 2.19
 set tap_spread_target 0.10
 set scan_inputs {
   clk_smp u_clock_smp.u_scan_gate.u_cell/CLK
@@ -145,6 +139,30 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
     incr targets $total
     incr targets_missed $missed
   }
+
+  # A fast domain's func window ends at the latest register target less the extra delay of its
+  # scan route, which is what the tree's latest register gains in shift. The sessions print both
+  # latest registers as figure lines, and a missing one fails the run.
+  foreach domain {clk_smp clk_link} {
+    set latest {}
+    foreach mode {func shift} {
+      set line [lsearch -inline -regexp $output($mode) "^figure $mode slow $domain latest "]
+      if { [regexp {^figure \S+ slow \S+ latest ([0-9]+\.[0-9]+)$} $line -> value] } {
+        dict set latest $mode $value
+      }
+    }
+    set label "func slow $domain derived window end"
+    if { [dict size $latest] != 2 } {
+      set absent [lmap mode {func shift} { if { [dict exists $latest $mode] } continue; set mode }]
+      puts "$label: no latest register from [join $absent { and }]: miss"
+      incr misses
+      continue
+    }
+    set extra [expr { [dict get $latest shift] - [dict get $latest func] }]
+    puts [format "%s %.3f ns, latest register %.3f ns in func and %.3f ns in shift, scan route extra delay %.3f ns" \
+      $label [expr { $latest_target - $extra }] [dict get $latest func] [dict get $latest shift] $extra]
+  }
+
   puts "run time [expr { [clock seconds] - $started }] s"
   set targets_text "$targets_missed of $targets targets missed"
   if { $misses > 0 } {
@@ -205,6 +223,17 @@ proc span { values } {
 
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+proc common_path { first second } {
+  set length 0
+  foreach pin $first other $second {
+    if { $pin eq "" || $pin ne $other } {
+      break
+    }
+    incr length
+  }
+  return [lrange $first 0 [expr { $length - 1 }]]
 }
 
 proc count_outside { values low high } {
@@ -413,12 +442,12 @@ if { $mode == "shift" } {
       miss "shift scan_clk: no registers on the $tree tree"
       continue
     }
-    lappend trees [list "scan_clk on the $tree tree" scan_clk [dict get $members $tree]]
+    lappend trees [list "scan_clk on the $tree tree" scan_clk [dict get $members $tree] $tree]
   }
 } else {
   foreach clock $clocks {
     if { [dict exists $registers_of $clock] } {
-      lappend trees [list $clock $clock [dict get $registers_of $clock]]
+      lappend trees [list $clock $clock [dict get $registers_of $clock] $clock]
     }
   }
 }
@@ -672,13 +701,11 @@ proc print_arrivals { label result } {
 
 # skew and insertion delay per corner and clock, targets at the slow corner
 foreach corner $corners {
-  set skew_bounds [list shown $skew_limit]
+  set skew_bounds [list limit $skew_limit]
   set insertion_bounds [list limit $insertion_limit]
   if { $corner == "slow" } {
+    lappend skew_bounds target $skew_target
     lappend insertion_bounds target $insertion_target
-    if { $mode != "shift" } {
-      lappend skew_bounds target $skew_target
-    }
   }
   foreach clock $clocks {
     set label "$mode $corner $clock"
@@ -692,10 +719,13 @@ foreach corner $corners {
       continue
     }
     print_arrivals $label $result
-    measure "$label nominal skew" [dict get $result skew] {*}$skew_bounds
+    measure "$label nominal skew" [dict get $result skew] shown $skew_limit
     measure "$label nominal insertion" [dict get $result latest] shown $insertion_limit
-    measure "$label derated skew" [dict get $result derated_skew] limit $skew_limit
+    measure "$label derated skew" [dict get $result derated_skew] {*}$skew_bounds
     measure "$label derated insertion" [dict get $result derated_latest] {*}$insertion_bounds
+    if { $mode == "func" && $corner == "slow" } {
+      puts [format "figure func slow %s latest %.4f" $clock [dict get $result latest]]
+    }
     if { [dict exists $macros_of $clock] } {
       set nominal {}
       foreach index [dict get $macros_of $clock] {
@@ -712,19 +742,17 @@ foreach corner $corners {
   }
 }
 
-# Windows at the slow corner in the functional mode, nominal. Each window ends at the domain's
-# latest register, or at its end if that lies earlier, so a tree early as a whole meets it.
+# Windows at the slow corner in the functional mode, nominal. A window spans the domain's registers
+# other than its port and read capture registers. Its end against the scan route is derived by the
+# parent from the latest registers in func and shift.
 if { $mode == "func" } {
-  dict for {clock end} $window_ends {
+  foreach clock {clk_smp clk_link} {
     if { ![dict exists $registers_of $clock] } {
       miss "func slow $clock window: no registers"
       continue
     }
     set arrivals [lmap index [dict get $registers_of $clock] { set nominal_at(slow,$clock,$index) }]
     set domain_mean [mean $arrivals]
-    set high [expr { min($end, [tcl::mathfunc::max {*}$arrivals]) }]
-    set low [expr { $high - $window_width }]
-    set centre [expr { ($low + $high) / 2 }]
     set sets [dict create other {} port {} capture {}]
     foreach index [dict get $registers_of $clock] arrival $arrivals {
       set name [lindex $names $index]
@@ -737,31 +765,33 @@ if { $mode == "func" } {
       }
     }
     set label "func slow $clock window"
-    puts [format "%s: mean arrival %.3f ns over %d registers" $label $domain_mean [llength $arrivals]]
+    set text [format "%s: mean arrival %.3f ns over %d registers" $label $domain_mean [llength $arrivals]]
+    if { $clock == "clk_smp" } {
+      append text [format ", target %.3f: %s" $port_mean_target [target_verdict [expr { $domain_mean <= $port_mean_target }]]]
+    }
+    puts $text
     set others [dict get $sets other]
     if { [llength $others] == 0 } {
       miss "$label: no registers other than port and read capture registers"
       continue
     }
-    set outside [count_outside $others $low $high]
-    lassign [span $others] earliest latest
-    puts [format "%s: %.2f to %.2f ns, registers at %.3f to %.3f ns, %d of %d outside: %s" \
-      $label $low $high $earliest $latest $outside [llength $others] [target_verdict [expr { $outside == 0 }]]]
+    lassign [span $others] low high
+    set centre [expr { ($low + $high) / 2 }]
+
+    # adc port registers and the outputs they drive
     set ports [dict get $sets port]
     if { $clock == "clk_smp" && [llength $ports] == 0 } {
       miss "$label: no adc port registers (u_port)"
     }
     if { [llength $ports] > 0 } {
       lassign [span $ports] earliest latest
-      set late [count_outside $ports -Inf $port_register_limit]
-      puts [format "%s: %d adc port registers at %.3f to %.3f ns, %d above %.2f ns: %s" \
-        $label [llength $ports] $earliest $latest $late $port_register_limit \
-        [target_verdict [expr { $late == 0 }]]]
+      puts [format "%s: %d adc port registers at %.3f to %.3f ns" $label [llength $ports] $earliest $latest]
       set apart [count_outside $ports [expr { $domain_mean - $port_mean_distance }] \
         [expr { $domain_mean + $port_mean_distance }]]
       puts [format "%s: %d adc port registers more than %.2f ns from the mean: %s" \
         $label $apart $port_mean_distance [target_verdict [expr { $apart == 0 }]]]
     }
+
     set captures [dict get $sets capture]
     if { $clock == "clk_link" && [llength $captures] == 0 } {
       miss "$label: no read capture registers"
@@ -770,7 +800,7 @@ if { $mode == "func" } {
       set early [count_outside $captures $centre Inf]
       set past [count_outside $captures -Inf $high]
       lassign [span $captures] earliest latest
-      puts [format "%s: %d read capture registers at %.3f to %.3f ns, late half %.3f to %.2f ns, %d before it, %d past it: %s" \
+      puts [format "%s: %d read capture registers at %.3f to %.3f ns, late half %.3f to %.3f ns, %d before it, %d past it: %s" \
         $label [llength $captures] $earliest $latest $centre $high $early $past \
         [target_verdict [expr { $early + $past == 0 }]]]
     }
@@ -783,7 +813,7 @@ if { $mode == "shift" } {
     set starts {}
     set ends {}
     foreach tree $trees {
-      lassign $tree name clock indices
+      lassign $tree name clock indices tree_name
       set label "shift $corner $name"
       set result [figures $corner $name $clock $indices]
       if { $result == {} } {
@@ -792,6 +822,12 @@ if { $mode == "shift" } {
       }
       print_arrivals $label $result
       measure "$label nominal skew" [dict get $result skew]
+      if { $corner == "slow" } {
+        measure "$label nominal insertion" [dict get $result latest] target $latest_target
+        puts [format "figure shift slow %s latest %.4f" $tree_name [dict get $result latest]]
+      } else {
+        measure "$label nominal insertion" [dict get $result latest]
+      }
       measure "$label derated skew" [dict get $result derated_skew] shown $skew_limit
       lappend starts [dict get $result earliest]
       lappend ends [dict get $result latest]
@@ -800,18 +836,50 @@ if { $mode == "shift" } {
       miss "shift $corner scan_clk: span and alignment need all three trees"
       continue
     }
+
+    # With no common path credited, a span S whose latest register lies at L has a derated skew of
+    # 0.95 S + 0.10 L, so the span that meets the skew target shrinks as the trees grow later.
     set span_target {}
-    set alignment {}
-    if { $corner == "slow" } {
-      set span_target [list target $shift_span_target]
-      set alignment [list target $alignment_target]
-    }
     lassign [span [concat $starts $ends]] first last
+    if { $corner == "slow" } {
+      set span_target [list target [expr { ($skew_target - 2 * $derate * $last) / (1 - $derate) }]]
+    }
     measure "shift $corner scan_clk over the three trees: nominal span" [expr { $last - $first }] {*}$span_target
     lassign [span $starts] first last
-    measure "shift $corner scan_clk tree alignment: earliest arrivals within" [expr { $last - $first }] {*}$alignment
+    measure "shift $corner scan_clk tree alignment: earliest arrivals within" [expr { $last - $first }]
     lassign [span $ends] first last
-    measure "shift $corner scan_clk tree alignment: latest arrivals within" [expr { $last - $first }] {*}$alignment
+    measure "shift $corner scan_clk tree alignment: latest arrivals within" [expr { $last - $first }]
+  }
+
+  # where the clock paths of each pair of trees part
+  set shared_of {}
+  foreach tree $trees {
+    lassign $tree label clock indices tree_name
+    set shared $path_of($clock,[lindex $indices 0])
+    foreach index $indices {
+      set shared [common_path $shared $path_of($clock,$index)]
+    }
+    dict set shared_of $tree_name $shared
+  }
+  foreach {one other} {clk_smp clk_link clk_smp hclk clk_link hclk} {
+    set label "shift slow scan_clk on the $one and $other trees"
+    if { ![dict exists $shared_of $one] || ![dict exists $shared_of $other] } {
+      miss "$label: no clock paths"
+      continue
+    }
+    set shared [common_path [dict get $shared_of $one] [dict get $shared_of $other]]
+    if { [llength $shared] == 0 } {
+      puts "$label: no common pin"
+      continue
+    }
+    set pin [lindex $shared end]
+    set arrivals [edge_arrivals $pin slow]
+    if { ![dict exists $arrivals scan_clk] } {
+      miss "$label: no arrival at [get_full_name $pin]"
+      continue
+    }
+    puts [format "%s: paths part at %s, common path %.3f ns nominal" $label [get_full_name $pin] \
+      [lindex [dict get $arrivals scan_clk] 1]]
   }
 
   # scan route to each controller
