@@ -40,10 +40,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# clock tree: the tree builder's own structure (release 1.0), or designed trunks with a local tree
-# below each tap
+# clock tree: the tree builder's own structure (release 1.0, stock), designed trunks with a local
+# tree of size-8 and size-16 buffers below each tap (release 1.1, trunks), or the same trunks with
+# local trees sized by load, port branches from the taps and scan chains restitched by clock group
+# (loaded)
 export CLOCK_TREE ?= trunks
-ifeq ($(CLOCK_TREE),trunks)
+ifneq ($(filter trunks loaded,$(CLOCK_TREE)),)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunks.tcl
 else
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
