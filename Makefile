@@ -32,6 +32,9 @@ clock-network:
 	  --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --power $(SIGNOFF_OUT)/power --timing $(SIGNOFF_OUT)/timing --out $(BUILD)/clock_network
+	python3 scripts/clock_gating_candidates.py --def $(SIGNOFF_OUT)/layout/final.def \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --power $(SIGNOFF_OUT)/power --activity $(SIGNOFF_OUT)/activity/activity.tcl --out $(BUILD)/clock_network
 
 signoff-early: place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early

@@ -215,7 +215,9 @@ def classify(name, master):
         return "group stages"
     if re.match(r"^sg13g2_s?lgcp_", master):
         return "clock gates"
-    if name.startswith("clkbuf_") or name.startswith("clock_local_"):
+    if name.startswith("clock_macro_"):
+        return "SRAM clock drivers"
+    if name.startswith("clkbuf_") or name.startswith("clock_split_"):
         return "local"
     return None
 
@@ -324,7 +326,8 @@ def main():
                                    ("clock_stage_scan_", "scan_clk"), ("scan_clock_", "scan_clk"),
                                    ("clock_trunk_smp", "clk_smp"),
                                    ("clock_trunk_link", "clk_link"), ("clock_tap_smp", "clk_smp"),
-                                   ("clock_tap_link", "clk_link")):
+                                   ("clock_tap_link", "clk_link"), ("clock_stage_smp", "clk_smp"),
+                                   ("clock_stage_link", "clk_link")):
                 if node.startswith(prefix):
                     return domain
             node = parent(node)
