@@ -5,8 +5,8 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/event_builder.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_THREADS ?= 12
-CLOCK_TREE ?= trunks
-FLOW_VARIANT := $(if $(filter trunks loaded,$(CLOCK_TREE)),$(CLOCK_TREE),base)
+CLOCK_TREE ?= loaded
+FLOW_VARIANT := $(if $(filter loaded,$(CLOCK_TREE)),loaded,base)
 FLOW_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/event_builder/$(FLOW_VARIANT)
 LAYPNR = /usr/local/bin/laypnr
 
