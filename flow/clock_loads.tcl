@@ -1,9 +1,5 @@
-# After the tree builder, for trees sized by load. Below each tap the local trees differ in depth,
-# so the groups of each domain are lined up by stages of the smallest buffer after their taps, which
-# leaves the taps' balance alone. The adc port branches then move to their slice's tap, and are
-# sized to land their registers at the port goal. The scan routes take stages for the least derated
-# skew in shift, and the scan chains are stitched again by clock group. A group of registers is
-# everything below one tap or one clock gate. Arrivals are nominal, with placement parasitics.
+# A group of registers is everything below one tap or one clock gate. Arrivals are nominal, with
+# placement parasitics.
 unset -nocomplain block
 global block group_memo units
 set block [ord::get_db_block]
@@ -21,13 +17,14 @@ proc loads_setting { name default } {
 # a group takes a stage while it is more than this early
 set stage_step [loads_setting CLOCK_STAGE_STEP 0.05]
 set ::read_depth 0.05
-# adc port registers: the latest at most port_limit (every adc output then keeps its setup margin),
-# as near port_goal as the sizes allow, with a clock slew under port_slew at the slow corner
-# Extracted, the port registers lay 0.085 ns later than this estimate behind a size-1 driver and 0.02
-# to 0.05 ns behind the larger ones (runs loaded-c3 and c4), so each size's offset is added before
-# the goal is judged. Registers at 1.73 ns leave each adc output its margin.
-set port_goal [loads_setting CLOCK_PORT_GOAL 1.71]
-set port_limit [loads_setting CLOCK_PORT_LIMIT 1.74]
+# adc port registers
+# Extracted, the port registers lay up to 0.085 ns later than this estimate behind a size-1 driver
+# and 0.02 to 0.05 ns behind the larger ones (runs loaded-c3 and c4), so each size's offset is added
+# before the goal is judged. Goals from 1.71 to 1.76 ns put the extracted registers 0.02 to 0.07 ns
+# either side of the goal (runs loaded-c5 to d4), and 1.75 ns kept both the adc outputs' setup
+# margin and the sample domain's derated skew.
+set port_goal [loads_setting CLOCK_PORT_GOAL 1.75]
+set port_limit [loads_setting CLOCK_PORT_LIMIT 1.78]
 set port_slew 0.22
 set port_offset {sg13g2_buf_1 0.085 sg13g2_buf_2 0.03 sg13g2_buf_4 0.02 sg13g2_buf_8 0.02 sg13g2_buf_16 0.02}
 
@@ -224,7 +221,8 @@ set windows [group_windows $leaves]
 report_groups $windows before
 
 # A group that ends later than the domain's end has its tree's buffers sized up, one size a round,
-# before the others are brought up to it by stages.
+# before the others are brought up to it by stages. Three rounds to 1.92 ns took the clock network
+# from 41 to 58 mW (run loaded-c9), so only the slices past 2.02 ns take a round.
 proc group_buffers { group } {
   set cells {}
   foreach inst [$::block getInsts] {
@@ -235,7 +233,7 @@ proc group_buffers { group } {
   return $cells
 }
 set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-foreach {domain end} [list smp [loads_setting CLOCK_END_SMP 1.92] link [loads_setting CLOCK_END_LINK 1.92]] {
+foreach {domain end} [list smp [loads_setting CLOCK_END_SMP 2.00] link [loads_setting CLOCK_END_LINK 2.06]] {
   for { set round 0 } { $round < 3 } { incr round } {
     set resized 0
     dict for {group window} $windows {
@@ -450,7 +448,7 @@ foreach port_tap [$block getInsts] {
   # The sizes lie 0.1 to 0.3 ns apart here, so where none lands within port_band of the goal beside
   # the tap, the driver moves down the route towards the port strip, which shortens its own wire.
   set fit ""
-  foreach fraction {0.0 0.25 0.5 0.75} {
+  foreach fraction {0.0 0.25 0.5 0.75 1.0} {
     set x [expr { round($tap_x + ($port_x - $tap_x) * $fraction) }]
     set y [expr { round($tap_y - 8 * $units + ($port_y - $tap_y + 8 * $units) * $fraction) }]
     $port_tap setLocation $x $y

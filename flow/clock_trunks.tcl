@@ -573,16 +573,11 @@ foreach {clock name} {clk_smp smp clk_link link} {
   set_dont_touch [get_nets -of_objects [get_pins clock_port_$name/X]]
 }
 lappend tap_nets [output_net u_clock_hclk.u_cell]
-# Release 1.1's local trees use buffers of size 8 and 16 only. The trees sized by load choose from
-# sizes 2 to 16 and aim at a clock slew of 0.22 ns at the slow corner, about 0.14 ns at the typical
-# one, under the 0.15 ns limit there; leaves of eight registers are the Liberty fanout limit.
-if { $::env(CLOCK_TREE) == "loaded" } {
-  set local_tree_default {-sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_slew 0.22
-    -distance_between_buffers 1000 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -no_inverters}
-} else {
-  set local_tree_default {-sink_clustering_size 24 -sink_clustering_max_diameter 120 -max_slew 0.15
-    -distance_between_buffers 1000 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -no_inverters}
-}
+# The local trees choose from buffers of size 2 to 16 and aim at a clock slew of 0.22 ns at the
+# slow corner, about 0.14 ns at the typical one, under the 0.15 ns limit there. Leaves of eight
+# registers are the Liberty fanout limit.
+set local_tree_default {-sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_slew 0.22
+  -distance_between_buffers 1000 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -no_inverters}
 set local_tree [expr { [info exists ::env(CLOCK_LOCAL_TREE)] ? $::env(CLOCK_LOCAL_TREE) : $local_tree_default }]
 set ::env(CTS_ARGS) [list {*}$local_tree -clk_nets [lmap net $tap_nets { $net getName }]]
 puts "clock_trunks: tree builder arguments $::env(CTS_ARGS)"

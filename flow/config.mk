@@ -40,12 +40,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# clock tree: the tree builder's own structure (release 1.0, stock), designed trunks with a local
-# tree of size-8 and size-16 buffers below each tap (release 1.1, trunks), or the same trunks with
-# local trees sized by load, port branches from the taps and scan chains restitched by clock group
-# (loaded)
-export CLOCK_TREE ?= trunks
-ifneq ($(filter trunks loaded,$(CLOCK_TREE)),)
+# clock tree: designed trunks with local trees sized by load below each tap (loaded), or the tree
+# builder's own structure below each controller (stock, release 1.0)
+export CLOCK_TREE ?= loaded
+ifeq ($(CLOCK_TREE),loaded)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunks.tcl
 else
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
@@ -53,13 +51,7 @@ endif
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# The trunk layout's extracted hold at the fast corner came 5 to 10 ps under what the repair saw,
-# into the event SRAMs' data pins and along scan paths, so it repairs with a wider margin.
-ifeq ($(CLOCK_TREE),trunks)
-export HOLD_SLACK_MARGIN = 0.15
-else
 export HOLD_SLACK_MARGIN = 0.1
-endif
 # Setup read 0.2 ns better at global route than once extracted (the AHB read mux went from +0.24
 # to -0.68 ns), so the repairs before routing keep a margin.
 export SETUP_SLACK_MARGIN = 0.3

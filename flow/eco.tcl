@@ -47,7 +47,11 @@ set eco_margin 0.1
 # (0.649 ns), so slew misses after extraction start the repair too.
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses pins over their slew limit after extraction"
-if { $eco_before < $eco_margin || $slew_misses > 0 } {
+# Two repair buffers of the trees sized by load drove 301.9 and 301.5 fF once extracted, against
+# a limit of 300 fF (run loaded-c11), so capacitance misses start the repair too.
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $cap_misses pins over their capacitance limit after extraction"
+if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 } {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -55,8 +59,8 @@ if { $eco_before < $eco_margin || $slew_misses > 0 } {
   }
 
   global_route -start_incremental
-  if { $slew_misses > 0 } {
-    repair_design -slew_margin 10
+  if { $slew_misses > 0 || $cap_misses > 0 } {
+    repair_design -slew_margin 10 -cap_margin 5
   }
   repair_timing -setup -setup_margin $eco_margin -skip_pin_swap
   detailed_placement
@@ -89,4 +93,5 @@ if { $eco_before < $eco_margin || $slew_misses > 0 } {
   extract_slow
   puts [format "eco: worst setup slack %.3f ns after the repair" [expr { [sta::worst_slack_cmd max] * 1e9 }]]
   puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the repair"
+  puts "eco: [sta::max_capacitance_violation_count] pins over their capacitance limit after the repair"
 }

@@ -4,8 +4,6 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 estimate_parasitics -placement
 if { $::env(CLOCK_TREE) == "loaded" } {
   source [file join [file dirname [info script]] clock_loads.tcl]
-} elseif { $::env(CLOCK_TREE) == "trunks" } {
-  source [file join [file dirname [info script]] clock_balance.tcl]
 } else {
   source [file join [file dirname [info script]] clock_shaping.tcl]
 }

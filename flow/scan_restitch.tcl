@@ -11,8 +11,9 @@ set ::strip_height 100.0
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# A later run of this stage starts again from the placed chains, whose order the netlist still has.
 set chains_file $::env(RESULTS_DIR)/scan_chains.tsv
-set handle [open $chains_file r]
+set handle [open $::env(RESULTS_DIR)/scan_chains_placed.tsv r]
 gets $handle header
 set chain_domain [dict create]
 set chain_input [dict create]
@@ -31,6 +32,27 @@ while { [gets $handle line] >= 0 } {
   }
 }
 close $handle
+
+# each chain's input must still come from its scan_in port, else the map and the netlist disagree
+dict for {chain net} $chain_input {
+  set source $net
+  for { set depth 0 } { $depth < 8 && [llength [$source getBTerms]] == 0 } { incr depth } {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+  set ports [lmap bterm [$source getBTerms] { $bterm getName }]
+  if { "scan_in\[$chain\]" ni $ports } {
+    error "scan_restitch: chain $chain's first flip-flop is not fed from scan_in\[$chain\]"
+  }
+}
 
 proc centre_um { inst } {
   set box [$inst getBBox]

@@ -234,6 +234,8 @@ foreach domain [lsort [dict keys $domains]] {
   }
 }
 close $map_file
+# the trees sized by load stitch the chains again after the tree, from this placed order
+file copy -force $::env(RESULTS_DIR)/scan_chains.tsv $::env(RESULTS_DIR)/scan_chains_placed.tsv
 
 # drop nets left without a driver or loads after moving the scan outputs
 foreach net [$block getNets] {
