@@ -19,7 +19,7 @@ handoff: handoff-views
 signoff: final
 	signoff run signoff/event_builder.toml
 	$(MAKE) clock-network
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
 	$(MAKE) clock-windows
 	$(MAKE) check-exceptions
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
@@ -50,7 +50,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
 	$(MAKE) final
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1

@@ -458,7 +458,7 @@ proc trace_back { net } {
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
-    if { [regexp {^sg13g2_(buf|inv)_} $master kind] } {
+    if { [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master kind] } {
       if { [string match *inv* $kind] } {
         incr inversions
       }
@@ -589,7 +589,7 @@ while { [llength $tree_nets] > 0 } {
     incr loads
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^sg13g2_buf_} $master] } {
+    if { [regexp {^sg13g2_(buf_|dlygate4sd)} $master] } {
       lappend tree_nets [list [[$inst findITerm X] getNet] $inversions]
     } elseif { [regexp {^sg13g2_inv_} $master] } {
       lappend tree_nets [list [[$inst findITerm Y] getNet] [expr { $inversions + 1 }]]
