@@ -137,3 +137,38 @@ The designed clock structure of release 1.1 (specification, Clocking) was review
      - low
      - The specification's Clocking section derives one set of windows and replaces the 1.0 windows.
      - The clock-window measurement judges those windows only. Both domains miss the end at 1.70 ns (clk_smp to 1.987 ns, clk_link to 2.000 ns), which stays open with its three attempts in the record.
+
+Clock plan after release 1.1
+----------------------------
+
+The plan for release 1.2's trees (specification, Clocking) was reviewed before its scripts were written, by working failures of the new windows and trees at their limits, across the mode changes and against the budgets. Each finding below is fixed in the specification. The figures are from ``make clock-windows`` and the sign-off's reports on the layout of run signoff-r15 at the slow corner, and the record of that pass (``runs/clock_loads.rst``) gives the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan asked for 0.55 ns of derated skew but gave nominal spans of 0.45 ns (func) and 0.55 ns (shift) as the way there. Between the three trees in shift the scan routes part at the pin, so no common path is credited, and at L = 2.571 ns a 0.55 ns span gives 0.780 ns, over the 0.6 ns limit.
+     - high
+     - The derated figure binds, and the nominal spans follow from it: about 0.31 ns over the three trees in shift and about 0.42 ns in func between slices that share 0.7 ns of path. The scan routes take their stages after the local trees, chosen for the least derated skew.
+     - The measurement reports each mode with and without the derates, the span over the three trees and each pair's parting pin and common path. In shift the three pairs part at the scan pin with no common path, the nominal span is 0.406 ns and the derated skew 0.533 ns, the worst pair lying inside the sample tree, which shares 0.93 ns of path. In func the sample domain's derated skew is 0.534 ns. The span stays over its derived 0.326 ns, open with its cause in the project's list.
+   * - P2
+     - Port registers at the 1.83 ns bound of the output budget leave the ``adc_`` outputs no setup slack, against the 0.05 ns target.
+     - medium
+     - The bound is the sign-off slack of every ``adc_trigger`` and ``adc_offset`` output, about 1.74 ns nominal, and the port registers stay within 0.45 ns of the sample domain's mean, which stays at or below about 2.19 ns.
+     - Sign-off port timing: the worst of the 35 ``adc_`` outputs has +0.082 ns of setup slack (``adc_trigger[0]``) and none has less than +0.05 ns. The port registers lie at 1.665 to 1.738 ns, all within 0.45 ns of the sample mean of 1.962 ns, and the sign-off's port skew is 0.373 ns.
+   * - P3
+     - With the fixed 1.70 ns end withdrawn, nothing bounded the shift insertion: a func register at 2.28 ns reaches about 3.02 ns in shift with the late derate.
+     - medium
+     - Each fast domain's func end is derived from the 2.70 ns derated shift target less its scan route's extra delay, about 2.25 ns for clk_smp. The measurement holds each tree's latest shift register to 2.57 ns nominal and prints the derived end.
+     - The measurement in shift: each tree's latest register at 2.402 (clk_smp), 2.244 (clk_link) and 2.207 ns (hclk), all under 2.57 ns, and 2.522 ns with the late derate. The scan routes add 0.331 and 0.226 ns over the functional pin, which gives derived ends of 2.239 and 2.344 ns against latest func registers of 2.071 and 2.017 ns.
+   * - P4
+     - Chains that cross from a later tree to an earlier one can meet a late register in the earlier tree, since the windows overlap, and a 0.5 ns difference needs hold delay on the Q-to-SI link.
+     - low
+     - After the trees are built the chains are stitched again by clock group, through one tree in bands of arrival before the next, and each crossing is chosen so that the register that leaves a tree is clocked no earlier than the one that enters the next, at both corners.
+     - Hold buffers by mode and pair of clock groups from the sign-off's reports: on scan paths 1,581 in release 1.1 and 79 after the restitch, 63 of them at crossings between groups. Of the 23 crossings, five are entered after the exit, one by 0.117 ns (channel 4's port registers into slice 4). The least shift hold slack on a scan input is +0.053 ns, and +0.027 ns over all endpoints.

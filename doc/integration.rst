@@ -3,7 +3,7 @@ Event builder integration
 
 ``event_builder`` is delivered as a hard block for the readout chip in IHP SG13G2. It is one flat level with ``CHANNELS`` = 5 and seven SRAM macros, and it connects to the chip through its signal pins on the north, east and south edges and its supply straps at the east and west edges. Its behaviour at the ports is given in the event builder interface manual, and its internal design in the event builder specification.
 
-The measured figures in this manual come from the routed design of release 1.1 on the frozen outline and its whole sign-off run signoff-r13, unless a figure names another run.
+The measured figures in this manual come from the routed design of release 1.2 on the frozen outline and its whole sign-off run signoff-r15, unless a figure names another run.
 
 Outline
 -------
@@ -448,34 +448,34 @@ In the shift mode all ports are driven and strobed on scan_clk with input delays
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, with the derates applied and the common path credited, and builds the sample and link trees as trunks with a local tree below each tap (Clocking). The measured arrivals are from ``make clock-windows`` on the routed design of release 1.1 (run signoff-r13), at the slow corner. The nominal figures have no derates, and the derated ones take the late derate on the latest register and the early derate on the earliest.
+The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, with the derates applied and the common path credited, and builds the sample and link trees as trunks with a local tree sized by load below each tap (Clocking). The measured arrivals are from ``make clock-windows`` on the routed design of release 1.2 (run signoff-r15), at the slow corner. The nominal figures have no derates, and the derated ones take the late derate on the latest register and the early derate on the earliest.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 22 32 24
 
    * - domain and mode
-     - window from the pin
+     - bound, from the pin
      - registers, nominal
      - derated
    * - clk_smp, func and capture
-     - 0.45 ns wide, ending at 1.70 ns at the latest
-     - 1.722 to 1.987 ns (adc port registers 1.722 to 1.781 ns)
-     - 1.636 to 2.086 ns, skew 0.390 ns
+     - latest register at the derived end of 2.239 ns at most
+     - 1.665 to 2.071 ns (adc port registers 1.665 to 1.738 ns)
+     - 1.581 to 2.175 ns, skew 0.534 ns
    * - clk_link, func and capture
-     - 0.45 ns wide, ending at 1.70 ns at the latest
-     - 1.812 to 2.000 ns (SRAM read capture registers 1.815 to 1.974 ns)
-     - 1.721 to 2.100 ns, skew 0.320 ns
+     - latest register at the derived end of 2.344 ns at most
+     - 1.878 to 2.017 ns (SRAM read capture registers 1.878 to 2.017 ns)
+     - 1.784 to 2.118 ns, skew 0.275 ns
    * - hclk, func
-     - 0.45 ns wide, below 2.0 ns
-     - 1.209 to 1.234 ns
-     - 1.148 to 1.296 ns, skew 0.088 ns
+     - latest register in shift at 2.57 ns at most
+     - 1.466 to 1.518 ns
+     - 1.392 to 1.594 ns, skew 0.120 ns
    * - scan_clk, shift, over all three trees
-     - within 0.55 ns
-     - 1.945 to 2.239 ns
-     - 1.848 to 2.350 ns, skew 0.503 ns
+     - each tree's latest register at 2.57 ns at most, derated skew 0.55 ns
+     - 1.996 to 2.402 ns
+     - 1.896 to 2.522 ns, skew 0.533 ns
 
-Both fast domains end about 0.3 ns past their windows, which stay open in the project's list, and every limit is met. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. Release 1.0's trees, measured in the same way, reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
+Every limit and every derived end is met. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' taps ahead of the registers, at 1.08 to 1.38 ns (sample side) and 1.41 to 1.74 ns (link side). Release 1.0's trees, measured in the same way, reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
 
 Resets
 ------
@@ -567,25 +567,25 @@ The controllers' sequencers and the first stages of synchronizers are not scanne
 Power and IR drop
 -----------------
 
-Run signoff-r13 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates.
+Run signoff-r15 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - run signoff-r13 (estimate)
+     - run signoff-r15 (estimate)
      - run signoff-r12, release 1.0 (estimate)
    * - power, bench workload
      - \-
-     - 182.1 mW, about 152 mA per rail, 61.9 mW of it in the clock network
+     - 165.0 mW, about 137 mA per rail, 45.7 mW of it in the clock network
      - 162.8 mW, 43.3 mW in the clock network
    * - worst static drop of the two rails
      - 3% (36 mV)
-     - 7.27 mV (0.61%)
+     - 6.78 mV (0.57%)
      - 6.43 mV (0.54%, VDD)
 
-The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of at most about 14.5 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.095 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
+The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of at most about 13.6 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.094 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
 
 Hand-off views
 --------------
@@ -662,7 +662,7 @@ Each model was written with its own corner's SPEF. Those scale the layout flow's
 Timing model against the block
 ------------------------------
 
-``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of release 1.1 (run signoff-r13), written with ``make handoff`` from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin.
+``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of release 1.2 (run signoff-r15), written with ``make handoff`` from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin. The ``adc_sample`` inputs carry the delay cells that their hold in shift needs, which is why their setup figures are larger than release 1.1's (1.988 ns at the worst bit, slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -674,61 +674,61 @@ Timing model against the block
      - block without derates and uncertainty (ns)
    * - clk_link to link_data[0]
      - slow
-     - 2.507
-     - 2.631
-     - 2.506
+     - 2.513
+     - 2.638
+     - 2.512
    * - clk_link to link_data[0]
      - fast
-     - 1.054
-     - 1.106
-     - 1.053
-   * - clk_link to link_data, worst bit [4]
+     - 1.057
+     - 1.109
+     - 1.056
+   * - clk_link to link_data, worst bit [3]
      - slow
-     - 2.574
-     - 2.702
-     - 2.573
-   * - clk_link to link_data, worst bit [4]
+     - 2.572
+     - 2.700
+     - 2.572
+   * - clk_link to link_data, worst bit [3]
      - fast
      - 1.079
      - 1.132
-     - 1.078
+     - 1.079
    * - adc_sample[0] setup to clk_smp
      - slow
-     - 0.692
-     - 0.933
-     - 0.693
+     - 2.149
+     - 2.390
+     - 2.150
    * - adc_sample[0] setup to clk_smp
      - fast
-     - 0.265
-     - 0.506
-     - 0.266
-   * - adc_sample setup to clk_smp, worst bit [47]
+     - 0.917
+     - 1.158
+     - 0.918
+   * - adc_sample setup to clk_smp, worst bit [61]
      - slow
-     - 1.988
-     - 2.228
-     - 1.988
-   * - adc_sample setup to clk_smp, worst bit [47]
+     - 2.299
+     - 2.540
+     - 2.300
+   * - adc_sample setup to clk_smp, worst bit [60]
      - fast
-     - 0.829
-     - 1.069
-     - 0.829
-   * - hclk to ahb_hrdata, worst bit [31]
+     - 0.988
+     - 1.228
+     - 0.988
+   * - hclk to ahb_hrdata, worst bit [29]
      - slow
-     - 2.933
-     - 3.079
-     - 2.933
-   * - hclk to ahb_hrdata, worst bit [31]
+     - 3.298
+     - 3.462
+     - 3.297
+   * - hclk to ahb_hrdata, worst bit [29]
      - fast
-     - 1.168
-     - 1.227
-     - 1.168
+     - 1.278
+     - 1.343
+     - 1.279
 
 The model's clock-to-output arcs leave out the block's late derate of 1.05, and its setup values leave out the setup uncertainty of 0.24 ns, while both hold the block's own derates otherwise. Timed without them the block agrees with the model within 1 ps. The parent must therefore apply its own derate and uncertainty to the model's arcs, as it does to any cell, or the clock-to-output figures are about 5% optimistic.
 
 Sign-off coverage
 -----------------
 
-Run signoff-r13 ran the whole sign-off on the routed design of release 1.1, with the designed clock trunks, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Run release-1.1, one ``make signoff`` from a fresh clone on commit 925bf0a (release 1.1), built the same layout again, to the same final DEF, and ended in SIGNOFF PASS with the same figures, and the project's checks passed again. Release 1.0 (commit 6cda7ec, runs signoff-r12 and release-1.0) was signed off in the same way with the tree builder's own trees.
+Run signoff-r15 ran the whole sign-off on the routed design of release 1.2, with the clock trunks of release 1.1 and local trees sized by load, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Releases 1.1 (commit 925bf0a, runs signoff-r13 and release-1.1) and 1.0 (commit 6cda7ec, runs signoff-r12 and release-1.0) were signed off in the same way with the trunks' first local trees and with the tree builder's own trees.
 
 The table lists what the run left out or took from a simpler model, as its report gives it.
 

@@ -319,7 +319,7 @@ The front end samples its integrator within 50 ns, so a strobe must leave within
 Clocking
 ~~~~~~~~
 
-Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain in every mode, with the 5% derates applied and the common clock path credited. From release 1.1 the sample and link trees are built in two parts. A trunk of large buffers on a non-default rule (double width and double spacing) runs from each controller to one tap per group of registers, and below each tap the tree builder builds a local tree for that group alone.
+Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain in every mode, with the 5% derates applied and the common clock path credited. The sample and link trees are built in two parts. A trunk of large buffers on a non-default rule (double width and double spacing) runs from each controller to one tap per group of registers, and below each tap the tree builder builds a local tree for that group alone. From release 1.2 the local trees are sized by load: buffers of size 2 to 16, leaves of at most eight registers, and a clock slew of about 0.22 ns at the registers at the slow corner, which is about 0.14 ns at the typical corner against the 0.15 ns limit.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain in every m
    * - clock
      - structure
    * - clk_smp
-     - The controller stands at the south pin. The trunk rises to the channel band's mid-height and runs east and west along it. It ends in one tap for each channel slice, at the centroid of that slice's sample-domain registers (the write side of its FIFO included, which for an odd channel lies north of its stack), and in one tap for the sample-domain registers placed outside the slices (``ts_sync`` port register, timestamp counter, reset synchronizer and the sample sides of the settings and counter handshakes). Each channel's energy-line clock gate hangs on the trunk beside its slice's tap, and the ``adc_`` port registers of each slice are fed by a branch of their own from the slice's local tree, with no delay stages.
+     - The controller stands at the south pin. The trunk rises to the channel band's mid-height and runs east and west along it. It ends in one tap for each channel slice, at the centroid of that slice's sample-domain registers (the write side of its FIFO included, which for an odd channel lies north of its stack), and in one tap for the sample-domain registers placed outside the slices (``ts_sync`` port register, timestamp counter, reset synchronizer and the sample sides of the settings and counter handshakes). Each channel's energy-line clock gate hangs on the trunk beside its slice's tap. The ``adc_`` port registers of each slice are fed by a branch of their own from the slice's tap: one sized driver on the route south to the port strip and leaves of at most eight registers, with no delay cell and two buffers in series.
    * - clk_link
      - The controller stands at the east pin. The trunk runs west through the north band to the centre of the link-domain registers and branches there, with taps for the formatter and event assembly, the coincidence and merge units, the head buffers, the domain's control registers and the read side of each channel's SRAM (south of an even channel's SRAM and north of an odd one's). A channel's other link-domain registers join the nearest of these groups.
    * - hclk
@@ -336,11 +336,13 @@ Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain in every m
    * - scan_clk
      - routes of sized buffers on the same rule from the scan pin on the north edge to the three controllers' scan inputs
 
-The taps of one trunk lie from a few hundred microns to 2.8 mm from its controller, so the trunk is balanced by delay, not by length: the near taps get delay stages ahead of them and the drivers of their routes are sized, until every tap of the trunk arrives within 0.10 ns of the others at both corners. The local trees then differ in depth. Each group is brought to the domain's latest group by delay stages between its tap and its local tree, and the two domains end together, so that the taps keep their balance.
+The taps of one trunk lie from a few hundred microns to 2.8 mm from its controller, so the trunk is balanced by delay, not by length: the near taps get delay stages ahead of them and the drivers of their routes are sized, until every tap of the trunk arrives within 0.10 ns of the others at both corners. The local trees then differ in depth. A group that ends late has its tree's buffers sized up, and the other groups of its domain are brought to it by stages of the smallest buffer between the tap and its local tree, so the taps keep their balance. Each SRAM clock pin has a driver of its own on its group's tap, ahead of the registers below that tap.
 
-The windows follow from the limits and the budgets. A domain's registers lie in a window 0.45 ns wide that ends at 1.70 ns at the latest, at the slow corner without derates. Over such a window from 1.25 to 1.70 ns the derates give 1.70 x 1.05 - 1.25 x 0.95 = 0.60 ns, the skew limit, with no common path credited. In the shift mode scan_clk reaches each controller through its route (at most 0.60 ns to the south controller) instead of the functional pin, so the latest register lies at about 1.70 + 0.60 = 2.30 ns, and the late derate brings it to about 2.40 ns, 0.6 ns inside the insertion limit. In shift scan_clk is one clock over all three trees, so the routes to the controllers are delayed until the three windows line up at both ends and all of scan_clk's registers lie within 0.55 ns.
+The windows follow from the limits, at the slow corner. With a later register at L, an earlier one at E and a common clock path C, all nominal, the derated skew is 0.95 (L - E) + 0.10 (L - C), and it is held to 0.55 ns against the 0.6 ns limit. In shift, scan_clk reaches the sample and link registers through their controller's scan route and then the same controller, trunk and local tree as in the functional mode. The latest register of each tree in shift is therefore held to 2.57 ns (2.70 ns with the late derate, against the 3.0 ns limit), and a fast domain's latest register in the functional mode to 2.57 ns less the extra delay of its scan route over the functional pin, about 2.25 ns for clk_smp. The three trees' scan routes part at the scan pin, so between trees in shift C is nil, and at L = 2.57 ns the three trees' registers must lie within (0.55 - 0.257) / 0.95 = 0.31 ns. In the functional mode two slices share about 0.7 ns of controller and trunk, which allows about 0.42 ns between their registers. The scan routes take stages after the local trees are built, so that the three trees meet these spans in shift.
 
-The ``adc_trigger`` and ``adc_offset`` registers need a clock arrival of 1.83 ns or less (Timing budgets above), and they stay within 0.5 ns of the sample domain's mean arrival, which the port budgets assume. The SRAM read capture flip-flops are clocked at the late end of their domain's window, because the read data arrives late in the cycle and the capture may stand up to 0.4 ns late.
+The ``adc_trigger`` and ``adc_offset`` outputs keep 0.05 ns of setup slack at sign-off. With the output budget's 2.56 ns for clock arrival, clock-to-output and wire (Timing budgets above), that puts the port registers at about 1.74 ns nominal at the latest. They stay within 0.45 ns of the sample domain's mean arrival (the sign-off's bound is 0.5 ns), so that mean stays at or below about 2.19 ns. The SRAM read capture flip-flops are clocked at the late end of their domain's window, because the read data arrives late in the cycle and the capture may stand up to 0.4 ns late.
+
+After the trees are built, the scan chains are stitched again by clock group. A chain runs through the registers of one local tree, in bands of arrival 0.04 ns wide, before it moves to the next, and each crossing between trees is chosen so that the register that leaves a tree is clocked no earlier than the one that enters the next. Each chain stays in one domain, and a domain's chains are of equal length.
 
 The trunk script lists every clock pin of the sample and link domains and stops if one falls in no group, so a register left out of every group can never hang on a trunk net unbalanced. ``make clock-windows`` reports the arrivals of every register per tap and per tree in each mode, with and without the derates, the spread of the taps at both corners and the scan route's delay to each controller.
 

@@ -269,6 +269,56 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 6 tracks on 6 gcell edges, 6 on 6 after the repair there
      - 0
      - 6.397 die
+   * - clock-r10 (layout of signoff-r12, release 1.0, sign-off timing and power checks only)
+     - sign-off timing and power, for the clock network measurement
+     - 5
+     - 113,721 synthesized
+     - +0.091 at sign-off
+     - 0 (sign-off)
+     - +0.068
+     - \-
+     - \-
+     - 6.397 die
+   * - loaded-c3 to c11 (trees sized by load, clock tree to GDS at eight threads)
+     - GDS; timing, power and electrical checks on c3, c9 and c11
+     - 5
+     - 113,721 synthesized
+     - -0.244 (c3), +0.123 (c9), +0.052 (c11) at sign-off
+     - \-
+     - +0.031 to +0.054 where the sign-off's checks ran
+     - 6 to 12 tracks on as many edges
+     - 0
+     - 6.397 die
+   * - loaded-d1 to d6 (default flow at twelve threads, port goals and the chain map)
+     - GDS
+     - 5
+     - 113,721 synthesized, 132,551 placed
+     - +0.002 to +0.092 after the routed repair
+     - \-
+     - \-
+     - 6 to 11 tracks on as many edges
+     - 0
+     - 6.397 die
+   * - signoff-r14 (layout of loaded-d4, whole sign-off)
+     - stopped after structure found 16 unread scan_in ports
+     - 5
+     - 113,721 synthesized
+     - \-
+     - \-
+     - \-
+     - 11 tracks on 11 gcell edges
+     - \-
+     - 6.397 die
+   * - signoff-r15 (layout of loaded-d6, release 1.2 trees sized by load, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 113,721 synthesized, 132,551 placed
+     - +0.082 at sign-off
+     - 0 (sign-off)
+     - +0.027
+     - 6 tracks on 6 gcell edges
+     - 0
+     - 6.397 die
 
 Records:
 
@@ -285,3 +335,4 @@ Records:
    release_1_0
    clock_trunks
    release_1_1
+   clock_loads
