@@ -728,7 +728,7 @@ The model's clock-to-output arcs leave out the block's late derate of 1.05, and 
 Sign-off coverage
 -----------------
 
-Run signoff-r15 ran the whole sign-off on the routed design of release 1.2, with the clock trunks of release 1.1 and local trees sized by load, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Releases 1.1 (commit 925bf0a, runs signoff-r13 and release-1.1) and 1.0 (commit 6cda7ec, runs signoff-r12 and release-1.0) were signed off in the same way with the trunks' first local trees and with the tree builder's own trees.
+Run signoff-r15 ran the whole sign-off on the routed design of release 1.2, with the clock trunks of release 1.1 and local trees sized by load, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Run release-1.2, one ``make signoff`` from a fresh clone on commit c67a7fe (release 1.2), built the same layout again, to the same final DEF, and ended in SIGNOFF PASS with the same figures, as did the sign-off's release mode after it, and the project's checks passed again. Releases 1.1 (commit 925bf0a, runs signoff-r13 and release-1.1) and 1.0 (commit 6cda7ec, runs signoff-r12 and release-1.0) were signed off in the same way with the trunks' first local trees and with the tree builder's own trees.
 
 The table lists what the run left out or took from a simpler model, as its report gives it.
 

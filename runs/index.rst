@@ -320,6 +320,17 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 0
      - 6.397 die
 
+   * - release-1.2 (commit c67a7fe, make signoff from a fresh clone, then the sign-off's release mode)
+     - GDS, whole sign-off and own checks, SIGNOFF PASS; release mode SIGNOFF PASS
+     - 5
+     - 113,721 synthesized, 132,551 placed
+     - +0.082 at sign-off, every figure as signoff-r15
+     - 0 (sign-off)
+     - +0.027
+     - 6 tracks on 6 gcell edges
+     - 0
+     - 6.397 die
+
 Records:
 
 .. toctree::
@@ -336,3 +347,4 @@ Records:
    clock_trunks
    release_1_1
    clock_loads
+   release_1_2
