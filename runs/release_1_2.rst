@@ -39,7 +39,7 @@ The sign-off's release mode, run next in the same clone on the same build with i
 
     SIGNOFF PASS event_builder: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Its DRC check noted that the kit's extra rules were not run, since the release has over 10,000 cells, as in the release runs before it. The project's own open targets in ``tb/pending`` are not sign-off items, so the release mode does not judge them. They stay open and are listed in the README: two clock window targets, the clock power and the block's total power, the global-route overflow and four reset-drop mutants.
+Its DRC check noted that the kit's extra rules were not run, since the release has over 10,000 cells, and that density was not checked. The project's own open targets in ``tb/pending`` are not sign-off items, so the release mode does not judge them. They stay open and are listed in the README: two clock window targets, the clock power and the block's total power, the global-route overflow and four reset-drop mutants.
 
 Differences from the README
 ---------------------------
