@@ -50,8 +50,9 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
+	$(MAKE) check-floorplan
 	$(MAKE) final
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
 	$(MAKE) check-exceptions
