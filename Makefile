@@ -13,6 +13,7 @@ handoff: handoff-views
 -include tools/netlist_sims.mk
 -include sim/bench.mk
 -include sim/rate8.mk
+-include sim/load_share.mk
 -include model/model.mk
 
 # sign-off
