@@ -6,6 +6,7 @@ module ahb_regs #(
   input  logic                                             hclk,
   input  logic                                             hresetn,
   input  logic                                             rst_hclk_n,
+  input  logic                                             scan_en,
   input  logic                                             ahb_hsel,
   input  logic [11:0]                                      ahb_haddr,
   input  logic [1:0]                                       ahb_htrans,
@@ -144,6 +145,7 @@ module ahb_regs #(
   logic [5:0] write_channel;
   logic [5:0] read_channel;
   logic sample_ready_previous;
+  logic held_clk;
   logic link_ready_previous;
 
   logic [47:0] ts_preset_next;
@@ -151,6 +153,12 @@ module ahb_regs #(
   builder_config_t builder_next;
   logic [CHANNELS-1:0] required_next;
   logic [CHANNELS-1:0] veto_next;
+  logic ts_preset_load;
+  logic channel_settings_load;
+  logic builder_settings_load;
+  logic ts_preset_clk;
+  logic channel_settings_clk;
+  logic builder_settings_clk;
   channel_config_t read_settings;
   logic [31:0] read_hits;
   logic [31:0] read_records;
@@ -199,9 +207,6 @@ module ahb_regs #(
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      held_address <= '0;
-      held_write <= 1'b0;
-      held_size <= '0;
     end else begin
       ahb_hrdata <= '0;
       case (state)
@@ -231,11 +236,6 @@ module ahb_regs #(
         end
         default: begin
           ahb_hresp <= 1'b0;
-          if (address_phase) begin
-            held_address <= ahb_haddr[11:2];
-            held_write <= ahb_hwrite;
-            held_size <= ahb_hsize;
-          end
           if (!address_phase) begin
             state <= BUS_READY;
             ahb_hreadyout <= logic_ready;
@@ -262,6 +262,26 @@ module ahb_regs #(
     end
   end
 
+  // address phase, taken outside the hold, wait and error states
+  clock_gate u_held_gate (
+    .clk(hclk),
+    .enable(address_phase && !use_held && state != BUS_ERROR),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      held_address <= '0;
+      held_write <= 1'b0;
+      held_size <= '0;
+    end else begin
+      held_address <= ahb_haddr[11:2];
+      held_write <= ahb_hwrite;
+      held_size <= ahb_hsize;
+    end
+  end
+
   // register writes land at the end of the data phase
   assign write_enable = state == BUS_WRITE;
   assign write_domain = decode(held_address).domain;
@@ -273,20 +293,27 @@ module ahb_regs #(
     builder_next = builder_settings;
     required_next = required_mask;
     veto_next = veto_mask;
+    ts_preset_load = 1'b0;
+    channel_settings_load = 1'b0;
+    builder_settings_load = 1'b0;
     if (write_enable && held_address[11:8] == 4'h0) begin
       case (held_address[7:2])
         WORD_TS_PRESET_LO: begin
           ts_preset_next[31:0] = ahb_hwdata;
+          ts_preset_load = 1'b1;
         end
         WORD_TS_PRESET_HI: begin
           ts_preset_next[47:32] = ahb_hwdata[15:0];
+          ts_preset_load = 1'b1;
         end
         WORD_WINDOW: begin
           builder_next.window = ahb_hwdata[9:0];
+          builder_settings_load = 1'b1;
         end
         WORD_MULTIPLICITY: begin
           builder_next.multiplicity_min = ahb_hwdata[3:0];
           builder_next.multiplicity_max = ahb_hwdata[11:8];
+          builder_settings_load = 1'b1;
         end
         WORD_REQUIRED_MASK: begin
           required_next = ahb_hwdata[CHANNELS-1:0];
@@ -296,6 +323,7 @@ module ahb_regs #(
         end
         WORD_LINK_TIMEOUT: begin
           builder_next.link_timeout = ahb_hwdata[20:0];
+          builder_settings_load = 1'b1;
         end
         default: begin
         end
@@ -307,29 +335,36 @@ module ahb_regs #(
             WORD_CONTROL: begin
               channel_next[c].enable = ahb_hwdata[0];
               channel_next[c].offset = ahb_hwdata[13:8];
+              channel_settings_load = 1'b1;
             end
             WORD_TRIGGER: begin
               channel_next[c].threshold = ahb_hwdata[14:0];
               channel_next[c].gap = ahb_hwdata[18:16];
+              channel_settings_load = 1'b1;
             end
             WORD_HOLDOFF: begin
               channel_next[c].holdoff = ahb_hwdata[7:0];
               channel_next[c].pileup = ahb_hwdata[24:16];
+              channel_settings_load = 1'b1;
             end
             WORD_ENERGY: begin
               channel_next[c].rise = ahb_hwdata[5:0];
               channel_next[c].flat = ahb_hwdata[13:8];
               channel_next[c].energy_shift = ahb_hwdata[19:16];
+              channel_settings_load = 1'b1;
             end
             WORD_POLE_ZERO: begin
               channel_next[c].pole_zero = ahb_hwdata[15:0];
+              channel_settings_load = 1'b1;
             end
             WORD_CFD: begin
               channel_next[c].cfd_delay = ahb_hwdata[3:0];
               channel_next[c].cfd_fraction = ahb_hwdata[6:4];
+              channel_settings_load = 1'b1;
             end
             WORD_BASELINE: begin
               channel_next[c].baseline_shift = ahb_hwdata[3:0];
+              channel_settings_load = 1'b1;
             end
             default: begin
             end
@@ -341,17 +376,59 @@ module ahb_regs #(
 
   always_ff @(posedge hclk or negedge rst_hclk_n) begin
     if (!rst_hclk_n) begin
-      ts_preset <= '0;
-      channel_settings <= {CHANNELS{CHANNEL_RESET}};
-      builder_settings <= BUILDER_RESET;
       required_mask <= '0;
       veto_mask <= '0;
     end else begin
-      ts_preset <= ts_preset_next;
-      channel_settings <= channel_next;
-      builder_settings <= builder_next;
       required_mask <= required_next;
       veto_mask <= veto_next;
+    end
+  end
+
+  // Settings registers, clocked on a write to one of their words. The gates of the registers with
+  // a reset value other than zero are also open in reset, because a two-state simulation sees no
+  // reset edge at time zero.
+  clock_gate u_ts_preset_gate (
+    .clk(hclk),
+    .enable(ts_preset_load),
+    .test_enable(scan_en),
+    .gated_clk(ts_preset_clk)
+  );
+
+  always_ff @(posedge ts_preset_clk or negedge rst_hclk_n) begin
+    if (!rst_hclk_n) begin
+      ts_preset <= '0;
+    end else begin
+      ts_preset <= ts_preset_next;
+    end
+  end
+
+  clock_gate u_channel_settings_gate (
+    .clk(hclk),
+    .enable(channel_settings_load || !rst_hclk_n),
+    .test_enable(scan_en),
+    .gated_clk(channel_settings_clk)
+  );
+
+  always_ff @(posedge channel_settings_clk or negedge rst_hclk_n) begin
+    if (!rst_hclk_n) begin
+      channel_settings <= {CHANNELS{CHANNEL_RESET}};
+    end else begin
+      channel_settings <= channel_next;
+    end
+  end
+
+  clock_gate u_builder_settings_gate (
+    .clk(hclk),
+    .enable(builder_settings_load || !rst_hclk_n),
+    .test_enable(scan_en),
+    .gated_clk(builder_settings_clk)
+  );
+
+  always_ff @(posedge builder_settings_clk or negedge rst_hclk_n) begin
+    if (!rst_hclk_n) begin
+      builder_settings <= BUILDER_RESET;
+    end else begin
+      builder_settings <= builder_next;
     end
   end
 

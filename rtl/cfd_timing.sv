@@ -1,6 +1,7 @@
 module cfd_timing (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               flushing,
   input  logic signed [15:0] restored,
   input  logic [3:0]         delay,
@@ -43,6 +44,11 @@ module cfd_timing (
   logic [16:0]        denominator;
   logic [31:0]        coarse;
   logic               search_end;
+  logic               search_step;
+  logic               crossing_load;
+  logic               coarse_load;
+  logic               crossing_clk;
+  logic               coarse_clk;
 
   logic               dividing;
   logic [2:0]         divide_count;
@@ -53,6 +59,10 @@ module cfd_timing (
   logic               divide_found;
   logic               divide_tag;
   logic [31:0]        divide_coarse;
+  logic               divide_start;
+  logic               result_load;
+  logic               divide_clk;
+  logic               result_clk;
 
   // restored-sample history for the delay D
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,9 +142,6 @@ module cfd_timing (
       search_count <= '0;
       search_tag <= 1'b0;
       found <= 1'b0;
-      numerator <= '0;
-      denominator <= '0;
-      coarse <= '0;
     end else if (flushing) begin
       searching <= 1'b0;
       search_count <= '0;
@@ -152,13 +159,45 @@ module cfd_timing (
         end
         if (!found && crossing) begin
           found <= 1'b1;
-          numerator <= crossing_numerator;
-          denominator <= crossing_denominator;
-          coarse <= sample_time;
-        end else if (!found && search_count == 4'd3) begin
-          coarse <= sample_time;
         end
       end
+    end
+  end
+
+  // crossing and coarse time
+  assign search_step = !flushing && !start_late && searching && !found;
+  assign crossing_load = search_step && crossing;
+  assign coarse_load = search_step && (crossing || search_count == 4'd3);
+
+  clock_gate u_crossing_gate (
+    .clk(clk),
+    .enable(crossing_load),
+    .test_enable(scan_en),
+    .gated_clk(crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      numerator <= '0;
+      denominator <= '0;
+    end else begin
+      numerator <= crossing_numerator;
+      denominator <= crossing_denominator;
+    end
+  end
+
+  clock_gate u_coarse_gate (
+    .clk(clk),
+    .enable(coarse_load),
+    .test_enable(scan_en),
+    .gated_clk(coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coarse <= '0;
+    end else begin
+      coarse <= sample_time;
     end
   end
 
@@ -170,15 +209,8 @@ module cfd_timing (
       dividing <= 1'b0;
       divide_count <= '0;
       remainder <= '0;
-      divisor <= '0;
       quotient <= '0;
-      divide_found <= 1'b0;
-      divide_tag <= 1'b0;
-      divide_coarse <= '0;
       result_valid <= 1'b0;
-      result_tag <= 1'b0;
-      result_found <= 1'b0;
-      result_coarse <= '0;
     end else if (flushing) begin
       dividing <= 1'b0;
       divide_count <= '0;
@@ -188,22 +220,12 @@ module cfd_timing (
       if (search_end) begin
         dividing <= 1'b1;
         divide_count <= '0;
-        divide_tag <= search_tag;
         if (found) begin
           remainder <= numerator;
-          divisor <= denominator;
-          divide_found <= 1'b1;
-          divide_coarse <= coarse;
         end else if (crossing) begin
           remainder <= crossing_numerator;
-          divisor <= crossing_denominator;
-          divide_found <= 1'b1;
-          divide_coarse <= sample_time;
         end else begin
           remainder <= '0;
-          divisor <= 17'd1;
-          divide_found <= 1'b0;
-          divide_coarse <= coarse;
         end
       end else if (dividing) begin
         divide_count <= divide_count + 3'd1;
@@ -217,11 +239,64 @@ module cfd_timing (
         if (divide_count == 3'd7) begin
           dividing <= 1'b0;
           result_valid <= 1'b1;
-          result_tag <= divide_tag;
-          result_found <= divide_found;
-          result_coarse <= divide_coarse;
         end
       end
+    end
+  end
+
+  // operands of the division
+  assign divide_start = !flushing && search_end;
+
+  clock_gate u_divide_gate (
+    .clk(clk),
+    .enable(divide_start),
+    .test_enable(scan_en),
+    .gated_clk(divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor <= '0;
+      divide_found <= 1'b0;
+      divide_tag <= 1'b0;
+      divide_coarse <= '0;
+    end else begin
+      divide_tag <= search_tag;
+      if (found) begin
+        divisor <= denominator;
+        divide_found <= 1'b1;
+        divide_coarse <= coarse;
+      end else if (crossing) begin
+        divisor <= crossing_denominator;
+        divide_found <= 1'b1;
+        divide_coarse <= sample_time;
+      end else begin
+        divisor <= 17'd1;
+        divide_found <= 1'b0;
+        divide_coarse <= coarse;
+      end
+    end
+  end
+
+  // result of the last step
+  assign result_load = !flushing && !search_end && dividing && divide_count == 3'd7;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_tag <= 1'b0;
+      result_found <= 1'b0;
+      result_coarse <= '0;
+    end else begin
+      result_tag <= divide_tag;
+      result_found <= divide_found;
+      result_coarse <= divide_coarse;
     end
   end
 

@@ -77,6 +77,7 @@ module channel
   channel_settings u_settings (
     .clk(clk_smp),
     .rst_n(rst_smp_n),
+    .scan_en(scan_en),
     .received(settings),
     .drained(status.drained),
     .threshold(threshold),
@@ -167,6 +168,7 @@ module channel
   decimator u_decimator (
     .clk(clk_smp),
     .rst_n(rst_smp_n),
+    .scan_en(scan_en),
     .restart(flushing),
     .restored(restored),
     .decimated(decimated),
@@ -195,6 +197,7 @@ module channel
   cfd_timing u_cfd (
     .clk(clk_smp),
     .rst_n(rst_smp_n),
+    .scan_en(scan_en),
     .flushing(flushing),
     .restored(restored),
     .delay(cfd_delay),
@@ -214,6 +217,7 @@ module channel
   ) u_assembler (
     .clk(clk_smp),
     .rst_n(rst_smp_n),
+    .scan_en(scan_en),
     .enable(settings.enable),
     .flushing(flushing),
     .fifo_clear(fifo_clear),
@@ -245,6 +249,7 @@ module channel
   channel_fifo u_fifo (
     .clk_smp(clk_smp),
     .rst_smp_n(rst_smp_n),
+    .scan_en(scan_en),
     .flushing(flushing),
     .fifo_clear(fifo_clear),
     .write_valid(write_valid),

@@ -3,6 +3,7 @@ module channel_fifo
 (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
+  input  logic        scan_en,
   input  logic        flushing,
   input  logic        fifo_clear,
   input  logic        write_valid,
@@ -36,6 +37,7 @@ module channel_fifo
   logic [15:0] lag_high;
   logic        watermark_released;
   logic        watermark_hold;
+  logic        write_pointer_clk;
 
   // read side
   logic [8:0]  write_pointer_link;
@@ -55,6 +57,10 @@ module channel_fifo
   logic        read_late;
   logic        capture_low;
   logic        capture_high;
+  logic        freed_pointer_clk;
+  logic        read_address_clk;
+  logic        head_low_clk;
+  logic        head_high_clk;
 
   // sample_time is one sample behind the counter, so the watermark subtracts one less to stay at timestamp - WATERMARK_LAG
   // the upper segments are chosen by the borrows of the lower ones to keep the carry chains short
@@ -86,16 +92,25 @@ module channel_fifo
       memory_write <= 1'b0;
       memory_write_address <= '0;
       memory_write_data <= '0;
-      write_pointer <= '0;
     end else begin
       memory_write <= write_valid;
       memory_write_address <= {write_pointer[7:0], write_odd};
       memory_write_data <= write_word;
-      if (fifo_clear) begin
-        write_pointer <= '0;
-      end else if (write_commit) begin
-        write_pointer <= write_pointer + 9'd1;
-      end
+    end
+  end
+
+  clock_gate u_write_pointer_gate (
+    .clk(clk_smp),
+    .enable(fifo_clear || write_commit),
+    .test_enable(scan_en),
+    .gated_clk(write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= fifo_clear ? '0 : write_pointer + 9'd1;
     end
   end
 
@@ -168,11 +183,10 @@ module channel_fifo
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       read_pointer <= '0;
-      freed_pointer <= '0;
       credits <= 3'(HEAD_DEPTH);
       in_flight <= '0;
       memory_read <= 1'b0;
-      memory_read_address <= '0;
+      memory_read_address[0] <= 1'b0;
       read_odd <= 1'b0;
       read_late <= 1'b0;
       capture_low <= 1'b0;
@@ -186,12 +200,11 @@ module channel_fifo
       fifo_count <= (write_pointer_link - read_pointer_next) + 9'(in_flight_next);
       memory_read <= read_start || read_odd;
       if (read_start) begin
-        memory_read_address <= {read_pointer[7:0], 1'b0};
+        memory_read_address[0] <= 1'b0;
       end else if (read_odd) begin
-        memory_read_address <= {memory_read_address[8:1], 1'b1};
+        memory_read_address[0] <= 1'b1;
       end
       if (read_clear) begin
-        freed_pointer <= '0;
         credits <= 3'(HEAD_DEPTH);
         read_odd <= 1'b0;
         read_late <= 1'b0;
@@ -203,10 +216,38 @@ module channel_fifo
         read_late <= read_odd;
         capture_low <= read_late;
         capture_high <= capture_low;
-        if (read_late) begin
-          freed_pointer <= freed_pointer + 9'd1;
-        end
       end
+    end
+  end
+
+  // record address of a read, the word select stays on the free clock
+  clock_gate u_read_address_gate (
+    .clk(clk_link),
+    .enable(read_start),
+    .test_enable(scan_en),
+    .gated_clk(read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      memory_read_address[8:1] <= '0;
+    end else begin
+      memory_read_address[8:1] <= read_pointer[7:0];
+    end
+  end
+
+  clock_gate u_freed_pointer_gate (
+    .clk(clk_link),
+    .enable(read_clear || read_late),
+    .test_enable(scan_en),
+    .gated_clk(freed_pointer_clk)
+  );
+
+  always_ff @(posedge freed_pointer_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      freed_pointer <= '0;
+    end else begin
+      freed_pointer <= read_clear ? '0 : freed_pointer + 9'd1;
     end
   end
 
@@ -221,16 +262,39 @@ module channel_fifo
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      head_record <= '0;
       head_valid <= 1'b0;
     end else begin
       head_valid <= capture_high && !read_clear;
-      if (capture_low) begin
-        head_record[31:0] <= read_capture;
-      end
-      if (capture_high) begin
-        head_record[63:32] <= read_capture;
-      end
+    end
+  end
+
+  clock_gate u_head_low_gate (
+    .clk(clk_link),
+    .enable(capture_low),
+    .test_enable(scan_en),
+    .gated_clk(head_low_clk)
+  );
+
+  always_ff @(posedge head_low_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      head_record[31:0] <= '0;
+    end else begin
+      head_record[31:0] <= read_capture;
+    end
+  end
+
+  clock_gate u_head_high_gate (
+    .clk(clk_link),
+    .enable(capture_high),
+    .test_enable(scan_en),
+    .gated_clk(head_high_clk)
+  );
+
+  always_ff @(posedge head_high_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      head_record[63:32] <= '0;
+    end else begin
+      head_record[63:32] <= read_capture;
     end
   end
 

@@ -3,6 +3,7 @@ module channel_settings
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  channel_config_t received,
   input  logic            drained,
   output logic [14:0]     threshold,
@@ -31,6 +32,7 @@ module channel_settings
   logic [5:0]  rise;
   logic [5:0]  flat;
   logic        change;
+  logic        applied_clk;
 
   // fields that act as another value
   always_comb begin
@@ -66,7 +68,16 @@ module channel_settings
                || (received.baseline_shift != baseline_shift);
 
   // applied copy, loaded only while the channel is drained
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on drained alone because change lies behind a deep comparison of the received
+  // fields, so the copy keeps change as its own condition.
+  clock_gate u_applied_gate (
+    .clk(clk),
+    .enable(drained),
+    .test_enable(scan_en),
+    .gated_clk(applied_clk)
+  );
+
+  always_ff @(posedge applied_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= 15'd100;
       gap <= 3'd2;
@@ -83,26 +94,30 @@ module channel_settings
       tap_length <= 6'd7;
       tap_total <= 6'd11;
       energy_offset <= 6'd6;
+    end else if (change) begin
+      threshold <= next_threshold;
+      gap <= next_gap;
+      holdoff <= next_holdoff;
+      pileup <= received.pileup;
+      rise <= next_rise;
+      flat <= next_flat;
+      energy_shift <= received.energy_shift;
+      pole_zero <= received.pole_zero;
+      cfd_delay <= next_cfd_delay;
+      cfd_fraction <= next_cfd_fraction;
+      baseline_shift <= received.baseline_shift;
+      tap_rise <= next_rise - 6'd1;
+      tap_length <= next_rise + next_flat - 6'd1;
+      tap_total <= next_rise + next_rise + next_flat - 6'd1;
+      energy_offset <= next_rise + {1'b0, next_flat[5:1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       restart <= 1'b0;
     end else begin
       restart <= drained && change;
-      if (drained && change) begin
-        threshold <= next_threshold;
-        gap <= next_gap;
-        holdoff <= next_holdoff;
-        pileup <= received.pileup;
-        rise <= next_rise;
-        flat <= next_flat;
-        energy_shift <= received.energy_shift;
-        pole_zero <= received.pole_zero;
-        cfd_delay <= next_cfd_delay;
-        cfd_fraction <= next_cfd_fraction;
-        baseline_shift <= received.baseline_shift;
-        tap_rise <= next_rise - 6'd1;
-        tap_length <= next_rise + next_flat - 6'd1;
-        tap_total <= next_rise + next_rise + next_flat - 6'd1;
-        energy_offset <= next_rise + {1'b0, next_flat[5:1]};
-      end
     end
   end
 

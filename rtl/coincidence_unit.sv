@@ -5,6 +5,7 @@ module coincidence_unit
 ) (
   input  logic                clk_link,
   input  logic                rst_link_n,
+  input  logic                scan_en,
   input  logic                clear,
   input  logic                winner_valid,
   input  logic                winner_head,
@@ -43,6 +44,8 @@ module coincidence_unit
   logic                event_full;
   logic                end_carry;
   logic                end_pending;
+  logic                window_end_clk;
+  logic                marker_boundary_clk;
 
   // counters
   logic                accepted_step;
@@ -51,6 +54,9 @@ module coincidence_unit
   logic                accepted_full;
   logic                rejected_full;
   logic                truncated_full;
+  logic                events_accepted_clk;
+  logic                events_rejected_clk;
+  logic                records_truncated_clk;
 
   // decisions of the pop cycle
   logic                judged;
@@ -111,14 +117,11 @@ module coincidence_unit
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       window_open <= 1'b0;
-      window_end <= '0;
-      end_carry <= 1'b0;
       end_pending <= 1'b0;
       pattern <= '0;
       event_hits <= '0;
       event_full <= 1'b0;
       marker_held <= 1'b0;
-      marker_boundary <= '0;
       accept_ready <= 1'b0;
       window_length <= 10'd1;
     end else begin
@@ -126,13 +129,6 @@ module coincidence_unit
       // registered to keep the settings mux off the window-end adder
       window_length <= window == '0 ? 10'd1 : window;
       end_pending <= end_carry;
-      if (open_event && !clear) begin
-        {end_carry, window_end[15:0]} <= {1'b0, winner_record.coarse[15:0]} + 17'(window_length);
-        window_end[31:16] <= winner_record.coarse[31:16];
-      end else if (end_carry) begin
-        end_carry <= 1'b0;
-        window_end[31:16] <= window_end[31:16] + 16'd1;
-      end
       if (clear || close_event) begin
         window_open <= 1'b0;
         pattern <= '0;
@@ -154,9 +150,44 @@ module coincidence_unit
         end
         if (write_marker && window_open) begin
           marker_held <= 1'b1;
-          marker_boundary <= {winner_record.energy, winner_record.coarse[31]};
         end
       end
+    end
+  end
+
+  // window end, the lower half holds while the upper half takes the carry
+  clock_gate u_window_end_gate (
+    .clk(clk_link),
+    .enable((open_event && !clear) || end_carry),
+    .test_enable(scan_en),
+    .gated_clk(window_end_clk)
+  );
+
+  always_ff @(posedge window_end_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      window_end <= '0;
+      end_carry <= 1'b0;
+    end else if (open_event && !clear) begin
+      {end_carry, window_end[15:0]} <= {1'b0, winner_record.coarse[15:0]} + 17'(window_length);
+      window_end[31:16] <= winner_record.coarse[31:16];
+    end else begin
+      end_carry <= 1'b0;
+      window_end[31:16] <= window_end[31:16] + 16'd1;
+    end
+  end
+
+  clock_gate u_marker_boundary_gate (
+    .clk(clk_link),
+    .enable(!clear && !close_event && write_marker && window_open),
+    .test_enable(scan_en),
+    .gated_clk(marker_boundary_clk)
+  );
+
+  always_ff @(posedge marker_boundary_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      marker_boundary <= '0;
+    end else begin
+      marker_boundary <= {winner_record.energy, winner_record.coarse[31]};
     end
   end
 
@@ -170,31 +201,68 @@ module coincidence_unit
       accepted_full <= 1'b0;
       rejected_full <= 1'b0;
       truncated_full <= 1'b0;
-      events_accepted <= '0;
-      events_rejected <= '0;
-      records_truncated <= '0;
+      events_accepted[15:0] <= '0;
+      events_rejected[15:0] <= '0;
+      records_truncated[15:0] <= '0;
     end else begin
       accepted_step <= accept;
       rejected_step <= reject;
       truncated_step <= truncate;
 
       events_accepted[15:0] <= events_accepted[15:0] + 16'(accepted_step);
-      if (accepted_step && accepted_full) begin
-        events_accepted[31:16] <= events_accepted[31:16] + 16'd1;
-      end
       accepted_full <= accepted_step ? (events_accepted[15:0] == 16'hFFFE) : (events_accepted[15:0] == 16'hFFFF);
 
       events_rejected[15:0] <= events_rejected[15:0] + 16'(rejected_step);
-      if (rejected_step && rejected_full) begin
-        events_rejected[31:16] <= events_rejected[31:16] + 16'd1;
-      end
       rejected_full <= rejected_step ? (events_rejected[15:0] == 16'hFFFE) : (events_rejected[15:0] == 16'hFFFF);
 
       records_truncated[15:0] <= records_truncated[15:0] + 16'(truncated_step);
-      if (truncated_step && truncated_full) begin
-        records_truncated[31:16] <= records_truncated[31:16] + 16'd1;
-      end
       truncated_full <= truncated_step ? (records_truncated[15:0] == 16'hFFFE) : (records_truncated[15:0] == 16'hFFFF);
+    end
+  end
+
+  // upper halves
+  clock_gate u_events_accepted_gate (
+    .clk(clk_link),
+    .enable(accepted_step && accepted_full),
+    .test_enable(scan_en),
+    .gated_clk(events_accepted_clk)
+  );
+
+  always_ff @(posedge events_accepted_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      events_accepted[31:16] <= '0;
+    end else begin
+      events_accepted[31:16] <= events_accepted[31:16] + 16'd1;
+    end
+  end
+
+  clock_gate u_events_rejected_gate (
+    .clk(clk_link),
+    .enable(rejected_step && rejected_full),
+    .test_enable(scan_en),
+    .gated_clk(events_rejected_clk)
+  );
+
+  always_ff @(posedge events_rejected_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      events_rejected[31:16] <= '0;
+    end else begin
+      events_rejected[31:16] <= events_rejected[31:16] + 16'd1;
+    end
+  end
+
+  clock_gate u_records_truncated_gate (
+    .clk(clk_link),
+    .enable(truncated_step && truncated_full),
+    .test_enable(scan_en),
+    .gated_clk(records_truncated_clk)
+  );
+
+  always_ff @(posedge records_truncated_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      records_truncated[31:16] <= '0;
+    end else begin
+      records_truncated[31:16] <= records_truncated[31:16] + 16'd1;
     end
   end
 

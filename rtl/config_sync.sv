@@ -10,6 +10,7 @@ module config_sync #(
   output logic             busy,
   input  logic             clk_fast,
   input  logic             rst_fast_n,
+  input  logic             scan_en,
   input  logic             hclk_ready,
   output logic [WIDTH-1:0] shadow
 );
@@ -19,6 +20,7 @@ module config_sync #(
   logic acknowledge;
   logic acknowledge_seen;
   logic request_seen;
+  logic shadow_clk;
 
   // hclk side
   // the request toggles one cycle after the last write, so the settings are stable before it crosses
@@ -70,10 +72,19 @@ module config_sync #(
     end
   end
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  // Shadow registers, clocked once per request. The gate is also open in reset, because a
+  // two-state simulation sees no reset edge at time zero and would never load the reset value.
+  clock_gate u_shadow_gate (
+    .clk(clk_fast),
+    .enable((hclk_ready && request_seen != acknowledge) || !rst_fast_n),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       shadow <= RESET_VALUE;
-    end else if (hclk_ready && request_seen != acknowledge) begin
+    end else begin
       shadow <= settings;
     end
   end

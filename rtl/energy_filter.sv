@@ -17,6 +17,14 @@ module energy_filter (
 );
 
   logic               line_clk;
+  logic               difference_low_clk;
+  logic               difference_high_clk;
+  logic               ramp_clk;
+  logic               trapezoid_clk;
+  logic               part_low_clk;
+  logic               part_middle_clk;
+  logic               part_high_clk;
+  logic               sum_clk;
   logic signed [18:0] line [63];
   logic signed [18:0] recent [64];
   logic [6:0]         filled;
@@ -47,6 +55,7 @@ module energy_filter (
   logic [42:0]        merge_carry [4];
   logic [26:0]        trapezoid_part;
   logic               trapezoid_part_carry;
+  logic [9:0]         part_sum [3];
   logic [7:0]         trapezoid_top;
   logic [6:0]         pending_step;
   logic               pending;
@@ -154,17 +163,34 @@ module energy_filter (
   // d = v[j] + taps in phases 0 and 1, low part first
   assign decimated_wide = 21'(decimated);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_difference_low_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd0),
+    .test_enable(scan_en),
+    .gated_clk(difference_low_clk)
+  );
+
+  always_ff @(posedge difference_low_clk or negedge rst_n) begin
     if (!rst_n) begin
       difference_carry <= 1'b0;
-      difference <= '0;
-    end else if (restart) begin
-      difference_carry <= 1'b0;
-      difference <= '0;
-    end else if (phase == 3'd0) begin
-      {difference_carry, difference[10:0]} <= {1'b0, decimated_wide[10:0]} + {1'b0, taps[10:0]};
-    end else if (phase == 3'd1) begin
-      difference[20:11] <= decimated_wide[20:11] + taps[20:11] + 10'(difference_carry);
+      difference[10:0] <= '0;
+    end else begin
+      {difference_carry, difference[10:0]} <= restart ? 12'd0 : {1'b0, decimated_wide[10:0]} + {1'b0, taps[10:0]};
+    end
+  end
+
+  clock_gate u_difference_high_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd1),
+    .test_enable(scan_en),
+    .gated_clk(difference_high_clk)
+  );
+
+  always_ff @(posedge difference_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference[20:11] <= '0;
+    end else begin
+      difference[20:11] <= restart ? 10'd0 : decimated_wide[20:11] + taps[20:11] + 10'(difference_carry);
     end
   end
 
@@ -236,44 +262,111 @@ module energy_filter (
     merge_carry[3] = carry_of(merge_sum[2], merge_carry[2], merge_carry[1]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_ramp_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd2),
+    .test_enable(scan_en),
+    .gated_clk(ramp_clk)
+  );
+
+  always_ff @(posedge ramp_clk or negedge rst_n) begin
     if (!rst_n) begin
       ramp_sum <= '0;
       ramp_carry <= '0;
-      trapezoid_sum <= '0;
-      trapezoid_carry <= '0;
     end else if (restart) begin
       ramp_sum <= '0;
       ramp_carry <= '0;
-      trapezoid_sum <= '0;
-      trapezoid_carry <= '0;
-    end else if (phase == 3'd2) begin
+    end else begin
       ramp_sum <= ramp_sum ^ ramp_carry ^ difference_wide[34:0];
       ramp_carry <= 35'(carry_of(43'(ramp_sum), 43'(ramp_carry), difference_wide));
-    end else if (phase == 3'd6) begin
+    end
+  end
+
+  clock_gate u_trapezoid_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd6),
+    .test_enable(scan_en),
+    .gated_clk(trapezoid_clk)
+  );
+
+  always_ff @(posedge trapezoid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trapezoid_sum <= '0;
+      trapezoid_carry <= '0;
+    end else if (restart) begin
+      trapezoid_sum <= '0;
+      trapezoid_carry <= '0;
+    end else begin
       trapezoid_sum <= merge_sum[3][34:0];
       trapezoid_carry <= {merge_carry[3][34:1], product_low_carry};
     end
   end
 
   // s resolved in 9-bit parts in phases 7, 0 and 1, and shown whole in phase 2
+  always_comb begin
+    part_sum[0] = {1'b0, trapezoid_sum[8:0]} + {1'b0, trapezoid_carry[8:0]};
+    part_sum[1] = {1'b0, trapezoid_sum[17:9]} + {1'b0, trapezoid_carry[17:9]} + 10'(trapezoid_part_carry);
+    part_sum[2] = {1'b0, trapezoid_sum[26:18]} + {1'b0, trapezoid_carry[26:18]} + 10'(trapezoid_part_carry);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trapezoid_part <= '0;
       trapezoid_part_carry <= 1'b0;
     end else if (restart) begin
-      trapezoid_part <= '0;
       trapezoid_part_carry <= 1'b0;
     end else begin
       case (phase)
-        3'd7: {trapezoid_part_carry, trapezoid_part[8:0]} <= {1'b0, trapezoid_sum[8:0]} + {1'b0, trapezoid_carry[8:0]};
-        3'd0: {trapezoid_part_carry, trapezoid_part[17:9]} <= {1'b0, trapezoid_sum[17:9]} + {1'b0, trapezoid_carry[17:9]}
-                                                              + 10'(trapezoid_part_carry);
-        3'd1: {trapezoid_part_carry, trapezoid_part[26:18]} <= {1'b0, trapezoid_sum[26:18]} + {1'b0, trapezoid_carry[26:18]}
-                                                               + 10'(trapezoid_part_carry);
+        3'd7: trapezoid_part_carry <= part_sum[0][9];
+        3'd0: trapezoid_part_carry <= part_sum[1][9];
+        3'd1: trapezoid_part_carry <= part_sum[2][9];
         default: begin
         end
       endcase
+    end
+  end
+
+  clock_gate u_part_low_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd7),
+    .test_enable(scan_en),
+    .gated_clk(part_low_clk)
+  );
+
+  always_ff @(posedge part_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trapezoid_part[8:0] <= '0;
+    end else begin
+      trapezoid_part[8:0] <= restart ? 9'd0 : part_sum[0][8:0];
+    end
+  end
+
+  clock_gate u_part_middle_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd0),
+    .test_enable(scan_en),
+    .gated_clk(part_middle_clk)
+  );
+
+  always_ff @(posedge part_middle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trapezoid_part[17:9] <= '0;
+    end else begin
+      trapezoid_part[17:9] <= restart ? 9'd0 : part_sum[1][8:0];
+    end
+  end
+
+  clock_gate u_part_high_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd1),
+    .test_enable(scan_en),
+    .gated_clk(part_high_clk)
+  );
+
+  always_ff @(posedge part_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trapezoid_part[26:18] <= '0;
+    end else begin
+      trapezoid_part[26:18] <= restart ? 9'd0 : part_sum[2][8:0];
     end
   end
 
@@ -281,16 +374,12 @@ module energy_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_low <= '0;
       pending_step <= '0;
       pending <= 1'b0;
-      trapezoid_step <= '0;
       trapezoid_ready <= 1'b0;
     end else if (restart) begin
-      sum_low <= '0;
       pending_step <= '0;
       pending <= 1'b0;
-      trapezoid_step <= '0;
       trapezoid_ready <= 1'b0;
     end else begin
       trapezoid_ready <= 1'b0;
@@ -299,11 +388,29 @@ module energy_filter (
         pending <= 1'b1;
       end
       if (phase == 3'd2) begin
-        sum_low <= {trapezoid_top[7:0], trapezoid_part};
-        trapezoid_step <= pending_step;
         trapezoid_ready <= pending;
         pending <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(restart || phase == 3'd2),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_low <= '0;
+      trapezoid_step <= '0;
+    end else if (restart) begin
+      sum_low <= '0;
+      trapezoid_step <= '0;
+    end else begin
+      sum_low <= {trapezoid_top[7:0], trapezoid_part};
+      trapezoid_step <= pending_step;
     end
   end
 

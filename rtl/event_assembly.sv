@@ -5,6 +5,7 @@ module event_assembly
 ) (
   input  logic                clk_link,
   input  logic                rst_link_n,
+  input  logic                scan_en,
   input  logic                sample_ready,
   input  logic                flush_request,
   output logic                flush_acknowledge,
@@ -57,6 +58,7 @@ module event_assembly
   ) u_merge (
     .clk_link(clk_link),
     .rst_link_n(rst_link_n),
+    .scan_en(scan_en),
     .sample_ready(sample_ready),
     .flush_request(flush_request),
     .flush_acknowledge(flush_acknowledge),
@@ -85,6 +87,7 @@ module event_assembly
   ) u_coincidence (
     .clk_link(clk_link),
     .rst_link_n(rst_link_n),
+    .scan_en(scan_en),
     .clear(read_clear),
     .winner_valid(winner_valid),
     .winner_head(winner_head),
@@ -113,6 +116,7 @@ module event_assembly
   event_buffer u_event_buffer (
     .clk_link(clk_link),
     .rst_link_n(rst_link_n),
+    .scan_en(scan_en),
     .write_slot(write_slot),
     .write_enable(write_enable),
     .write_record(write_record),
@@ -131,6 +135,7 @@ module event_assembly
   link_formatter u_link_formatter (
     .clk_link(clk_link),
     .rst_link_n(rst_link_n),
+    .scan_en(scan_en),
     .write_slot(write_slot),
     .link_timeout(settings.link_timeout),
     .commit_pointer(commit_pointer),

@@ -3,6 +3,7 @@ module event_buffer
 (
   input  logic        clk_link,
   input  logic        rst_link_n,
+  input  logic        scan_en,
   output logic        write_slot,
   input  logic        write_enable,
   input  record_t     write_record,
@@ -25,6 +26,7 @@ module event_buffer
   logic [10:0] write_base;
   logic [10:0] write_pointer_next;
   logic [10:0] fill_next;
+  logic        commit_pointer_clk;
 
   // read pins are loaded in the writer's cycle and act in the reader's
   logic        read_pending;
@@ -60,18 +62,29 @@ module event_buffer
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       write_pointer <= '0;
-      commit_pointer <= '0;
       free_pointer <= '0;
       full <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
-      if (write_commit) begin
-        commit_pointer <= write_pointer_next;
-      end
       if (release_record) begin
         free_pointer <= free_pointer + 11'd1;
       end
       full <= fill_next == 11'(EVENT_RECORDS);
+    end
+  end
+
+  clock_gate u_commit_pointer_gate (
+    .clk(clk_link),
+    .enable(write_commit),
+    .test_enable(scan_en),
+    .gated_clk(commit_pointer_clk)
+  );
+
+  always_ff @(posedge commit_pointer_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      commit_pointer <= '0;
+    end else begin
+      commit_pointer <= write_pointer_next;
     end
   end
 

@@ -281,6 +281,7 @@ module event_builder #(
     .hclk(hclk_tree),
     .hresetn(hresetn),
     .rst_hclk_n(rst_hclk_sync_n),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -319,6 +320,7 @@ module event_builder #(
     .busy(sample_busy),
     .clk_fast(clk_smp_tree),
     .rst_fast_n(rst_smp_sync_n),
+    .scan_en(scan_en),
     .hclk_ready(ready_hclk_on_smp),
     .shadow({ts_preset_smp, channel_settings_smp})
   );
@@ -335,6 +337,7 @@ module event_builder #(
     .busy(link_busy),
     .clk_fast(clk_link_tree),
     .rst_fast_n(rst_link_sync_n),
+    .scan_en(scan_en),
     .hclk_ready(ready_hclk_on_link),
     .shadow({builder_settings_link, required_mask_link, veto_mask_link})
   );
@@ -345,6 +348,7 @@ module event_builder #(
   ) u_sample_status (
     .clk_fast(clk_smp_tree),
     .rst_fast_n(rst_smp_sync_n),
+    .scan_en(scan_en),
     .hclk_ready(ready_hclk_on_smp),
     .status(channel_status_smp),
     .hclk(hclk_tree),
@@ -358,6 +362,7 @@ module event_builder #(
   ) u_link_status (
     .clk_fast(clk_link_tree),
     .rst_fast_n(rst_link_sync_n),
+    .scan_en(scan_en),
     .hclk_ready(ready_hclk_on_link),
     .status(builder_status_link),
     .hclk(hclk_tree),
@@ -400,6 +405,7 @@ module event_builder #(
   ) u_event_assembly (
     .clk_link(clk_link_tree),
     .rst_link_n(rst_link_sync_n),
+    .scan_en(scan_en),
     .sample_ready(ready_smp_on_link),
     .flush_request(flush_request_on_link),
     .flush_acknowledge(flush_acknowledge),

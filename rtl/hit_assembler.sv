@@ -5,6 +5,7 @@ module hit_assembler
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            enable,
   input  logic            flushing,
   input  logic            fifo_clear,
@@ -89,6 +90,7 @@ module hit_assembler
   logic signed [34:0] rise;
   logic signed [34:0] rise_scaled;
   logic [15:0]        energy;
+  logic               rise_clk;
 
   // record being written
   record_t     record;
@@ -106,6 +108,10 @@ module hit_assembler
   logic        hits_full;
   logic        records_full;
   logic        pileups_full;
+  logic        record_clk;
+  logic        hits_clk;
+  logic        records_clk;
+  logic        pileups_clk;
 
   assign head_index = head[2:0];
   assign tail_index = tail[2:0];
@@ -172,8 +178,6 @@ module hit_assembler
       end
       rise_low_valid <= 1'b0;
       rise_low_index <= '0;
-      rise_low <= '0;
-      rise_high <= '0;
       rise_valid <= 1'b0;
       rise_index <= '0;
     end else begin
@@ -186,10 +190,23 @@ module hit_assembler
       rise_low_index <= energy_index;
       rise_valid <= rise_low_valid && !flushing;
       rise_index <= rise_low_index;
-      if (rise_low_valid) begin
-        rise_low <= low_part;
-        rise_high <= {top_part[middle_carry[low_carry]], middle_part[low_carry]};
-      end
+    end
+  end
+
+  clock_gate u_rise_gate (
+    .clk(clk),
+    .enable(rise_low_valid),
+    .test_enable(scan_en),
+    .gated_clk(rise_clk)
+  );
+
+  always_ff @(posedge rise_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_low <= '0;
+      rise_high <= '0;
+    end else begin
+      rise_low <= low_part;
+      rise_high <= {top_part[middle_carry[low_carry]], middle_part[low_carry]};
     end
   end
 
@@ -219,11 +236,6 @@ module hit_assembler
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         entry_target[i] <= '0;
-        entry_base[i] <= '0;
-        entry_coarse[i] <= '0;
-        entry_fine[i] <= '0;
-        entry_energy[i] <= '0;
-        entry_found[i] <= 1'b0;
         entry_pileup[i] <= 1'b0;
         entry_timed[i] <= 1'b0;
         entry_measured[i] <= 1'b0;
@@ -239,17 +251,66 @@ module hit_assembler
         entry_pileup[previous_index] <= 1'b1;
       end
       if (timing_write) begin
-        entry_coarse[timing_index] <= cfd_coarse;
-        entry_fine[timing_index] <= cfd_fine;
-        entry_found[timing_index] <= cfd_found;
         entry_timed[timing_index] <= 1'b1;
       end
-      if (base_write) begin
-        entry_base[base_index] <= sum_low;
-      end
       if (rise_valid) begin
-        entry_energy[rise_index] <= energy;
         entry_measured[rise_index] <= 1'b1;
+      end
+    end
+  end
+
+  // entry fields written once per hit
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic base_clk;
+    logic timing_clk;
+    logic energy_clk;
+
+    clock_gate u_base_gate (
+      .clk(clk),
+      .enable(!flushing && base_write && base_index == 3'(i)),
+      .test_enable(scan_en),
+      .gated_clk(base_clk)
+    );
+
+    always_ff @(posedge base_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_base[i] <= '0;
+      end else begin
+        entry_base[i] <= sum_low;
+      end
+    end
+
+    clock_gate u_timing_gate (
+      .clk(clk),
+      .enable(!flushing && timing_write && timing_index == 3'(i)),
+      .test_enable(scan_en),
+      .gated_clk(timing_clk)
+    );
+
+    always_ff @(posedge timing_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_coarse[i] <= '0;
+        entry_fine[i] <= '0;
+        entry_found[i] <= 1'b0;
+      end else begin
+        entry_coarse[i] <= cfd_coarse;
+        entry_fine[i] <= cfd_fine;
+        entry_found[i] <= cfd_found;
+      end
+    end
+
+    clock_gate u_energy_gate (
+      .clk(clk),
+      .enable(!flushing && rise_valid && rise_index == 3'(i)),
+      .test_enable(scan_en),
+      .gated_clk(energy_clk)
+    );
+
+    always_ff @(posedge energy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_energy[i] <= '0;
+      end else begin
+        entry_energy[i] <= energy;
       end
     end
   end
@@ -298,23 +359,35 @@ module hit_assembler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_phase <= '0;
-      record <= '0;
     end else if (flushing || abort) begin
       write_phase <= '0;
+    end else if (keep) begin
+      write_phase <= 2'd1;
+    end else if (writing) begin
+      write_phase <= write_phase + 2'd1;
+    end
+  end
+
+  // keep implies neither a flush nor an abort
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(keep),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record <= '0;
     end else begin
-      if (keep) begin
-        write_phase <= 2'd1;
-        record.start <= 1'b0;
-        record.pileup <= entry_pileup[head_index];
-        record.lost <= lost_pending;
-        record.cfd_valid <= entry_found[head_index];
-        record.channel <= 4'(INDEX);
-        record.energy <= entry_energy[head_index];
-        record.fine <= entry_fine[head_index];
-        record.coarse <= entry_coarse[head_index];
-      end else if (writing) begin
-        write_phase <= write_phase + 2'd1;
-      end
+      record.start <= 1'b0;
+      record.pileup <= entry_pileup[head_index];
+      record.lost <= lost_pending;
+      record.cfd_valid <= entry_found[head_index];
+      record.channel <= 4'(INDEX);
+      record.energy <= entry_energy[head_index];
+      record.fine <= entry_fine[head_index];
+      record.coarse <= entry_coarse[head_index];
     end
   end
 
@@ -353,31 +426,22 @@ module hit_assembler
       lost_added <= '0;
       lost_low <= '0;
       lost_carry <= 1'b0;
-      status.hits <= '0;
-      status.records <= '0;
+      status.hits[15:0] <= '0;
+      status.records[15:0] <= '0;
       status.lost <= '0;
-      status.pileups <= '0;
+      status.pileups[15:0] <= '0;
       status.drained <= 1'b1;
     end else begin
       commit_counted <= write_commit;
       pileup_counted <= write_commit && record.pileup;
 
       status.hits[15:0] <= status.hits[15:0] + 16'(fire);
-      if (fire && hits_full) begin
-        status.hits[31:16] <= status.hits[31:16] + 16'd1;
-      end
       hits_full <= fire ? (status.hits[15:0] == 16'hFFFE) : (status.hits[15:0] == 16'hFFFF);
 
       status.records[15:0] <= status.records[15:0] + 16'(commit_counted);
-      if (commit_counted && records_full) begin
-        status.records[31:16] <= status.records[31:16] + 16'd1;
-      end
       records_full <= commit_counted ? (status.records[15:0] == 16'hFFFE) : (status.records[15:0] == 16'hFFFF);
 
       status.pileups[15:0] <= status.pileups[15:0] + 16'(pileup_counted);
-      if (pileup_counted && pileups_full) begin
-        status.pileups[31:16] <= status.pileups[31:16] + 16'd1;
-      end
       pileups_full <= pileup_counted ? (status.pileups[15:0] == 16'hFFFE) : (status.pileups[15:0] == 16'hFFFF);
 
       lost_added <= lost_increment;
@@ -386,6 +450,52 @@ module hit_assembler
       status.lost[31:16] <= status.lost[31:16] + 16'(lost_carry);
 
       status.drained <= !enable && !fire && (count == '0) && !writing;
+    end
+  end
+
+  // upper count halves
+  clock_gate u_hits_gate (
+    .clk(clk),
+    .enable(fire && hits_full),
+    .test_enable(scan_en),
+    .gated_clk(hits_clk)
+  );
+
+  always_ff @(posedge hits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status.hits[31:16] <= '0;
+    end else begin
+      status.hits[31:16] <= status.hits[31:16] + 16'd1;
+    end
+  end
+
+  clock_gate u_records_gate (
+    .clk(clk),
+    .enable(commit_counted && records_full),
+    .test_enable(scan_en),
+    .gated_clk(records_clk)
+  );
+
+  always_ff @(posedge records_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status.records[31:16] <= '0;
+    end else begin
+      status.records[31:16] <= status.records[31:16] + 16'd1;
+    end
+  end
+
+  clock_gate u_pileups_gate (
+    .clk(clk),
+    .enable(pileup_counted && pileups_full),
+    .test_enable(scan_en),
+    .gated_clk(pileups_clk)
+  );
+
+  always_ff @(posedge pileups_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status.pileups[31:16] <= '0;
+    end else begin
+      status.pileups[31:16] <= status.pileups[31:16] + 16'd1;
     end
   end
 

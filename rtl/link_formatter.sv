@@ -3,6 +3,7 @@ module link_formatter
 (
   input  logic        clk_link,
   input  logic        rst_link_n,
+  input  logic        scan_en,
   input  logic        write_slot,
   input  logic [20:0] link_timeout,
   input  logic [10:0] commit_pointer,
@@ -51,6 +52,7 @@ module link_formatter
   logic        confirm;
   logic        expire;
   logic        expire_empty;
+  logic        records_expired_clk;
 
   // timeout
   assign expiring = !ready_seen && low_long;
@@ -92,9 +94,6 @@ module link_formatter
     if (!rst_link_n) begin
       fetch_pointer <= '0;
       landed_pointer <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        slot[i] <= '0;
-      end
     end else begin
       if (expire && expire_empty) begin
         fetch_pointer <= free_next;
@@ -105,8 +104,28 @@ module link_formatter
         end
         if (read_valid) begin
           landed_pointer <= landed_pointer + 11'd1;
-          slot[landed_pointer[1:0]] <= read_data;
         end
+      end
+    end
+  end
+
+  // each slot is clocked only when a record lands in it
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk(clk_link),
+      .enable(read_valid && !(expire && expire_empty) && landed_pointer[1:0] == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_link_n) begin
+      if (!rst_link_n) begin
+        slot[i] <= '0;
+      end else begin
+        slot[i] <= read_data;
       end
     end
   end
@@ -154,18 +173,27 @@ module link_formatter
     end
   end
 
-  // counters
+  // counters, the sent count loads on a quarter of the cycles at the full link rate and stays ungated
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       records_sent <= '0;
+    end else if (confirm) begin
+      records_sent <= records_sent + 32'd1;
+    end
+  end
+
+  clock_gate u_records_expired_gate (
+    .clk(clk_link),
+    .enable(expire),
+    .test_enable(scan_en),
+    .gated_clk(records_expired_clk)
+  );
+
+  always_ff @(posedge records_expired_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
       records_expired <= '0;
     end else begin
-      if (confirm) begin
-        records_sent <= records_sent + 32'd1;
-      end
-      if (expire) begin
-        records_expired <= records_expired + 32'd1;
-      end
+      records_expired <= records_expired + 32'd1;
     end
   end
 

@@ -5,6 +5,7 @@ module merge_unit
 ) (
   input  logic                clk_link,
   input  logic                rst_link_n,
+  input  logic                scan_en,
   input  logic                sample_ready,
   input  logic                flush_request,
   output logic                flush_acknowledge,
@@ -49,6 +50,8 @@ module merge_unit
   logic         flushed_update;
   logic [2:0]   counts_wait;
   logic         merging;
+  logic         flushed_low_clk;
+  logic         records_flushed_clk;
 
   // head buffers
   record_t      head_buffer [CHANNELS][HEAD_DEPTH];
@@ -62,6 +65,7 @@ module merge_unit
   logic         marker_armed;
   logic         marker_candidate;
   logic         marker_advance;
+  logic         boundary_clk;
   record_t      marker_record;
 
   // selection
@@ -153,18 +157,40 @@ module merge_unit
   // flushed count in two halves, both loaded a cycle after the sum so a read never sees half a carry
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      flushed_low <= '0;
       flushed_update <= 1'b0;
-      records_flushed <= '0;
     end else begin
       flushed_update <= flush_counted;
-      if (flush_counted) begin
-        flushed_low <= {1'b0, records_flushed[15:0]} + 17'(flush_sum);
-      end
-      if (flushed_update) begin
-        records_flushed[15:0] <= flushed_low[15:0];
-        records_flushed[31:16] <= records_flushed[31:16] + 16'(flushed_low[16]);
-      end
+    end
+  end
+
+  clock_gate u_flushed_low_gate (
+    .clk(clk_link),
+    .enable(flush_counted),
+    .test_enable(scan_en),
+    .gated_clk(flushed_low_clk)
+  );
+
+  always_ff @(posedge flushed_low_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      flushed_low <= '0;
+    end else begin
+      flushed_low <= {1'b0, records_flushed[15:0]} + 17'(flush_sum);
+    end
+  end
+
+  clock_gate u_records_flushed_gate (
+    .clk(clk_link),
+    .enable(flushed_update),
+    .test_enable(scan_en),
+    .gated_clk(records_flushed_clk)
+  );
+
+  always_ff @(posedge records_flushed_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      records_flushed <= '0;
+    end else begin
+      records_flushed[15:0] <= flushed_low[15:0];
+      records_flushed[31:16] <= records_flushed[31:16] + 16'(flushed_low[16]);
     end
   end
 
@@ -184,19 +210,35 @@ module merge_unit
   // head buffers, oldest record in entry 0
   for (genvar c = 0; c < CHANNELS; c++) begin : g_head
     logic [2:0] fill_index;
+    logic       head_buffer_clk;
 
     assign fill_index = head_count[c] - 3'(pop[c]);
 
     always_ff @(posedge clk_link or negedge rst_link_n) begin
       if (!rst_link_n) begin
         head_count[c] <= '0;
-        for (int i = 0; i < HEAD_DEPTH; i++) begin
-          head_buffer[c][i] <= '0;
-        end
       end else if (read_clear) begin
         head_count[c] <= '0;
       end else begin
         head_count[c] <= head_count[c] + 3'(head_valid[c]) - 3'(pop[c]);
+      end
+    end
+
+    // The pop comes late, behind the winner selection, so the gate opens on any push or on a
+    // loaded winner from this channel, and the entries keep their own load conditions.
+    clock_gate u_head_buffer_gate (
+      .clk(clk_link),
+      .enable(head_valid[c] || (winner_loaded && winner_head && winner_channel[c])),
+      .test_enable(scan_en),
+      .gated_clk(head_buffer_clk)
+    );
+
+    always_ff @(posedge head_buffer_clk or negedge rst_link_n) begin
+      if (!rst_link_n) begin
+        for (int i = 0; i < HEAD_DEPTH; i++) begin
+          head_buffer[c][i] <= '0;
+        end
+      end else if (!read_clear) begin
         for (int i = 0; i < HEAD_DEPTH; i++) begin
           if (head_valid[c] && fill_index == 3'(i)) begin
             head_buffer[c][i] <= head_record[c];
@@ -213,9 +255,23 @@ module merge_unit
   // bits 31 and 30 of B - W modulo 2^32, the low 30 bits of B being zero
   assign boundary_distance = {boundary[0], 1'b0} - watermark[0][31:30] - 2'(watermark[0][29:0] != '0);
 
-  always_ff @(posedge clk_link or negedge rst_link_n) begin
+  clock_gate u_boundary_gate (
+    .clk(clk_link),
+    .enable(!read_clear && ((merging && !marker_valid) || marker_advance)),
+    .test_enable(scan_en),
+    .gated_clk(boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       boundary <= '0;
+    end else begin
+      boundary <= merging && !marker_valid ? boundary_start : boundary + 17'd1;
+    end
+  end
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
       marker_valid <= 1'b0;
       marker_armed <= 1'b0;
       marker_candidate <= 1'b0;
@@ -225,10 +281,7 @@ module merge_unit
       marker_candidate <= 1'b0;
     end else begin
       if (merging && !marker_valid) begin
-        boundary <= boundary_start;
         marker_valid <= 1'b1;
-      end else if (marker_advance) begin
-        boundary <= boundary + 17'd1;
       end
       marker_armed <= marker_valid;
       // a candidate only within 2^30 either side of channel 0's watermark, and never on the

@@ -3,6 +3,7 @@ module status_sync #(
 ) (
   input  logic             clk_fast,
   input  logic             rst_fast_n,
+  input  logic             scan_en,
   input  logic             hclk_ready,
   input  logic [WIDTH-1:0] status,
   input  logic             hclk,
@@ -16,6 +17,7 @@ module status_sync #(
   logic acknowledge;
   logic acknowledge_seen;
   logic [WIDTH-1:0] hold;
+  logic hold_clk;
 
   // fast side
   sync_cell #(
@@ -38,10 +40,18 @@ module status_sync #(
     end
   end
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  // hold registers, clocked once per request
+  clock_gate u_hold_gate (
+    .clk(clk_fast),
+    .enable(hclk_ready && request_seen != acknowledge),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       hold <= '0;
-    end else if (hclk_ready && request_seen != acknowledge) begin
+    end else begin
       hold <= status;
     end
   end
@@ -57,7 +67,8 @@ module status_sync #(
     .q(acknowledge_seen)
   );
 
-  // the hold registers are stable whenever the loop is closed, so the copy is taken then
+  // The hold registers are stable whenever the loop is closed, so the copy is taken then. The loop
+  // closes every fourth hclk cycle, so the copy stays on the ungated clock.
   always_ff @(posedge hclk or negedge rst_hclk_n) begin
     if (!rst_hclk_n) begin
       request <= 1'b0;
