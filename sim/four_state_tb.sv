@@ -129,6 +129,34 @@ module four_state_tb;
     check("ahb_hresp", 64'(ahb_hresp), 1);
   endtask
 
+  // gated clocks, from the last release to the first window's end
+  int gated_clocks = 0;
+  int gated_samples = 0;
+  int gated_errors = 0;
+
+  function automatic bit inside_gated_window();
+    realtime from_time;
+    realtime to_time;
+
+    from_time = smp_release > link_release ? smp_release : link_release;
+    from_time = hclk_release > from_time ? hclk_release : from_time;
+    if (from_time >= 1.0e9) begin
+      return 1'b0;
+    end
+    to_time = smp_end < link_end ? smp_end : link_end;
+    to_time = hclk_end < to_time ? hclk_end : to_time;
+    return $realtime >= from_time && $realtime <= to_time;
+  endfunction
+
+  function automatic void gated_unknown(string path);
+    errors++;
+    gated_errors++;
+    failing["gated clock"] = "gated clock";
+    if (errors <= REPORT_LIMIT) begin
+      $display("%.1f ns: gated clock of %s is unknown", $realtime, path);
+    end
+  endfunction
+
   // every edge, and every change in between
   always @(posedge clk_smp or negedge clk_smp) begin
     if (inside_window(smp_release, smp_end)) begin
@@ -224,9 +252,12 @@ module four_state_tb;
     if (smp_samples < 2 * CYCLES || link_samples < 2 * CYCLES || hclk_samples < 2 * CYCLES) begin
       $display("RESULT fail: too few checks (%0d, %0d, %0d)", smp_samples, link_samples, hclk_samples);
       $error("four-state simulation checked too little");
+    end else if (gated_clocks > 0 && gated_samples < 2 * gated_clocks) begin
+      $display("RESULT fail: too few gated clock checks (%0d for %0d gates)", gated_samples, gated_clocks);
+      $error("four-state simulation checked too little");
     end else if (errors == 0) begin
-      $display("RESULT pass: control outputs known for %0d cycles after release in each domain (%0d unknown bits before reset)",
-               CYCLES, unknown_before);
+      $display("RESULT pass: control outputs known for %0d cycles after release in each domain, and %0d gated clocks known after the last release (%0d unknown bits before reset)",
+               CYCLES, gated_clocks, unknown_before);
     end else begin
       $display("RESULT fail: unknown after release at%s (%0d checks)", ports, errors);
       $error("four-state simulation failed");
