@@ -11,7 +11,8 @@ EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
   $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# a netlist with scan flip-flops holds scan_en at 0 and leaves the scan outputs out of the proof;
+# a netlist with scan flip-flops holds scan_en at 0 and leaves the scan outputs out of the proof; the
+# layout copies a clock gate whose registers lie in several regions, so copies of a gate may pair;
 # where the reference holds an x (in/ref.found), the netlist may take any value for it
 SCAN ?= $(shell grep -q 'sg13g2_sdf' $(NETLIST) 2>/dev/null && echo 1 || echo 0)
 
@@ -37,6 +38,7 @@ equiv: $(NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_smp, clk_link, hclk, scan_clk]"; \
 	  echo "control_rule: off"; \
+	  echo "cloned_gates: allow"; \
 	  $(if $(filter 1,$(SCAN)),echo "constants: {scan_en: 0}";) \
 	  if [ -d $(EQUIV_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
 	  echo "threads: $(EQUIV_THREADS)"; \
@@ -45,4 +47,42 @@ equiv: $(NETLIST)
 	  echo "log_file: 'equiv.log'"; \
 	} > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -n 5 run.log; echo "eqcheck exit $$status"; test $$status -eq 0
+
+# A release's RTL against the netlist of this RTL, through the clock gates that this RTL adds. The
+# checker reads only a netlist as the second design, so the proof goes through this RTL's netlist,
+# which equiv proves equal to this RTL.
+EQUIV_BASE ?= c67a7fe
+EQUIV_BASE_DIR ?= build/equiv_release
+BASE_FILES = $(shell git show $(EQUIV_BASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+
+.PHONY: equiv-release
+equiv-release: $(NETLIST)
+	test -s $(NETLIST)
+	rm -rf $(EQUIV_BASE_DIR)
+	mkdir -p $(EQUIV_BASE_DIR)/in/base
+	for file in $(BASE_FILES); do git show $(EQUIV_BASE):$$file > $(EQUIV_BASE_DIR)/in/base/$$(basename $$file) || exit 1; done
+	gatesyn ref --top event_builder -G CHANNELS=$(CHANNELS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --findings $(EQUIV_BASE_DIR)/in/base.found -o $(EQUIV_BASE_DIR)/in/base.v \
+	  $(addprefix $(EQUIV_BASE_DIR)/in/base/,$(notdir $(BASE_FILES))) > $(EQUIV_BASE_DIR)/base.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_BASE_DIR)/base.log; exit 1; }
+	python3 tools/strip_ports.py $(NETLIST) $(EQUIV_BASE_DIR)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/base.v', 'in/base.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/base.v.boxes']"; \
+	  echo "verilog_design1_top: 'event_builder'"; \
+	  echo "verilog_design2_top: 'event_builder'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_BASE_DIR)/in/base.found; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_smp, clk_link, hclk, scan_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	} > $(EQUIV_BASE_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_BASE_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -n 5 run.log; echo "eqcheck exit $$status"; test $$status -eq 0

@@ -14,6 +14,7 @@ SIMS_TIMEOUT_S ?= 300
 
 # seeded faults of the negative runs
 FOUR_STATE_FAULT ?= u_event_assembly.u_link_formatter.landed_pointer[0]
+GATE_FAULT ?= g_channel[0].u_channel.u_assembler.tail[0]
 SCAN_FAULT_CHAIN ?= 3
 SCAN_FAULT_POSITION ?= 100
 
@@ -26,7 +27,7 @@ SIMS_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-SIMS_RUNS := sim-controller sim-controller-fault sim-four-state sim-four-state-fault \
+SIMS_RUNS := sim-controller sim-controller-fault sim-four-state sim-four-state-fault sim-four-state-gate-fault \
 	sim-scan-shift sim-scan-shift-fault
 
 .PHONY: sim-netlist $(SIMS_RUNS)
@@ -36,9 +37,9 @@ sims_comma := ,
 # $(call sims_need,FILES): stop on a missing input
 sims_need = for file in $(1); do test -s "$$file" || { echo "$@: FAIL, missing $$file"; exit 1; }; done
 
-# $(call sims_run,TOP,NETLIST,PLUSARGS): compile and run in four states, leaving the exit code and seconds
+# $(call sims_run,TOP,NETLIST,PLUSARGS,MORE_FILES): compile and run in four states, leaving the exit code and seconds
 sims_run = mkdir -p $(SIMS_DIR)/$@; \
-	printf '%s\n' -DFUNCTIONAL $(SIMS_MODELS) $(2) sim/$(1).sv > $(SIMS_DIR)/$@/files.f; \
+	printf '%s\n' -DFUNCTIONAL $(SIMS_MODELS) $(2) sim/$(1).sv $(4) > $(SIMS_DIR)/$@/files.f; \
 	start=$$(date +%s); \
 	timeout $(SIMS_TIMEOUT_S) poppy sim -f $(SIMS_DIR)/$@/files.f --top $(1) --seed $(SIMS_SEED) -nospecify \
 	  --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) -G CHANNELS=$(CHANNELS) $(3) \
@@ -78,9 +79,14 @@ sim-controller-fault:
 	$(call sims_run,controller_netlist_tb,$(SIMS_DIR)/$@/event_builder.v); \
 	$(call sims_expect_fault,clk_smp tree gave [0-9]* capture pulses$(sims_comma) expected)
 
+# every clock gate of the netlist must be among the gated clocks checked
 sim-four-state:
 	@$(call sims_need,$(SIMS_NETLIST) $(SIMS_MODELS)); \
-	$(call sims_run,four_state_tb,$(SIMS_NETLIST)); \
+	$(call sims_run,four_state_tb,$(SIMS_NETLIST),,sim/gated_clock_check.sv); \
+	gates=$$(grep -c '^ *sg13g2_slgcp_1 ' $(SIMS_NETLIST)); \
+	if [ $$status -eq 0 ] && ! echo "$$result" | grep -q " $$gates gated clocks known"; then \
+	  result="RESULT fail: $$gates clock gates in the netlist, not all checked: $$result"; status=1; \
+	fi; \
 	$(sims_expect_pass)
 
 sim-four-state-fault:
@@ -88,8 +94,16 @@ sim-four-state-fault:
 	mkdir -p $(SIMS_DIR)/$@; \
 	python3 scripts/netlist_sim_mutate.py tie-reset $(SIMS_NETLIST) $(SIMS_DIR)/$@/event_builder.v '$(FOUR_STATE_FAULT)' \
 	  > $(SIMS_DIR)/$@/mutate.log 2>&1 || { echo "$@: FAIL, $$(tail -1 $(SIMS_DIR)/$@/mutate.log)"; exit 1; }; \
-	$(call sims_run,four_state_tb,$(SIMS_DIR)/$@/event_builder.v); \
+	$(call sims_run,four_state_tb,$(SIMS_DIR)/$@/event_builder.v,,sim/gated_clock_check.sv); \
 	$(call sims_expect_fault,RESULT fail: unknown after release at.* link_kchar)
+
+sim-four-state-gate-fault:
+	@$(call sims_need,$(SIMS_NETLIST) $(SIMS_MODELS)); \
+	mkdir -p $(SIMS_DIR)/$@; \
+	python3 scripts/netlist_sim_mutate.py tie-reset $(SIMS_NETLIST) $(SIMS_DIR)/$@/event_builder.v '$(GATE_FAULT)' \
+	  > $(SIMS_DIR)/$@/mutate.log 2>&1 || { echo "$@: FAIL, $$(tail -1 $(SIMS_DIR)/$@/mutate.log)"; exit 1; }; \
+	$(call sims_run,four_state_tb,$(SIMS_DIR)/$@/event_builder.v,,sim/gated_clock_check.sv); \
+	$(call sims_expect_fault,RESULT fail: unknown after release at.*gated clock)
 
 sim-scan-shift:
 	@$(call sims_need,$(SCAN_NETLIST) $(SCAN_CHAINS) $(SIMS_MODELS)); \
