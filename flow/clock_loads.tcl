@@ -1,7 +1,8 @@
 # A group of registers is everything below one tap or one clock gate. Arrivals are nominal, with
 # placement parasitics.
 unset -nocomplain block
-global block group_memo units
+global block group_memo units gate_domains group_pins
+set gate_domains [dict create]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 unset_timing_derate
@@ -47,7 +48,11 @@ proc group_of { net } {
   } elseif { [regexp {^clock_tap_(.*)$} [$driver getName] -> tap] } {
     set group $tap
   } elseif { [regexp {^sg13g2_s?lgcp_} [[$driver getMaster] getName]] } {
-    set group [string map {\\ {}} [$driver getName]]
+    set domain [gate_domain $driver]
+    set group [expr { $domain == "" ? "" : [string map {\\ {}} [$driver getName]] }]
+    if { $group != "" } {
+      dict set ::gate_domains $group $domain
+    }
   } elseif { [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
     set group [group_of [[$driver findITerm A] getNet]]
   } else {
@@ -55,6 +60,26 @@ proc group_of { net } {
   }
   dict set ::group_memo [$net getId] $group
   return $group
+}
+
+# A gate is in the domain of the trunk, feed buffer or stage that drives its clock pin. The bus
+# clock's gates hang on the tree builder's buffers and are left to it.
+proc gate_domain { gate } {
+  set net [[$gate findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    if { [regexp {^clock_(gate_feed|trunk|tap|delay|stage)_(smp|link)_} [$driver getName] -> kind domain] } {
+      return $domain
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 proc clock_arrival { pin clock {corner slow} } {
@@ -106,8 +131,10 @@ proc domain_of { group } {
   if { [regexp {^(smp|link)_} $group -> domain] } {
     return $domain
   }
-  # a gate's group is in the sample domain: only the channels' energy lines are gated
-  return smp
+  if { [dict exists $::gate_domains $group] } {
+    return [dict get $::gate_domains $group]
+  }
+  error "clock_loads: $group is neither a tap nor a gate of a domain"
 }
 
 proc clock_of { group } {
@@ -336,6 +363,27 @@ proc add_stages { group domain cell } {
 # stage_overshoot past the target, it comes out again and the next size is tried.
 set stage_overshoot 0.02
 set ::stages 0
+set stage_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# one register clock pin of each leaf, by group
+set group_pins [dict create]
+dict for {net entry} $leaves {
+  dict lappend group_pins [lindex $entry 0] [lindex $entry 1]
+}
+
+proc staged_figure { group } {
+  set values {}
+  foreach pin [dict get $::group_pins $group] {
+    set value [clock_arrival $pin [clock_of $group]]
+    if { $value != "" } {
+      lappend values $value
+    }
+  }
+  return [balance_figure $group [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]]
+}
+
+# All groups of a round take their stage together, and those that then overshoot move to the next
+# size together, which keeps the timing updates to a few a round with several hundred gates.
 foreach domain {smp link} {
   set lates [dict create]
   dict for {group window} $windows {
@@ -344,31 +392,54 @@ foreach domain {smp link} {
     }
   }
   set target [tcl::mathfunc::max {*}[dict values $lates]]
+  set open {}
   dict for {group late} $lates {
-    for { set round 0 } { $round < 10 && $target - $late > $stage_step } { incr round } {
-      set placed 0
-      foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-        set names [add_stages $group $domain $cell]
-        if { [llength $names] == 0 } {
-          error "clock_loads: no load to stage below $group"
+    if { $target - $late > $stage_step } {
+      lappend open $group
+    }
+  }
+  for { set round 0 } { $round < 10 && [llength $open] > 0 } { incr round } {
+    set trials [dict create]
+    foreach group $open {
+      set names [add_stages $group $domain [lindex $stage_cells 0]]
+      if { [llength $names] == 0 } {
+        error "clock_loads: no load to stage below $group"
+      }
+      dict set trials $group [list $names 0]
+    }
+    estimate_parasitics -placement
+    set open {}
+    while { [dict size $trials] > 0 } {
+      set over [dict create]
+      dict for {group trial} $trials {
+        set figure [staged_figure $group]
+        if { $figure <= $target + $stage_overshoot } {
+          dict set lates $group $figure
+          if { $target - $figure > $stage_step } {
+            lappend open $group
+          }
+        } else {
+          dict set over $group $trial
         }
-        estimate_parasitics -placement
-        set trial [balance_figure $group [group_window $leaves $group]]
-        if { $trial <= $target + $stage_overshoot } {
-          set late $trial
-          set placed 1
-          break
+      }
+      set trials [dict create]
+      dict for {group trial} $over {
+        lassign $trial names index
+        incr index
+        if { $index >= [llength $stage_cells] } {
+          foreach name $names {
+            remove_stage $name
+          }
+          continue
         }
         foreach name $names {
-          remove_stage $name
+          replace_cell [get_cells $name] [lindex $stage_cells $index]
         }
-        estimate_parasitics -placement
+        dict set trials $group [list $names $index]
       }
-      if { !$placed } {
-        break
-      }
+      estimate_parasitics -placement
     }
-    dict set lates $group $late
+    puts [format "clock_loads: %s round %d, %d groups still early" $domain $round [llength $open]]
   }
   puts [format "clock_loads: %s groups end at %.3f to %.3f ns, %d stages" $domain \
     [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]] $::stages]

@@ -17,7 +17,8 @@ source [file join [file dirname [info script]] pre_cts.tcl]
 
 # hooks are sourced inside a procedure, and the procedures below share these
 unset -nocomplain block
-global block units trunk_cell delay_cell trunk_step trunk_nets tap_nets leaf_nets stack_top
+global block units trunk_cell delay_cell trunk_step trunk_nets tap_nets leaf_nets stack_top forced_group macro_drivers
+global gate_buffers built_gates
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
@@ -26,6 +27,10 @@ set trunk_step [expr { [info exists ::env(CLOCK_TRUNK_STEP)] ? $::env(CLOCK_TRUN
 set trunk_nets {}
 set tap_nets {}
 set leaf_nets {}
+set forced_group [dict create]
+set macro_drivers 0
+set gate_buffers 0
+set built_gates [dict create]
 
 proc microns { value } {
   return [expr { $value / double($::units) }]
@@ -178,30 +183,143 @@ proc is_gate { inst } {
 
 # Every sink of a root net must match one group, else the script stops and lists it. The groups
 # are tried in order, so a port branch is matched ahead of its slice.
+proc group_for { inst rules } {
+  if { [dict exists $::forced_group [$inst getId]] } {
+    return [dict get $::forced_group [$inst getId]]
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set group ""
+  foreach {candidate pattern} $rules {
+    if { [regexp $pattern $name] } {
+      set group $candidate
+      break
+    }
+  }
+  # Settings shadows and counter holds placed inside a channel's fence join that slice, and the
+  # registers in a read-side fence join that stack's read tap.
+  if { [dict exists $::fence_channel [$inst getId]] } {
+    set fence [dict get $::fence_channel [$inst getId]]
+    if { ($group == "common" && [regexp {^slice} $fence]) || ($group == "nearest" && [regexp {^read} $fence]) } {
+      set group $fence
+    }
+  }
+  return $group
+}
+
+# A gate whose registers lie in several groups is copied, one copy for each group with eight
+# registers or more, so that every copy stands in its group's region and its tree stays local.
+# The settings shadows lie in all five slices. A group's registers of one gate are split further
+# into parts of at most 256 registers and 600 um half perimeter; a tree of a thousand registers
+# below one gate (an energy line) had ended 0.15 ns after the slices' own. Finer parts gave a
+# slice over a hundred gates, which took another level to reach. Parts of the common group that
+# spread along the channel band, as the counter holds do, join the slice whose centre is nearest.
+proc split_spread { sinks } {
+  set xs [lmap sink $sinks { lindex [centre_of [$sink getInst]] 0 }]
+  set ys [lmap sink $sinks { lindex [centre_of [$sink getInst]] 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= 16 || ($width + $height <= 600 && [llength $sinks] <= 256) } {
+    return [list $sinks]
+  }
+  set axis [expr { $width > $height ? 0 : 1 }]
+  set ordered [lsort -real -index 0 [lmap sink $sinks { list [lindex [centre_of [$sink getInst]] $axis] $sink }]]
+  set half [expr { [llength $ordered] / 2 }]
+  return [concat [split_spread [lmap pair [lrange $ordered 0 [expr { $half - 1 }]] { lindex $pair 1 }]] \
+    [split_spread [lmap pair [lrange $ordered $half end] { lindex $pair 1 }]]]
+}
+
+proc slice_centres {} {
+  set sums [dict create]
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::fence_channel [$inst getId]] } {
+      set fence [dict get $::fence_channel [$inst getId]]
+      if { [regexp {^slice} $fence] } {
+        lassign [centre_of $inst] x y
+        if { [dict exists $sums $fence] } {
+          lassign [dict get $sums $fence] sx sy count
+          dict set sums $fence [list [expr { $sx + $x }] [expr { $sy + $y }] [expr { $count + 1 }]]
+        } else {
+          dict set sums $fence [list $x $y 1]
+        }
+      }
+    }
+  }
+  return [dict map {fence sum} $sums { lassign $sum sx sy count; list [expr { $sx / $count }] [expr { $sy / $count }] }]
+}
+
+proc clone_spread_gates { domain net rules } {
+  set centres [slice_centres]
+  set clones 0
+  foreach iterm [clock_sinks $net] {
+    set gate [$iterm getInst]
+    if { ![is_gate $gate] } {
+      continue
+    }
+    set parts [dict create]
+    foreach sink [gated_sinks $gate] {
+      dict lappend parts [group_for [$sink getInst] $rules] $sink
+    }
+    set pieces {}
+    dict for {group sinks} $parts {
+      if { $domain != "smp" || $group != "common" } {
+        foreach piece [split_spread $sinks] {
+          lappend pieces [list $group $piece]
+        }
+        continue
+      }
+      foreach piece [split_spread $sinks] {
+        lassign [centroid $piece] x y
+        set best $group
+        set nearest 1e9
+        dict for {fence centre} $centres {
+          set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+          if { $distance < $nearest } {
+            set best $fence
+            set nearest $distance
+          }
+        }
+        lappend pieces [list $best $piece]
+      }
+    }
+    set pieces [lsort -integer -decreasing -index 0 [lmap piece $pieces { list [llength [lindex $piece 1]] {*}$piece }]]
+    dict set ::forced_group [$gate getId] [lindex $pieces 0 1]
+    set copy 0
+    foreach piece [lrange $pieces 1 end] {
+      lassign $piece count group sinks
+      if { $count < 8 } {
+        continue
+      }
+      set name "[$gate getName]_${group}_[incr copy]"
+      set clone [odb::dbInst_create $::block [$gate getMaster] $name]
+      foreach term {CLK GATE SCE} {
+        [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set clone_net [odb::dbNet_create $::block "${name}_clk"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $clone_net
+      }
+      lassign [centroid $sinks] x y
+      $clone setLocation [expr { round($x * $::units) }] [expr { round($y * $::units) }]
+      $clone setPlacementStatus PLACED
+      dict set ::forced_group [$clone getId] $group
+      incr clones
+    }
+  }
+  puts "clock_trunks: $domain has $clones copies of clock gates whose registers lie in several groups or spread"
+}
+
 proc assign_groups { domain net rules } {
   set groups [dict create]
   set missing {}
   set registers 0
   foreach iterm [clock_sinks $net] {
     set inst [$iterm getInst]
-    set name [string map {\\ {}} [$inst getName]]
-    set group ""
-    foreach {candidate pattern} $rules {
-      if { [regexp $pattern $name] } {
-        set group $candidate
-        break
-      }
-    }
-    # Settings shadows and counter holds placed inside a channel's fence join that slice, and the
-    # registers in a read-side fence join that stack's read tap.
-    if { [dict exists $::fence_channel [$inst getId]] } {
-      set fence [dict get $::fence_channel [$inst getId]]
-      if { ($group == "common" && [regexp {^slice} $fence]) || ($group == "nearest" && [regexp {^read} $fence]) } {
-        set group $fence
-      }
-    }
+    set group [group_for $inst $rules]
     if { $group == "" } {
-      lappend missing "$name/[[$iterm getMTerm] getName]"
+      lappend missing "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
       continue
     }
     dict lappend groups $group $iterm
@@ -256,8 +374,83 @@ proc centroid { iterms } {
   return [list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]]
 }
 
-# A group's sinks move to its tap buffer. A clock gate among them moves to the tap's feed instead,
-# so that it does not sit at a leaf of the group's tree, and the tree builder builds below it.
+# A group's sinks move to its tap buffer. The clock gates among them stand at the centre of their
+# registers and are fed from the tap's feed, level with the tap, through a buffer for each cluster
+# of at most eight gates, so that a gate is the root of its own tree and not a leaf of the tap's.
+proc gate_clusters { iterms } {
+  if { [llength $iterms] <= 8 } {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set ordered [lsort -real -index 0 [lmap iterm $iterms { list [lindex [centre_of [$iterm getInst]] $axis] $iterm }]]
+  set half [expr { [llength $ordered] / 2 }]
+  return [concat [gate_clusters [lmap pair [lrange $ordered 0 [expr { $half - 1 }]] { lindex $pair 1 }]] \
+    [gate_clusters [lmap pair [lrange $ordered $half end] { lindex $pair 1 }]]]
+}
+
+# The tree below a gate is built here, not by the tree builder, which gave 21 registers three
+# levels: a root beside the gate, then buffers at the centres of parts of at most eight
+# registers, with a level between for more than 64.
+proc split_parts { sinks size } {
+  if { [llength $sinks] <= $size } {
+    return [list $sinks]
+  }
+  set halves [gate_halves $sinks]
+  return [concat [split_parts [lindex $halves 0] $size] [split_parts [lindex $halves 1] $size]]
+}
+
+proc gate_halves { iterms } {
+  set xs [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set ordered [lsort -real -index 0 [lmap iterm $iterms { list [lindex [centre_of [$iterm getInst]] $axis] $iterm }]]
+  set half [expr { [llength $ordered] / 2 }]
+  return [list [lmap pair [lrange $ordered 0 [expr { $half - 1 }]] { lindex $pair 1 }] \
+    [lmap pair [lrange $ordered $half end] { lindex $pair 1 }]]
+}
+
+proc tree_below { net sinks } {
+  set size 8
+  while { $size * 8 < [llength $sinks] } {
+    set size [expr { $size * 8 }]
+  }
+  foreach part [split_parts $sinks $size] {
+    set master [expr { [llength $part] <= 8 ? "sg13g2_buf_8" : "sg13g2_buf_16" }]
+    set part_net [add_buffer clkbuf_gate_[incr ::gate_buffers] $master [centroid $part] $net]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+    lappend ::leaf_nets $part_net
+    if { [llength $part] <= 8 } {
+      foreach iterm $part {
+        $iterm connect $part_net
+      }
+    } else {
+      tree_below $part_net $part
+    }
+  }
+}
+
+proc gate_tree { gate } {
+  set sinks [gated_sinks $gate]
+  if { [llength $sinks] == 0 } {
+    return
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  if { [llength $sinks] > 8 } {
+    set net [add_buffer clkbuf_gate_[incr ::gate_buffers] sg13g2_buf_16 [centre_of $gate] $net]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+    lappend ::leaf_nets $net
+  }
+  tree_below $net $sinks
+  dict set ::built_gates [$gate getId] 1
+}
+
 proc make_tap { domain group iterms feed_net location } {
   set gates {}
   set plain {}
@@ -269,19 +462,60 @@ proc make_tap { domain group iterms feed_net location } {
     }
   }
   set tap_net [add_buffer clock_tap_${domain}_$group $::trunk_cell $location $feed_net]
+  set macros {}
   foreach iterm $plain {
     $iterm disconnect
-    $iterm connect $tap_net
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend macros $iterm
+    } else {
+      $iterm connect $tap_net
+    }
   }
   lappend ::tap_nets $tap_net
+
   foreach iterm $gates {
-    $iterm disconnect
-    $iterm connect $feed_net
-    foreach gated [[$iterm getInst] getITerms] {
-      if { [$gated isOutputSignal] && [$gated getNet] != "NULL" } {
-        lappend ::tap_nets [$gated getNet]
-      }
+    set gate [$iterm getInst]
+    set sinks [gated_sinks $gate]
+    if { [llength $sinks] > 0 } {
+      lassign [centroid $sinks] x y
+      $gate setLocation [expr { round($x * $::units) }] [expr { round($y * $::units) }]
     }
+    gate_tree $gate
+  }
+  # The clusters' buffers hang on the feed, level with the tap; a root beside the tap for them
+  # put the gated registers 0.3 ns after the slices' own. The SRAM clock pins take a driver of
+  # their own from the feed, away from the tree builder, which had stretched a slice's tree
+  # towards its SRAM and ended it up to 0.4 ns later than the others.
+  set cluster 0
+  set chunks [expr { [llength $gates] > 0 ? [gate_clusters $gates] : {} }]
+  set gate_root $feed_net
+  foreach iterm $macros {
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [microns [expr { [$macro getOrient] == "R0" ? [$box yMin] - round(6 * $::units) : [$box yMax] + round(2 * $::units) }]]
+    set name clock_macro_${domain}_${group}_[incr ::macro_drivers]
+    set driver [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $driver setLocation [expr { round($x * $::units) }] [expr { round($y * $::units) }]
+    $driver setPlacementStatus PLACED
+    set driven [odb::dbNet_create $::block ${name}_net]
+    $driven setSigType CLOCK
+    [$driver findITerm A] connect $gate_root
+    [$driver findITerm X] connect $driven
+    $iterm connect $driven
+    lappend ::leaf_nets $driven
+  }
+  foreach chunk $chunks {
+    set net [add_buffer clock_gate_feed_${domain}_${group}_[incr cluster] sg13g2_buf_8 [centroid $chunk] $gate_root]
+    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+    lappend ::leaf_nets $net
+    foreach iterm $chunk {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  if { $cluster > 0 } {
+    puts "clock_trunks: $domain $group has [llength $gates] clock gates under $cluster feed buffers"
   }
   return $tap_net
 }
@@ -318,6 +552,7 @@ for { set channel 0 } { $channel < 16 } { incr channel } {
 set common_pattern [expr { [info exists ::env(CLOCK_TRUNK_COMMON)] ? $::env(CLOCK_TRUNK_COMMON) :
   {^(u_timestamp|u_reset_smp|u_sample_config|u_sample_status|u_ready_[a-z]+_on_smp|u_flush_acknowledge_sync)[.$]} }]
 lappend sample_rules common $common_pattern
+clone_spread_gates smp $sample_root $sample_rules
 set sample_groups [assign_groups smp $sample_root $sample_rules]
 
 # Each tap gets a driver of its own at the hub, and its route runs along the band or the trunk's
@@ -329,7 +564,16 @@ proc attach_taps { domain groups hubs } {
       continue
     }
     lassign [dict get $hubs $group] net hub_x hub_y
-    lassign [clear_of_macros {*}[centroid $iterms]] tap_x tap_y
+    # the tap stands at the centre of all the group's registers, gated ones included
+    set registers {}
+    foreach iterm $iterms {
+      if { [is_gate [$iterm getInst]] } {
+        lappend registers {*}[gated_sinks [$iterm getInst]]
+      } else {
+        lappend registers $iterm
+      }
+    }
+    lassign [clear_of_macros {*}[centroid $registers]] tap_x tap_y
     # the common tap's centroid falls at the top corner of a stack, where the router is short of
     # tracks, so the tap moves into the north band
     if { $group == "common" } {
@@ -388,6 +632,7 @@ lappend link_rules head {^u_event_assembly\.u_merge\.head_buffer}
 lappend link_rules merge {^u_event_assembly\.(u_merge|u_coincidence)\.}
 lappend link_rules formatter {^u_event_assembly\.}
 lappend link_rules control {^(u_link_config|u_link_status|u_reset_link|u_ready_[a-z]+_on_link|u_flush_request_sync)[.$]}
+clone_spread_gates link $link_root $link_rules
 set link_groups [assign_groups link $link_root $link_rules]
 
 # The link trunk runs west from the controller through the north band, below the event SRAMs, to
@@ -469,6 +714,22 @@ proc tap_arrivals { domain clock corner } {
   return $arrivals
 }
 
+# the stage just ahead of a tap comes out again, its load back on its input net
+proc drop_tap_stage { domain group } {
+  set tap_input [[$::block findInst clock_tap_${domain}_$group] findITerm A]
+  set output [$tap_input getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set stage [$iterm getInst]
+    }
+  }
+  set input [[$stage findITerm A] getNet]
+  $tap_input disconnect
+  $tap_input connect $input
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+
 # The estimate is read with the kit's extraction rules, which brings it within about 0.05 ns of the
 # extracted trunk; with the platform's wire values the long routes read several tenths late.
 set_extraction_rules_file $::env(RCX_RULES)
@@ -491,6 +752,15 @@ foreach {domain clock} {smp clk_smp link clk_link} {
         set name clock_delay_${domain}_${group}_[incr delay_stages]
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_tap_${domain}_$group/A] \
           -buffer_name $name -net_name ${name}_net
+        estimate_parasitics -placement
+        set staged [late_arrival clock_tap_${domain}_$group/A $clock slow]
+        # a stage that leaves the tap more than 0.05 ns late, or further from the target, comes out
+        # again
+        if { $staged - $target > 0.05 || abs($target - $staged) > $target - $arrival } {
+          drop_tap_stage $domain $group
+          estimate_parasitics -placement
+          continue
+        }
         incr added
       }
     }
@@ -508,12 +778,19 @@ foreach {domain clock} {smp clk_smp link clk_link} {
       if { abs($target - $arrival) < 0.025 } {
         continue
       }
-      # a tap that no size can bring in gets one more stage, of the fastest size
+      # A tap that no size can bring in gets one more stage, of the fastest size. The stage comes
+      # out again where it leaves the tap more than 0.05 ns late, or further from the target.
       if { $target - $arrival > 0.07 } {
         set name clock_delay_${domain}_${group}_[incr delay_stages]
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins clock_tap_${domain}_$group/A] \
           -buffer_name $name -net_name ${name}_net
         estimate_parasitics -placement
+        set staged [late_arrival clock_tap_${domain}_$group/A $clock slow]
+        if { $staged - $target > 0.05 || abs($target - $staged) > $target - $arrival } {
+          drop_tap_stage $domain $group
+          estimate_parasitics -placement
+          puts [format "clock_trunks: %s %s keeps no extra stage, %.3f ns late with it" $domain $group [expr { $staged - $target }]]
+        }
       }
       set knobs {}
       foreach inst [$block getInsts] {
@@ -573,6 +850,15 @@ foreach {clock name} {clk_smp smp clk_link link} {
   set_dont_touch [get_nets -of_objects [get_pins clock_port_$name/X]]
 }
 lappend tap_nets [output_net u_clock_hclk.u_cell]
+# the gated nets of the bus clock get trees of their own from the tree builder
+foreach inst [$block getInsts] {
+  if { [is_gate $inst] && ![string match u_clock_* [$inst getName]] && ![dict exists $built_gates [$inst getId]] } {
+    set net [output_net [$inst getName]]
+    if { [lsearch -exact $tap_nets $net] < 0 } {
+      lappend tap_nets $net
+    }
+  }
+}
 # The local trees choose from buffers of size 2 to 16 and aim at a clock slew of 0.22 ns at the
 # slow corner, about 0.14 ns at the typical one, under the 0.15 ns limit there. Leaves of eight
 # registers are the Liberty fanout limit.

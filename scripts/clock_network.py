@@ -217,6 +217,10 @@ def classify(name, master):
         return "clock gates"
     if name.startswith("clock_macro_"):
         return "SRAM clock drivers"
+    if name.startswith("clock_gate_feed_"):
+        return "gate feeds"
+    if name.startswith("clkbuf_gate_"):
+        return "gated trees"
     if name.startswith("clkbuf_") or name.startswith("clock_split_"):
         return "local"
     return None
