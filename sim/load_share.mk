@@ -21,3 +21,11 @@ load-share: $(SHARE_BINARY)
 	$(SHARE_BINARY) +test=workload +period_ns=8 > $(SHARE_BUILD)/workload.log 2>&1
 	test "$$(grep -v '^- ' $(SHARE_BUILD)/workload.log | grep -v '^LOAD_SHARE' | tail -1)" = "BENCH PASS"
 	python3 scripts/load_share.py --log $(SHARE_BUILD)/workload.log --out $(SHARE_BUILD)/load_share.tsv
+
+# gates, registers and shares by group, with the synthesized netlist
+SHARE_NETLIST ?= build/synth/event_builder.v
+.PHONY: gating-selection
+gating-selection: load-share
+	test -s $(SHARE_NETLIST)
+	python3 scripts/gating_selection.py --netlist $(SHARE_NETLIST) --shares $(SHARE_BUILD)/load_share.tsv \
+	  --out $(SHARE_BUILD)/gating_selection.tsv
