@@ -22,6 +22,7 @@ signoff: final
 	$(MAKE) clock-network
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
 	$(MAKE) clock-windows
+	$(MAKE) gate-enables
 	$(MAKE) check-exceptions
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1

@@ -23,9 +23,10 @@ set ::read_depth 0.05
 # and 0.02 to 0.05 ns behind the larger ones (runs loaded-c3 and c4), so each size's offset is added
 # before the goal is judged. Goals from 1.71 to 1.76 ns put the extracted registers 0.02 to 0.07 ns
 # either side of the goal (runs loaded-c5 to d4), and 1.75 ns kept both the adc outputs' setup
-# margin and the sample domain's derated skew.
-set port_goal [loads_setting CLOCK_PORT_GOAL 1.75]
-set port_limit [loads_setting CLOCK_PORT_LIMIT 1.78]
+# margin and the sample domain's derated skew. With the clock gates the sign-off read channel 0's
+# trigger output at +0.041 ns from that goal (run gated-g16), so the goal is 1.72 ns.
+set port_goal [loads_setting CLOCK_PORT_GOAL 1.72]
+set port_limit [loads_setting CLOCK_PORT_LIMIT 1.75]
 set port_slew 0.22
 set port_offset {sg13g2_buf_1 0.085 sg13g2_buf_2 0.03 sg13g2_buf_4 0.02 sg13g2_buf_8 0.02 sg13g2_buf_16 0.02}
 
@@ -62,8 +63,7 @@ proc group_of { net } {
   return $group
 }
 
-# A gate is in the domain of the trunk, feed buffer or stage that drives its clock pin. The bus
-# clock's gates hang on the tree builder's buffers and are left to it.
+# A gate is in the domain of the trunk, feed buffer or stage that drives its clock pin.
 proc gate_domain { gate } {
   set net [[$gate findITerm CLK] getNet]
   for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
@@ -71,7 +71,7 @@ proc gate_domain { gate } {
     if { $driver == "NULL" } {
       return ""
     }
-    if { [regexp {^clock_(gate_feed|trunk|tap|delay|stage)_(smp|link)_} [$driver getName] -> kind domain] } {
+    if { [regexp {^clock_(gate_feed|trunk|tap|delay|stage)_(smp|link|hclk)_} [$driver getName] -> kind domain] } {
       return $domain
     }
     if { ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
@@ -128,7 +128,7 @@ proc collect_leaves {} {
 }
 
 proc domain_of { group } {
-  if { [regexp {^(smp|link)_} $group -> domain] } {
+  if { [regexp {^(smp|link|hclk)_} $group -> domain] } {
     return $domain
   }
   if { [dict exists $::gate_domains $group] } {
@@ -138,7 +138,7 @@ proc domain_of { group } {
 }
 
 proc clock_of { group } {
-  return [expr { [domain_of $group] == "link" ? "clk_link" : "clk_smp" }]
+  return [dict get {smp clk_smp link clk_link hclk hclk} [domain_of $group]]
 }
 
 # earliest and latest arrival of each group, over one register of each leaf
@@ -384,11 +384,16 @@ proc staged_figure { group } {
 
 # All groups of a round take their stage together, and those that then overshoot move to the next
 # size together, which keeps the timing updates to a few a round with several hundred gates.
-foreach domain {smp link} {
+foreach domain {smp link hclk} {
+  # Through the bus clock's test mux this timing also sees a longer late path of hclk, 1.2 ns
+  # past the tree's own arrivals, so the bus clock is balanced with the mux held functional.
+  if { $domain == "hclk" } {
+    set_case_analysis 0 [get_ports test_mode]
+  }
   set lates [dict create]
   dict for {group window} $windows {
     if { [domain_of $group] == $domain && ![regexp {_port[0-9]+$} $group] } {
-      dict set lates $group [balance_figure $group $window]
+      dict set lates $group [expr { $domain == "hclk" ? [staged_figure $group] : [balance_figure $group $window] }]
     }
   }
   set target [tcl::mathfunc::max {*}[dict values $lates]]
@@ -443,6 +448,9 @@ foreach domain {smp link} {
   }
   puts [format "clock_loads: %s groups end at %.3f to %.3f ns, %d stages" $domain \
     [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]] $::stages]
+  if { $domain == "hclk" } {
+    unset_case_analysis [get_ports test_mode]
+  }
 }
 set leaves [collect_leaves]
 set windows [group_windows $leaves]
@@ -581,7 +589,7 @@ proc scan_windows {} {
       if { [get_property $cell is_macro] || [get_property $cell is_memory] } {
         continue
       }
-      if { [incr index] % 7 == 0 || [string match *.u_port.* [get_full_name $cell]] } {
+      if { [incr index] % 2 == 0 || [string match *.u_port.* [get_full_name $cell]] } {
         lappend pins $pin
       }
     }

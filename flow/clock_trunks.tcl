@@ -482,36 +482,61 @@ proc make_tap { domain group iterms feed_net location } {
     }
     gate_tree $gate
   }
-  # The clusters' buffers hang on the feed, level with the tap; a root beside the tap for them
-  # put the gated registers 0.3 ns after the slices' own. The SRAM clock pins take a driver of
-  # their own from the feed, away from the tree builder, which had stretched a slice's tree
-  # towards its SRAM and ended it up to 0.4 ns later than the others.
+  # More than two clusters hang on roots of four from the feed, each at the centre of its
+  # clusters. On the feed itself they had stretched it to 3.5 mm, and extracted, the tap's input
+  # slew reached 0.73 ns and the adc port registers behind the tap 2.17 ns. The SRAM clock pins
+  # take a driver of their own from the nearest root, away from the tree builder, which had
+  # stretched a slice's tree towards its SRAM and ended it up to 0.4 ns later than the others.
   set cluster 0
   set chunks [expr { [llength $gates] > 0 ? [gate_clusters $gates] : {} }]
-  set gate_root $feed_net
+  set roots {}
+  if { [llength $chunks] > 2 } {
+    for { set first 0 } { $first < [llength $chunks] } { incr first 4 } {
+      set members [concat {*}[lrange $chunks $first [expr { $first + 3 }]]]
+      set root [add_buffer clock_gate_feed_${domain}_${group}_root[llength $roots] sg13g2_buf_16 [centroid $members] $feed_net]
+      set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+      lappend ::leaf_nets $root
+      lappend roots [list $root [lrange $chunks $first [expr { $first + 3 }]] [centroid $members]]
+    }
+  } elseif { [llength $chunks] > 0 } {
+    lappend roots [list $feed_net $chunks {}]
+  }
   foreach iterm $macros {
     set macro [$iterm getInst]
     set box [$iterm getBBox]
     set x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
     set y [microns [expr { [$macro getOrient] == "R0" ? [$box yMin] - round(6 * $::units) : [$box yMax] + round(2 * $::units) }]]
+    # the SRAM's driver hangs on the nearest root, or on the feed
+    set input $feed_net
+    set nearest 1e9
+    foreach entry $roots {
+      lassign $entry root members centre
+      if { $centre != "" && abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) < $nearest } {
+        set nearest [expr { abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) }]
+        set input $root
+      }
+    }
     set name clock_macro_${domain}_${group}_[incr ::macro_drivers]
     set driver [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     $driver setLocation [expr { round($x * $::units) }] [expr { round($y * $::units) }]
     $driver setPlacementStatus PLACED
     set driven [odb::dbNet_create $::block ${name}_net]
     $driven setSigType CLOCK
-    [$driver findITerm A] connect $gate_root
+    [$driver findITerm A] connect $input
     [$driver findITerm X] connect $driven
     $iterm connect $driven
     lappend ::leaf_nets $driven
   }
-  foreach chunk $chunks {
-    set net [add_buffer clock_gate_feed_${domain}_${group}_[incr cluster] sg13g2_buf_8 [centroid $chunk] $gate_root]
-    set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-    lappend ::leaf_nets $net
-    foreach iterm $chunk {
-      $iterm disconnect
-      $iterm connect $net
+  foreach entry $roots {
+    lassign $entry root members
+    foreach chunk $members {
+      set net [add_buffer clock_gate_feed_${domain}_${group}_[incr cluster] sg13g2_buf_8 [centroid $chunk] $root]
+      set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+      lappend ::leaf_nets $net
+      foreach iterm $chunk {
+        $iterm disconnect
+        $iterm connect $net
+      }
     }
   }
   if { $cluster > 0 } {
@@ -849,15 +874,54 @@ foreach {clock name} {clk_smp smp clk_link link} {
     -net_name clock_port_${name}_net -location [list $x $y]
   set_dont_touch [get_nets -of_objects [get_pins clock_port_$name/X]]
 }
-lappend tap_nets [output_net u_clock_hclk.u_cell]
-# the gated nets of the bus clock get trees of their own from the tree builder
-foreach inst [$block getInsts] {
-  if { [is_gate $inst] && ![string match u_clock_* [$inst getName]] && ![dict exists $built_gates [$inst getId]] } {
-    set net [output_net [$inst getName]]
-    if { [lsearch -exact $tap_nets $net] < 0 } {
-      lappend tap_nets $net
+# The bus clock's gates come off its root ahead of the tree builder's tree, through one buffer at
+# their centre, and get trees of their own like the others, balanced against that tree after it
+# is built. Left to the tree builder as sinks of its tree, their registers ended 0.87 ns after the
+# rest of the bus clock's.
+set hclk_root [output_net u_clock_hclk.u_cell]
+set hclk_gates {}
+set hclk_plain {}
+foreach iterm [clock_sinks $hclk_root] {
+  if { [is_gate [$iterm getInst]] } {
+    lappend hclk_gates $iterm
+  } else {
+    lappend hclk_plain $iterm
+  }
+}
+if { [llength $hclk_gates] > 0 } {
+  lassign [centre_of [$block findInst u_clock_hclk.u_cell]] x y
+  set held [llength $leaf_nets]
+  set hclk_tree [add_buffer clock_tap_hclk_tree $trunk_cell [list $x $y] $hclk_root]
+  foreach iterm $hclk_plain {
+    $iterm disconnect
+    $iterm connect $hclk_tree
+  }
+  lappend tap_nets $hclk_tree
+  foreach iterm $hclk_gates {
+    set gate [$iterm getInst]
+    set sinks [gated_sinks $gate]
+    if { [llength $sinks] > 0 } {
+      lassign [centroid $sinks] gx gy
+      $gate setLocation [expr { round($gx * $units) }] [expr { round($gy * $units) }]
+    }
+    gate_tree $gate
+  }
+  set cluster 0
+  foreach chunk [gate_clusters $hclk_gates] {
+    set net [add_buffer clock_gate_feed_hclk_[incr cluster] sg13g2_buf_8 [centroid $chunk] $hclk_root]
+    set trunk_nets [lrange $trunk_nets 0 end-1]
+    lappend leaf_nets $net
+    foreach iterm $chunk {
+      $iterm disconnect
+      $iterm connect $net
     }
   }
+  foreach net [lrange $leaf_nets $held end] {
+    set_dont_touch [get_nets [$net getName]]
+  }
+  puts "clock_trunks: hclk has [llength $hclk_gates] clock gates under $cluster feed buffers"
+} else {
+  lappend tap_nets $hclk_root
 }
 # The local trees choose from buffers of size 2 to 16 and aim at a clock slew of 0.22 ns at the
 # slow corner, about 0.14 ns at the typical one, under the 0.15 ns limit there. Leaves of eight

@@ -1,7 +1,7 @@
-# Setup repair on the routed design, timed with extracted parasitics. Global route read the AHB read
-# mux 1.3 ns better than extraction did, so its last misses are mended here and routed again. The
-# extraction rules are nominal, and setup is judged with the slow corner's capacitance, 12% higher,
-# so the repair sees every capacitance of the extraction scaled by that.
+# Setup and hold repair on the routed design, timed with extracted parasitics. Global route read
+# the AHB read mux 1.3 ns better than extraction did, so its last misses are mended here and routed
+# again. The extraction rules are nominal, and setup is judged with the slow corner's capacitance,
+# 12% higher, so the repair sees every capacitance of the extraction scaled by that.
 proc scale_spef { source target factor } {
   set input [open $source r]
   set output [open $target w]
@@ -28,11 +28,16 @@ proc scale_spef { source target factor } {
   close $output
 }
 
+# The fast corner's hold is judged with 12% less capacitance, as the sign-off extracts it; with the
+# nominal extraction the repair read scan and synchronizer paths between groups 0.10 ns better
+# than the sign-off did (+0.077 against -0.024 ns, run gated-g16).
 proc extract_slow { } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
   scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_slow.spef 1.12
-  read_spef $::env(RESULTS_DIR)/5_eco_slow.spef
+  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_fast.spef 0.88
+  read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef
 }
 
 define_process_corner -ext_model_index 0 X
@@ -51,7 +56,14 @@ puts "eco: $slew_misses pins over their slew limit after extraction"
 # a limit of 300 fF (run loaded-c11), so capacitance misses start the repair too.
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: $cap_misses pins over their capacitance limit after extraction"
-if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 } {
+# With the clock gates, scan paths between groups and one chain head missed hold by up to 0.12 ns
+# at sign-off (run gated-g14), after the repair at global route had met them with its margin, so
+# hold below its margin after extraction starts the repair too. A margin of 0.15 ns on the nominal
+# extraction added 4,361 hold buffers (run gated-g18).
+set hold_margin 0.05
+set hold_before [expr { [sta::worst_slack_cmd min] * 1e9 }]
+puts [format "eco: worst hold slack %.3f ns after extraction" $hold_before]
+if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_before < $hold_margin } {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -62,7 +74,12 @@ if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 } {
   if { $slew_misses > 0 || $cap_misses > 0 } {
     repair_design -slew_margin 10 -cap_margin 5
   }
-  repair_timing -setup -setup_margin $eco_margin -skip_pin_swap
+  if { $eco_before < $eco_margin } {
+    repair_timing -setup -setup_margin $eco_margin -skip_pin_swap
+  }
+  if { $hold_before < $hold_margin } {
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_pin_swap
+  }
   detailed_placement
   check_placement
 
@@ -92,6 +109,7 @@ if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 } {
 
   extract_slow
   puts [format "eco: worst setup slack %.3f ns after the repair" [expr { [sta::worst_slack_cmd max] * 1e9 }]]
+  puts [format "eco: worst hold slack %.3f ns after the repair" [expr { [sta::worst_slack_cmd min] * 1e9 }]]
   puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the repair"
   puts "eco: [sta::max_capacitance_violation_count] pins over their capacitance limit after the repair"
 }
