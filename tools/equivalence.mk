@@ -12,7 +12,8 @@ EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
   $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # a netlist with scan flip-flops holds scan_en at 0 and leaves the scan outputs out of the proof; the
-# layout copies a clock gate whose registers lie in several regions, so copies of a gate may pair;
+# layout's copies of a clock gate are merged back into their gate once their sources are seen equal,
+# since the checker found no partner for them;
 # where the reference holds an x (in/ref.found), the netlist may take any value for it
 SCAN ?= $(shell grep -q 'sg13g2_sdf' $(NETLIST) 2>/dev/null && echo 1 || echo 0)
 
@@ -26,6 +27,7 @@ equiv: $(NETLIST)
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
 	python3 tools/strip_ports.py $(NETLIST) $(EQUIV_DIR)/in/net.v $(if $(filter 1,$(SCAN)),scan_out)
+	python3 tools/merge_gate_copies.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v
 	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -38,7 +40,6 @@ equiv: $(NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_smp, clk_link, hclk, scan_clk]"; \
 	  echo "control_rule: off"; \
-	  echo "cloned_gates: allow"; \
 	  $(if $(filter 1,$(SCAN)),echo "constants: {scan_en: 0}";) \
 	  if [ -d $(EQUIV_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
 	  echo "threads: $(EQUIV_THREADS)"; \
@@ -79,6 +80,8 @@ equiv-release: $(NETLIST)
 	  echo "clock: [clk_smp, clk_link, hclk, scan_clk]"; \
 	  echo "control_rule: off"; \
 	  echo "clock_gates: as_enables"; \
+	  echo "reset: {hresetn: 0, rst_link_n: 0, rst_smp_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \

@@ -84,6 +84,17 @@ clock-windows: SPEF ?= $(FLOW_RESULTS)/6_final.spef
 clock-windows:
 	SPEF=$(SPEF) $(LAYPNR) -threads 1 -exit -no_init scripts/clock_windows.tcl
 
+# worst slack at the clock gates' enable pins by unit, with the sign-off's parasitics
+.PHONY: gate-enables
+gate-enables:
+	for mode in func capture; do for corner in slow fast; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
+	  log=$(BUILD)/gate_enables_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner SPEF=$$spef DEF=$(BUILD)/flow/final.def \
+	    $(LAYPNR) -threads 4 -exit -no_init scripts/gate_enables.tcl > $$log 2>&1 || { grep 'gate_enables\|Error' $$log | tail -3; exit 1; }; \
+	  grep '^gate_enables' $$log; \
+	done; done
+
 # hand-off views, one session a corner so that each model holds its own corner's delays
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
