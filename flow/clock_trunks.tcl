@@ -393,7 +393,10 @@ proc gate_clusters { iterms } {
 
 # The tree below a gate is built here, not by the tree builder, which gave 21 registers three
 # levels: a root beside the gate, then buffers at the centres of parts of at most eight
-# registers, with a level between for more than 64.
+# registers, with a level between for more than 64. Leaves of size 8 under roots of size 16 took
+# 3.6 mW (run gated-g16), but with sizes 4 and 8 the gated groups ended later than the slices,
+# whose stages then put the sample domain's derated skew at 0.589 ns and the shift skew at
+# 0.621 ns (run gated-g21).
 proc split_parts { sinks size } {
   if { [llength $sinks] <= $size } {
     return [list $sinks]

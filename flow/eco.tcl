@@ -2,7 +2,7 @@
 # the AHB read mux 1.3 ns better than extraction did, so its last misses are mended here and routed
 # again. The extraction rules are nominal, and setup is judged with the slow corner's capacitance,
 # 12% higher, so the repair sees every capacitance of the extraction scaled by that.
-proc scale_spef { source target factor } {
+proc scale_spef { source target factor resistance } {
   set input [open $source r]
   set output [open $target w]
   set values 0
@@ -10,7 +10,9 @@ proc scale_spef { source target factor } {
     if { [string index $line 0] eq "*" } {
       set keyword [lindex [split $line " "] 0]
       if { $keyword eq "*CAP" } {
-        set values 1
+        set values $factor
+      } elseif { $keyword eq "*RES" } {
+        set values $resistance
       } elseif { $keyword eq "*D_NET" } {
         set values 0
         set fields [split $line " "]
@@ -18,9 +20,9 @@ proc scale_spef { source target factor } {
       } else {
         set values 0
       }
-    } elseif { $values && $line ne "" } {
+    } elseif { $values != 0 && $line ne "" } {
       set fields [split $line " "]
-      set line [join [lreplace $fields end end [expr { [lindex $fields end] * $factor }]] " "]
+      set line [join [lreplace $fields end end [expr { [lindex $fields end] * $values }]] " "]
     }
     puts $output $line
   }
@@ -28,14 +30,18 @@ proc scale_spef { source target factor } {
   close $output
 }
 
-# The fast corner's hold is judged with 12% less capacitance, as the sign-off extracts it; with the
-# nominal extraction the repair read scan and synchronizer paths between groups 0.10 ns better
-# than the sign-off did (+0.077 against -0.024 ns, run gated-g16).
+# The fast corner's hold is judged with 12% less capacitance, as the sign-off extracts it. The
+# sign-off's wires also have 2.1 times the resistance of this extraction (3.3 times on the trunks'
+# wide wires, run gated-g19), which put a capture clock 0.24 ns later there and left hold misses
+# between gated groups that this extraction read at +0.13 ns, so the fast corner's resistance is
+# scaled by 2.2. Scaled so at the slow corner too, setup repair worked on paths that the sign-off
+# did not find short, and the repair added 3,943 hold buffers and moved the sample domain's derated
+# skew from 0.504 to 0.576 ns (run gated-g24).
 proc extract_slow { } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
-  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_slow.spef 1.12
-  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_fast.spef 0.88
+  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_slow.spef 1.12 1.0
+  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_fast.spef 0.88 2.2
   read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef
 }
@@ -59,7 +65,8 @@ puts "eco: $cap_misses pins over their capacitance limit after extraction"
 # With the clock gates, scan paths between groups and one chain head missed hold by up to 0.12 ns
 # at sign-off (run gated-g14), after the repair at global route had met them with its margin, so
 # hold below its margin after extraction starts the repair too. A margin of 0.15 ns on the nominal
-# extraction added 4,361 hold buffers (run gated-g18).
+# extraction added 4,361 hold buffers (run gated-g18), and 0.10 ns with the scaled resistance
+# about 2,900 (run gated-g24).
 set hold_margin 0.05
 set hold_before [expr { [sta::worst_slack_cmd min] * 1e9 }]
 puts [format "eco: worst hold slack %.3f ns after extraction" $hold_before]
@@ -71,9 +78,9 @@ if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_b
   }
 
   global_route -start_incremental
-  if { $slew_misses > 0 || $cap_misses > 0 } {
-    repair_design -slew_margin 10 -cap_margin 5
-  }
+  # the margins also take pins near their limit, since the sign-off read a repair buffer at
+  # 304 fF that this extraction had under 300 fF (run gated-g19)
+  repair_design -slew_margin 10 -cap_margin 5
   if { $eco_before < $eco_margin } {
     repair_timing -setup -setup_margin $eco_margin -skip_pin_swap
   }
