@@ -51,6 +51,137 @@ extract_slow
 set eco_before [expr { [sta::worst_slack_cmd max] * 1e9 }]
 puts [format "eco: worst setup slack %.3f ns after extraction" $eco_before]
 
+# In shift the three trees meet at the scan pin, and the placement estimate that chose the stages
+# ahead of the controllers' scan inputs read the sample and link trees 0.06 to 0.10 ns earlier
+# than extracted, which left a derated shift skew of 0.630 ns against the 0.6 ns limit (run
+# gated-g25). The stages are chosen again here from the extraction, as the tree script chooses
+# them: each tree's step is measured once and the counts with the least derated skew are placed.
+set eco_scan_inputs {
+  smp {u_clock_smp.u_scan_gate.u_cell/CLK clock_trunk_smp_root/X clk_smp}
+  link {u_clock_link.u_scan_gate.u_cell/CLK clock_trunk_link_root/X clk_link}
+  hclk {u_clock_hclk.u_cell/A1 u_clock_hclk.u_cell/X hclk}
+}
+
+proc eco_scan_arrival { pin } {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 4 $pin
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if { [regexp {^\(scan_clk \^\) r \S+:(\S+) f} $line -> late] && $late != "---" } {
+      return $late
+    }
+  }
+  return ""
+}
+
+proc eco_scan_windows { inputs } {
+  set windows [dict create]
+  foreach {tree entry} $inputs {
+    lassign $entry input common clock
+    set values {}
+    set index 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == true"] {
+      set cell [get_cells -of_objects $pin]
+      if { [get_property $cell is_macro] || [get_property $cell is_memory] } {
+        continue
+      }
+      if { [incr index] % 2 == 0 || [string match *.u_port.* [get_full_name $cell]] } {
+        set value [eco_scan_arrival $pin]
+        if { $value != "" } {
+          lappend values $value
+        }
+      }
+    }
+    dict set windows $tree [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [eco_scan_arrival [get_pins $common]]]
+  }
+  return $windows
+}
+
+proc eco_derated_skew { windows } {
+  set worst 0
+  dict for {late_tree late_window} $windows {
+    dict for {early_tree early_window} $windows {
+      set skew [expr { 1.05 * [lindex $late_window 1] - 0.95 * [lindex $early_window 0] }]
+      if { $late_tree == $early_tree } {
+        set skew [expr { $skew - 0.10 * [lindex $late_window 2] }]
+      }
+      set worst [expr { max($worst, $skew) }]
+    }
+  }
+  return $worst
+}
+
+proc eco_scan_stage { inputs tree } {
+  set pin [get_pins [lindex [dict get $inputs $tree] 0]]
+  set net [get_nets -of_objects $pin]
+  unset_dont_touch $net
+  set name clock_stage_scan_eco_[incr ::eco_scan_count]
+  set stage [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name $name -net_name ${name}_net]
+  set_dont_touch $net
+  return $stage
+}
+
+proc eco_drop_stage { stage } {
+  set stage [[ord::get_db_block] findInst [$stage getName]]
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm X] getNet]
+  set held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$stage findITerm A] disconnect
+  $input setDoNotTouch $held
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+
+set ::eco_scan_count 0
+set scan_stages 0
+set windows [eco_scan_windows $eco_scan_inputs]
+set scan_skew [eco_derated_skew $windows]
+puts [format "eco: shift derated skew %.3f ns after extraction, windows %s" $scan_skew $windows]
+if { $scan_skew > 0.55 } {
+  set steps [dict create]
+  foreach tree [dict keys $eco_scan_inputs] {
+    set stage [eco_scan_stage $eco_scan_inputs $tree]
+    dict set steps $tree [expr { [eco_scan_arrival [get_pins [lindex [dict get $eco_scan_inputs $tree] 1]]] - \
+      [lindex [dict get $windows $tree] 2] }]
+    eco_drop_stage $stage
+  }
+  set best [list $scan_skew {smp 0 link 0 hclk 0}]
+  for { set smp_count 0 } { $smp_count <= 3 } { incr smp_count } {
+    for { set link_count 0 } { $link_count <= 3 } { incr link_count } {
+      for { set hclk_count 0 } { $hclk_count <= 3 } { incr hclk_count } {
+        set counts [dict create smp $smp_count link $link_count hclk $hclk_count]
+        set trial [dict create]
+        dict for {tree window} $windows {
+          set delta [expr { [dict get $counts $tree] * [dict get $steps $tree] }]
+          dict set trial $tree [lmap value $window { expr { $value + $delta } }]
+        }
+        set value [eco_derated_skew $trial]
+        if { $value < [lindex $best 0] - 0.005 } {
+          set best [list $value $counts]
+        }
+      }
+    }
+  }
+  puts [format "eco: shift stages %s expected to give %.3f ns, steps %s" [lindex $best 1] [lindex $best 0] $steps]
+  dict for {tree count} [lindex $best 1] {
+    for { set index 0 } { $index < $count } { incr index } {
+      eco_scan_stage $eco_scan_inputs $tree
+      incr scan_stages
+    }
+  }
+  if { $scan_stages > 0 } {
+    puts [format "eco: shift derated skew %.3f ns with %d stages" [eco_derated_skew [eco_scan_windows $eco_scan_inputs]] $scan_stages]
+  }
+}
+
 # Sign-off read an adc output path 0.05 ns worse than this extraction (+0.045 here, -0.006 there),
 # so the repair runs whenever the margin that it keeps is not met, not only on a miss.
 set eco_margin 0.1
@@ -70,7 +201,7 @@ puts "eco: $cap_misses pins over their capacitance limit after extraction"
 set hold_margin 0.05
 set hold_before [expr { [sta::worst_slack_cmd min] * 1e9 }]
 puts [format "eco: worst hold slack %.3f ns after extraction" $hold_before]
-if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_before < $hold_margin } {
+if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_before < $hold_margin || $scan_stages > 0 } {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
