@@ -172,3 +172,33 @@ The plan for release 1.2's trees (specification, Clocking) was reviewed before i
      - low
      - After the trees are built the chains are stitched again by clock group, through one tree in bands of arrival before the next, and each crossing is chosen so that the register that leaves a tree is clocked no earlier than the one that enters the next, at both corners.
      - Hold buffers by mode and pair of clock groups from the sign-off's reports: on scan paths 1,581 in release 1.1 and 79 after the restitch, 63 of them at crossings between groups. Of the 23 crossings, five are entered after the exit, one by 0.117 ns (channel 4's port registers into slice 4). The least shift hold slack on a scan input is +0.053 ns, and +0.027 ns over all endpoints.
+
+Clock gating after release 1.2
+------------------------------
+
+The plan for release 1.3's clock gates (specification, Clocking) was reviewed before the RTL changed, by working its rules against the workload, the release process and the power target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The gated RTL replaces the frozen RTL on main before it passes sign-off, so from that landing a clean checkout builds only a design that has not passed, and release 1.2 rebuilds only from its commit. Neither an ECO nor a new revision was named, so it was not clear which rules apply.
+     - medium
+     - The change is a new revision of the RTL with a full implementation, because the gates change the local trees, which an ECO on a routed database cannot rebuild. Every landing keeps CI passing with any miss listed, release 1.2 stays buildable from its commit, and the README names it as the signed-off release until the gated design's whole sign-off passes.
+     - The README's Release section at each landing, which named release 1.2 (commit c67a7fe) as the signed-off release until run signoff-r17, the gated layout's whole sign-off, ended in SIGNOFF PASS; the release run of 1.3 from a fresh clone, and the build of release 1.2 from its commit named in the record of release 1.3.
+   * - G2
+     - The plan gave each channel 3.9 M hits/s, the eight-channel rate. At five channels each channel has a fifth of the link, one pulse per 20 samples, so a record register loads in about 0.05 of the sustained window's cycles, while the gating report's 0.024 is an average over the whole workload with configuration and drain. Shares from the whole run understate how often a gate opens at full rate.
+     - medium
+     - Load shares are measured over the sustained window at the full link rate and over the whole workload, and a group is gated on its sustained-window share. The power targets stay on the sign-off's workload, as in releases 1.0 to 1.2, so that releases compare.
+     - The selection table in the record of release 1.3, with both shares for every gated group from ``make gating-selection``: the record registers load in 0.050 of the sustained window and 0.032 of the whole workload, and no gated group exceeds 0.125 in the window. The sign-off's power check on the bench workload gives the clock network 37.07 mW and the block 108.59 mW (run signoff-r17) against 45.68 and 164.99 mW (signoff-r15).
+   * - G3
+     - The total power target was given as 140 mW, as 15% below 164.99 mW (140.24 mW) and as two thirds of 36.7 mW saved (140.52 mW): three figures for one target, and a release that saves exactly what the plan expects misses it by 0.5 mW.
+     - low
+     - One figure with its derivation: 140 mW at most, a net saving of 25 mW with the gates' own power included, about two thirds of the eight largest groups' estimate.
+     - The sign-off's power report of run signoff-r17: the block takes 108.59 mW, 56.40 mW below release 1.2 with the 336 gates' own 0.85 mW included, inside the 140 mW target; the clock network takes 37.07 mW, 0.27 mW over its target.

@@ -3,7 +3,7 @@ Event builder integration
 
 ``event_builder`` is delivered as a hard block for the readout chip in IHP SG13G2. It is one flat level with ``CHANNELS`` = 5 and seven SRAM macros, and it connects to the chip through its signal pins on the north, east and south edges and its supply straps at the east and west edges. Its behaviour at the ports is given in the event builder interface manual, and its internal design in the event builder specification.
 
-The measured figures in this manual come from the routed design of release 1.2 on the frozen outline and its whole sign-off run signoff-r15, unless a figure names another run.
+The measured figures in this manual come from the routed design of release 1.3 on the frozen outline and its whole sign-off run signoff-r17, unless a figure names another run.
 
 Outline
 -------
@@ -383,6 +383,8 @@ Each fast clock enters at a ``clock_controller`` next to its pin, which switches
 
 In capture the controllers take their pulses from clk_smp and clk_link, so both must run at their functional frequency during a test.
 
+From release 1.3 about 17,000 of the block's 27,479 registers are clocked through clock gates that open only in the cycles in which their registers load (specification, Clocking). The gates are inside the block and need nothing from the parent. Their enables are timed against the gates' clock pins in the delivered constraints, and the timing models include them.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -448,7 +450,7 @@ In the shift mode all ports are driven and strobed on scan_clk with input delays
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, with the derates applied and the common path credited, and builds the sample and link trees as trunks with a local tree sized by load below each tap (Clocking). The measured arrivals are from ``make clock-windows`` on the routed design of release 1.2 (run signoff-r15), at the slow corner. The nominal figures have no derates, and the derated ones take the late derate on the latest register and the early derate on the earliest.
+The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, with the derates applied and the common path credited, and builds the sample and link trees as trunks with a local tree sized by load below each tap and a tree of its own below each clock gate (Clocking). The measured arrivals are from ``make clock-windows`` on the routed design of release 1.3 (run signoff-r17), at the slow corner. The nominal figures have no derates, and the derated ones take the late derate on the latest register and the early derate on the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -459,23 +461,23 @@ The insertion delay of each tree lies inside the block and is already counted in
      - registers, nominal
      - derated
    * - clk_smp, func and capture
-     - latest register at the derived end of 2.239 ns at most
-     - 1.665 to 2.071 ns (adc port registers 1.665 to 1.738 ns)
-     - 1.581 to 2.175 ns, skew 0.534 ns
+     - latest register at the derived end of 2.135 ns at most
+     - 1.605 to 2.057 ns (adc port registers 1.605 to 1.713 ns)
+     - 1.524 to 2.160 ns, skew 0.576 ns
    * - clk_link, func and capture
-     - latest register at the derived end of 2.344 ns at most
-     - 1.878 to 2.017 ns (SRAM read capture registers 1.878 to 2.017 ns)
-     - 1.784 to 2.118 ns, skew 0.275 ns
+     - latest register at the derived end of 2.347 ns at most
+     - 1.947 to 2.127 ns (SRAM read capture registers 1.969 to 2.124 ns)
+     - 1.850 to 2.233 ns, skew 0.323 ns
    * - hclk, func
      - latest register in shift at 2.57 ns at most
-     - 1.466 to 1.518 ns
-     - 1.392 to 1.594 ns, skew 0.120 ns
+     - 1.314 to 1.393 ns
+     - 1.248 to 1.462 ns, skew 0.164 ns
    * - scan_clk, shift, over all three trees
-     - each tree's latest register at 2.57 ns at most, derated skew 0.55 ns
-     - 1.996 to 2.402 ns
-     - 1.896 to 2.522 ns, skew 0.533 ns
+     - each tree's latest register at 2.57 ns at most, derated skew 0.6 ns
+     - 2.040 to 2.492 ns
+     - 1.938 to 2.617 ns, skew 0.576 ns
 
-Every limit and every derived end is met. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' taps ahead of the registers, at 1.08 to 1.38 ns (sample side) and 1.41 to 1.74 ns (link side). Release 1.0's trees, measured in the same way, reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
+Every limit and every derived end is met. The sample domain's derated skew and the shift skew are 0.026 ns over the 0.55 ns target that the specification derives, because the ``adc_`` port registers stand early for their outputs' setup slack. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' feeds ahead of the registers, at 1.126 to 1.262 ns (sample side) and 0.912 to 1.266 ns (link side). Release 1.0's trees, measured in the same way, reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
 
 Resets
 ------
@@ -562,35 +564,35 @@ The chain lengths were taken with ``scripts/scan_chain_lengths.py``, which also 
      - all three
      - 27,120 in total
 
-The controllers' sequencers and the first stages of synchronizers are not scanned. No test patterns were generated and no fault coverage was measured for the block.
+Every clock gate takes ``scan_en`` as its test enable, so all gated registers shift on every scan_clk cycle. In capture a gate follows its functional enable, whose registers the chains load, and the gated registers capture only where that enable is high. The controllers' sequencers and the first stages of synchronizers are not scanned. No test patterns were generated and no fault coverage was measured for the block.
 
 Power and IR drop
 -----------------
 
-Run signoff-r15 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates.
+Run signoff-r17 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates. From release 1.3 about two thirds of the registers sit behind clock gates, so the power follows the workload's hit rate more closely than before: the figures hold for the bench workload, at a fifth of the link's record rate on each of five channels.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - run signoff-r15 (estimate)
-     - run signoff-r12, release 1.0 (estimate)
+     - run signoff-r17, release 1.3 (estimate)
+     - run signoff-r15, release 1.2 (estimate)
    * - power, bench workload
      - \-
-     - 165.0 mW, about 137 mA per rail, 45.7 mW of it in the clock network
-     - 162.8 mW, 43.3 mW in the clock network
+     - 108.6 mW, about 90 mA per rail, 37.1 mW of it in the clock network
+     - 165.0 mW, 45.7 mW in the clock network
    * - worst static drop of the two rails
      - 3% (36 mV)
+     - 5.34 mV (0.44%)
      - 6.78 mV (0.57%)
-     - 6.43 mV (0.54%, VDD)
 
-The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of at most about 13.6 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.094 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
+The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of at most about 10.7 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.091 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
 
 Hand-off views
 --------------
 
-``make handoff-views`` writes the views from the final database, one session for each corner with only that corner's libraries loaded. The current views were written by the target of commit 6cda7ec from the final database of commit 79e2519 (run signoff-r12), and again in the clone of run release-1.0, which built that database anew with the same result.
+``make handoff-views`` writes the views from the final database, one session for each corner with only that corner's libraries loaded. The current views were written by the target of commit 43d102c from the final database of run signoff-r17 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +664,7 @@ Each model was written with its own corner's SPEF. Those scale the layout flow's
 Timing model against the block
 ------------------------------
 
-``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of release 1.2 (run signoff-r15), written with ``make handoff`` from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin. The ``adc_sample`` inputs carry the delay cells that their hold in shift needs, which is why their setup figures are larger than release 1.1's (1.988 ns at the worst bit, slow corner).
+``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of release 1.3 (run signoff-r17), written with ``make handoff`` from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin. The ``adc_sample`` inputs carry the delay cells that their hold in shift needs, which is why their setup figures are larger than release 1.1's (1.988 ns at the worst bit, slow corner). The gated trees put the link outputs 0.46 ns later than release 1.2's models (2.974 against 2.513 ns at the slow corner) and the adc_sample setup figures within 0.05 ns of them.
 
 .. list-table::
    :header-rows: 1
@@ -674,61 +676,61 @@ Timing model against the block
      - block without derates and uncertainty (ns)
    * - clk_link to link_data[0]
      - slow
-     - 2.513
-     - 2.638
-     - 2.512
+     - 2.974
+     - 3.122
+     - 2.973
    * - clk_link to link_data[0]
      - fast
-     - 1.057
-     - 1.109
-     - 1.056
-   * - clk_link to link_data, worst bit [3]
-     - slow
-     - 2.572
-     - 2.700
-     - 2.572
-   * - clk_link to link_data, worst bit [3]
-     - fast
-     - 1.079
-     - 1.132
-     - 1.079
-   * - adc_sample[0] setup to clk_smp
-     - slow
-     - 2.149
-     - 2.390
-     - 2.150
-   * - adc_sample[0] setup to clk_smp
-     - fast
-     - 0.917
-     - 1.158
-     - 0.918
-   * - adc_sample setup to clk_smp, worst bit [61]
-     - slow
-     - 2.299
-     - 2.540
-     - 2.300
-   * - adc_sample setup to clk_smp, worst bit [60]
-     - fast
-     - 0.988
+     - 1.229
+     - 1.290
      - 1.228
-     - 0.988
-   * - hclk to ahb_hrdata, worst bit [29]
+   * - clk_link to link_data, worst bit [0]
      - slow
-     - 3.298
-     - 3.462
-     - 3.297
-   * - hclk to ahb_hrdata, worst bit [29]
+     - 2.974
+     - 3.122
+     - 2.973
+   * - clk_link to link_data, worst bit [0]
      - fast
-     - 1.278
-     - 1.343
-     - 1.279
+     - 1.229
+     - 1.290
+     - 1.228
+   * - adc_sample[0] setup to clk_smp
+     - slow
+     - 2.194
+     - 2.434
+     - 2.194
+   * - adc_sample[0] setup to clk_smp
+     - fast
+     - 0.919
+     - 1.159
+     - 0.919
+   * - adc_sample setup to clk_smp, worst bit [32]
+     - slow
+     - 2.268
+     - 2.508
+     - 2.268
+   * - adc_sample setup to clk_smp, worst bit [34]
+     - fast
+     - 0.967
+     - 1.207
+     - 0.967
+   * - hclk to ahb_hrdata, worst bit [10]
+     - slow
+     - 2.050
+     - 2.152
+     - 2.049
+   * - hclk to ahb_hrdata, worst bit [10]
+     - fast
+     - 0.859
+     - 0.902
+     - 0.859
 
 The model's clock-to-output arcs leave out the block's late derate of 1.05, and its setup values leave out the setup uncertainty of 0.24 ns, while both hold the block's own derates otherwise. Timed without them the block agrees with the model within 1 ps. The parent must therefore apply its own derate and uncertainty to the model's arcs, as it does to any cell, or the clock-to-output figures are about 5% optimistic.
 
 Sign-off coverage
 -----------------
 
-Run signoff-r15 ran the whole sign-off on the routed design of release 1.2, with the clock trunks of release 1.1 and local trees sized by load, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold, clock slew and skew, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the RTL, the clock measurement, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Run release-1.2, one ``make signoff`` from a fresh clone on commit c67a7fe (release 1.2), built the same layout again, to the same final DEF, and ended in SIGNOFF PASS with the same figures, as did the sign-off's release mode after it, and the project's checks passed again. Releases 1.1 (commit 925bf0a, runs signoff-r13 and release-1.1) and 1.0 (commit 6cda7ec, runs signoff-r12 and release-1.0) were signed off in the same way with the trunks' first local trees and with the tree builder's own trees.
+Run signoff-r17 ran the whole sign-off on the routed design of release 1.3, with the clock gates of the new RTL, the trunks of release 1.1 and local trees sized by load, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold (the gates' enables included), clock slew and skew at the ports, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the gated RTL, the clock measurement, the gate enable slack, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Release 1.2 (commit c67a7fe, runs signoff-r15 and release-1.2), release 1.1 (commit 925bf0a) and release 1.0 (commit 6cda7ec) were signed off in the same way before the clock gates.
 
 The table lists what the run left out or took from a simpler model, as its report gives it.
 
@@ -757,4 +759,4 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - test
      - test patterns and fault coverage
 
-Four of the project's targets stay open on this design. Both fast domains end about 0.3 ns past their clock windows (see Insertion delay), the clock network takes more power than release 1.0's instead of less, global routing ends with an overflow of 6 tracks on 6 gcell edges before detailed routing, which ends with no violations, and four mutants that drop a reset survive.
+Several of the project's targets stay open on this design: the sample domain's derated skew and the shift skew are 0.576 ns against a 0.55 ns target (the 0.6 ns limit is met), one ``adc_`` output has +0.041 ns of setup slack against a +0.05 ns target, the clock network takes 37.07 mW against 36.8 mW, the layout holds 2,054 hold buffers against 1,346, global routing ends with an overflow of 8 tracks on 6 gcell edges before detailed routing, which ends with no violations, ten mutants survive, and the gated RTL was not proved against release 1.2's RTL, which the locked testbench stands for.

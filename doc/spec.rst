@@ -344,6 +344,36 @@ The ``adc_trigger`` and ``adc_offset`` outputs keep 0.05 ns of setup slack at si
 
 After the trees are built, the scan chains are stitched again by clock group. A chain runs through the registers of one local tree, in bands of arrival 0.04 ns wide, before it moves to the next, and each crossing between trees is chosen so that the register that leaves a tree is clocked no earlier than the one that enters the next. Each chain stays in one domain, and a domain's chains are of equal length.
 
+From release 1.3 the registers that load in fewer than one cycle in four of the workload sit behind clock gates, 272 in the RTL with the five energy lines. Each gate is the kit's scan-enabled integrated gate in the ``clock_gate`` wrapper, in the unit that owns its registers, with ``test_enable`` on ``scan_en``, so every gate is open in shift, and in capture it follows its functional enable. The enable is the registers' own load condition, except at the merge unit's head buffers (any push, or a loaded winner of that channel) and the channel settings (the channel drained), where it is an earlier and wider condition from registers and the registers keep their own. The gates of the settings with a reset value other than zero are also open while their reset is asserted.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - unit
+     - gates
+     - groups and enables
+   * - hit assembler, per channel
+     - 28
+     - per queue entry the base, timing and energy fields on their writes at that entry; the record on ``keep``; the rise parts on ``rise_low_valid``; the upper halves of the three counts on their carries
+   * - energy filter, CFD timing, decimator, per channel
+     - 14
+     - the delay line on ``strobe``; the energy filter's and decimator's phase groups on their phase of eight or a restart; the CFD's crossing, coarse, divide and result groups on their steps
+   * - channel FIFO and settings, per channel
+     - 6
+     - the write and freed pointers, the read address and the two halves of the head record on their loads; the settings while the channel is drained
+   * - settings and counter handshakes
+     - 4
+     - each shadow on the seen request toggle, or reset; each hold register on the seen request while the loop is open
+   * - merge, coincidence, formatter, event buffer
+     - 19
+     - each channel's head buffer; the formatter's slots; the event counters' upper halves, markers, boundary, window end and commit pointer on their steps
+   * - bus registers
+     - 4
+     - the channel, builder and preset settings on a write to one of their words; the held address in the address phase
+
+A gate is the root of its group's tree. The layout copies a gate whose registers lie in more than one group or spread over more than 600 um, so that each copy stands at the centre of its registers. Before the trees are built the gates of a group are clustered by eight under buffers that hang, in fours, on roots at the group's feed, level with the tap, and the tree below each gate is built by script, a root and leaves of at most eight registers. The bus clock's gates come off its root ahead of the tree builder's tree in the same way. Every group is then balanced with the others of its domain by the stages described above, the gate's own delay counted, and the ``adc_`` port branches and the SRAM clock pins stay ungated. An enable is timed against its gate's clock pin in the func and capture modes at every corner, and no exception covers a gate.
+
 The trunk script lists every clock pin of the sample and link domains and stops if one falls in no group, so a register left out of every group can never hang on a trunk net unbalanced. ``make clock-windows`` reports the arrivals of every register per tap and per tree in each mode, with and without the derates, the spread of the taps at both corners and the scan route's delay to each controller.
 
 Sizes
@@ -371,7 +401,7 @@ Sizes
      - 384 cycles
      - LATENCY_LIMIT of 352 plus 32 cycles for the crossings
 
-The RTL was frozen at commit a8fcfb1, with the outline below. Since then it has changed only to correct the two faults that the directed reset sweep found (commit 574bd26): the bus interface's hold after reset and the hit assembler's admission while the energy filter restarts.
+The RTL was frozen at commit a8fcfb1, with the outline below. It changed to correct the two faults that the directed reset sweep found (commit 574bd26): the bus interface's hold after reset and the hit assembler's admission while the energy filter restarts. It changed again for release 1.3 (commit 66df56b), when the clock gates above were added because the power report of release 1.2 showed most of the clock power in registers that seldom load.
 
 Floorplan
 ---------

@@ -331,6 +331,27 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 0
      - 6.397 die
 
+   * - gated-g1 to gated-g28 (the gated RTL of commit 66df56b, clock gates as roots of their groups)
+     - global route or GDS, sign-off timing from gated-g13
+     - 5
+     - 95,923 synthesized
+     - +0.041 to -0.18 at sign-off
+     - \-
+     - -0.07 to +0.077
+     - 4 to 104 tracks, 8 on 6 at the end
+     - 0
+     - 6.397 die
+   * - signoff-r17 (layout of gated-g28, release 1.3 clock gates, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 95,916 synthesized, 123,157 final
+     - +0.041 at sign-off
+     - 0 (sign-off)
+     - +0.077
+     - 8 tracks on 6 gcell edges
+     - 0
+     - 6.397 die
+
 Records:
 
 .. toctree::
@@ -348,3 +369,4 @@ Records:
    release_1_1
    clock_loads
    release_1_2
+   clock_gates
