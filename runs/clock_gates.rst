@@ -1,5 +1,5 @@
 Release 1.3: clock gates on the registers that seldom load
-=========================================================
+==========================================================
 
 Release 1.2 (commit c67a7fe, run signoff-r15) met every limit with margin, but its clock network took 45.68 mW against the target of 36.8 mW and the block 164.99 mW, and three tree attempts had shown that the trees alone could not give more. The gating report on its layout listed 444 register groups, 13,306 registers, that load or change in fewer than one cycle in four of the bench workload, worth about 67.9 mW (estimate), most of it the registers' own clock pin power. Release 1.3 is a new revision of the RTL for that reason: clock gates on the groups that simulation confirms, with a full implementation. The outline, regions, pins, power grid, trunks and taps, release 1.2's tree sizes, slews and leaf sizes, the constraints' budgets and the locked testbench stay.
 
