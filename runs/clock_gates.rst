@@ -257,12 +257,12 @@ On commit 66df56b the sign-off's function checks passed (lock, design, bench, co
 
 The four-state simulation now checks every clock gate of the netlist, through a checker bound to the gate cell: 276 gated clocks are known from the last reset release to the first window's end on the synthesized netlist, and the run fails when it checks fewer gates than the netlist holds. A negative run ties off the reset of ``g_channel[0].u_channel.u_assembler.tail[0]``, whose unknown value reaches the entries' gate enables, and it is caught (``unknown after release at gated clock``).
 
-Equivalence of the gated RTL with release 1.2's RTL was attempted with the equivalence checker (``make equiv-release``). The checker reads only a netlist as its second design, so the proof runs from release 1.2's RTL to the netlist of the gated RTL, which ``make equiv`` proves equal to the gated RTL. With ``clock_gates: as_enables`` and the three resets named, it ended NOT-EQUIVALENT: it takes every gate for a register with no partner in release 1.2 and reports a difference at a FIFO SRAM's address in frame 4, which it puts on the bus's held-address gate. That gate's enable was checked by hand against release 1.2's state machine and is its load condition exactly. The checker could not be brought to model the gated clocks as enables against a design without them, so this is no proof either way, and the locked testbench, unchanged, stands for it.
+Equivalence of the gated RTL with release 1.2's RTL was attempted with the equivalence checker (``make equiv-release``). The checker reads only a netlist as its second design, so the proof runs from release 1.2's RTL to the netlist of the gated RTL, which ``make equiv`` proves equal to the gated RTL. With clock gates taken as enables and the three resets named, it ended with a difference: it takes every gate for a register with no partner in release 1.2 and reports a difference at a FIFO SRAM's address in frame 4, which it puts on the bus's held-address gate. That gate's enable was checked by hand against release 1.2's state machine and is its load condition exactly. The checker could not be brought to model the gated clocks as enables against a design without them, so this is no proof either way, and the locked testbench, unchanged, stands for it.
 
 Layout
 ------
 
-The placement takes the gated netlist as it comes; the gates are placed with their logic at first. Before the tree is built each gate is made the root of its group, and the tree below it is built by the trunk script, not by the tree builder. The layout was judged run by run at the tree, at global route and, from gated-g13, at sign-off timing (runs gated-g1 to gated-g25 from one placement, gated-g26 from the floorplan on):
+The placement takes the gated netlist as it comes; the gates are placed with their logic at first. Before the tree is built each gate is made the root of its group, and the tree below it is built by the trunk script, not by the tree builder. The layout was judged run by run at the tree, at global route and, from gated-g13, at sign-off timing (runs gated-g1 to gated-g25 from one placement, gated-g26 to gated-g28 from the floorplan on; gated-g27 rebuilt the earlier placement and trees exactly from the committed scripts):
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +301,9 @@ The placement takes the gated netlist as it comes; the gates are placed with the
    * - g26
      - from the floorplan on with the committed scripts, the placement differed from the one of the earlier runs, and the trees ended at 2.32 ns (shift estimate 0.865 ns)
      - the floorplan had read the global-route cuts, which the routability-driven placement takes; they had changed after the placement was made. The floorplan now reads the placement's own cuts (``flow/place_layers.tcl``), the router its own, and a placement from the committed scripts is the same, to its DEF
+   * - g27, g28
+     - from the floorplan on with the committed scripts, the placement and the trees were those of g24 again; with the scan stages chosen from the extraction (g28) every clock limit was met, derated skew 0.576 ns in the sample domain and in shift, and hold buffers 2,054
+     - the layout of the release, signed off in run signoff-r17
 
 The layout's copies of a gate keep its enable, test enable and clock source. The equivalence checker found no partner for them, so ``make equiv`` merges each copy back into its gate once its sources are seen to be its gate's, through buffers and inverters of the same parity; a copy given another enable stops it. On the merged netlist of run gated-g14 the routed design was proved equal to the gated RTL, and on the synthesized netlist without copies as well.
 

@@ -370,3 +370,4 @@ Records:
    clock_loads
    release_1_2
    clock_gates
+   release_1_3
