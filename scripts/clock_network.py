@@ -234,6 +234,7 @@ def main():
     parser.add_argument("--power", required=True, help="the sign-off's power folder")
     parser.add_argument("--timing", required=True, help="the sign-off's timing folder")
     parser.add_argument("--label", default="layout")
+    parser.add_argument("--holds-before", help="names of the hold buffers that stood before the routed-design repair")
     parser.add_argument("--out", required=True, help="folder for the two tables as TSV")
     args = parser.parse_args()
 
@@ -475,7 +476,22 @@ def main():
                     ends.append(port)
         return ends
 
+    before = None
+    if args.holds_before:
+        if not os.path.isfile(args.holds_before):
+            raise Failure(f"cannot read {args.holds_before}")
+        with open(args.holds_before) as handle:
+            before = set()
+            for number, line in enumerate(handle, 1):
+                name = line.strip()
+                if not re.match(r"^hold\d+$", name):
+                    raise Failure(f"{args.holds_before}:{number}: unparsed line")
+                before.add(name)
+        if not before:
+            raise Failure(f"{args.holds_before} names no hold buffer")
+
     classes = collections.Counter()
+    stage_classes = collections.Counter()
     examples = {}
     unmatched = 0
     for hold in holds:
@@ -509,6 +525,8 @@ def main():
             key = (mode, corner.split("_")[0], kind, relation, pair)
         classes[key] += 1
         examples.setdefault(key, hold)
+        if before is not None:
+            stage_classes[("before the routed repair" if hold in before else "added by the routed repair",) + key[:4]] += 1
 
     with open(os.path.join(args.out, "hold_buffers.tsv"), "w") as table:
         table.write("mode\tcorner\tendpoint\trelation\tgroups\tbuffers\texample\n")
@@ -521,6 +539,12 @@ def main():
         for key, count in sorted(summary.items(), key=lambda item: -item[1]):
             print(f"  {count:5d}  {key[0]:7} {key[1]:5} {key[2]:11} {key[3]}")
         print(f"  by pair of clock groups: {os.path.join(args.out, 'hold_buffers.tsv')}")
+    if before is not None:
+        kept = len(before & set(holds))
+        print(f"\nhold buffers by stage: {kept} of the {len(before)} that stood before the routed-design repair "
+              f"remain, {len(holds) - kept} were added by it")
+        for key, count in sorted(stage_classes.items(), key=lambda item: (item[0][0], -item[1])):
+            print(f"  {count:5d}  {key[0]:26} {key[1]:7} {key[2]:5} {key[3]:11} {key[4]}")
     if unmatched:
         print(f"clock_network: {unmatched} hold buffers reach no timed hold endpoint")
 
