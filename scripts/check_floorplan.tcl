@@ -5,10 +5,9 @@ set config_file flow/config.mk
 
 set core_target 62.0
 set core_tolerance 2.0
-# The outline stays frozen while the clock gates of release 1.3 took the hold multiplexers out of
-# the netlist, which places at 59.1% in it, so down to this floor a lower figure is reported, not
-# failed; above the target the band holds as before.
-set core_floor 57.0
+# A core below the band fails unless the miss is listed among the open targets, whose row is
+# printed with the figure.
+set pending_file [expr { [info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending" }]
 set outline_width 3543.06
 set outline_height 1771.53
 set site_width 0.48
@@ -297,10 +296,25 @@ foreach region $regions {
   set line [format "%-16s utilization %5.1f%%" $name $utilization]
   if { $name == "core" } {
     set line [format "%s after placement and its repair, against the %.0f%% the outline was sized for" $line $core_target]
-    if { $utilization > $core_target + $core_tolerance || $utilization < $core_floor } {
-      fail "$line, target $core_target% +- $core_tolerance, floor $core_floor%"
+    if { $utilization > $core_target + $core_tolerance } {
+      fail "$line, above the target of $core_target% +- $core_tolerance"
     } elseif { $utilization < $core_target - $core_tolerance } {
-      pass "$line, below the target of $core_target% +- $core_tolerance, above the floor of $core_floor% for the smaller gated netlist"
+      set listed ""
+      if { [file readable $pending_file] } {
+        set input [open $pending_file r]
+        foreach row [split [read $input] "\n"] {
+          if { [lindex [split $row] 0] eq "starting_utilization" } {
+            set listed $row
+          }
+        }
+        close $input
+      }
+      if { $listed eq "" } {
+        fail "$line, below the target of $core_target% +- $core_tolerance, and no starting_utilization row in $pending_file"
+      } else {
+        puts "MISS: $line, below the target of $core_target% +- $core_tolerance, listed as open in $pending_file"
+        puts "MISS: $listed"
+      }
     } else {
       pass $line
     }
