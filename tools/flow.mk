@@ -79,10 +79,19 @@ final: finish
 check-floorplan:
 	$(LAYPNR) -threads 1 -exit -no_init scripts/check_floorplan.tcl
 
-# arrivals on the final layout with its extracted parasitics
-clock-windows: SPEF ?= $(FLOW_RESULTS)/6_final.spef
+# arrivals on the final layout with each corner's extracted parasitics, by default the routed
+# repair's, which are extracted as the sign-off extracts them
+clock-windows: SPEF_SLOW ?= $(FLOW_RESULTS)/5_eco_slow.spef
+clock-windows: SPEF_FAST ?= $(FLOW_RESULTS)/5_eco_fast.spef
 clock-windows:
-	SPEF=$(SPEF) $(LAYPNR) -threads 1 -exit -no_init scripts/clock_windows.tcl
+	SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) $(LAYPNR) -threads 1 -exit -no_init scripts/clock_windows.tcl
+
+# hold buffers that stood before the routed-design repair, from the global-route database
+.PHONY: hold-buffer-names
+hold-buffer-names:
+	mkdir -p $(BUILD)/clock_network
+	DATABASE=$(FLOW_RESULTS)/5_1_grt.odb NAMES=$(BUILD)/clock_network/holds_before_route.txt \
+	  $(LAYPNR) -threads 1 -exit -no_init scripts/hold_buffer_names.tcl
 
 # worst slack at the clock gates' enable pins by unit, with the sign-off's parasitics
 .PHONY: gate-enables
@@ -104,7 +113,8 @@ handoff-views:
 	test -f $(FLOW_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/event_builder.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/event_builder.spef
+	# the nominal parasitics of the routed repair, extracted as the sign-off extracts them
+	cp $(FLOW_RESULTS)/5_eco.spef $(HANDOFF_DIR)/event_builder.spef
 	# each corner's parasitics, as the block was signed off: nominal capacitance times 1.12 and 0.88
 	python3 scripts/scale_spef.py $(HANDOFF_DIR)/event_builder.spef $(HANDOFF_DIR)/event_builder_slow.spef 1.12
 	python3 scripts/scale_spef.py $(HANDOFF_DIR)/event_builder.spef $(HANDOFF_DIR)/event_builder_fast.spef 0.88
