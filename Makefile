@@ -11,6 +11,7 @@ handoff: handoff-views
 -include tools/equivalence.mk
 -include tools/flow.mk
 -include tools/netlist_sims.mk
+-include tools/parasitics.mk
 -include sim/bench.mk
 -include sim/rate8.mk
 -include sim/load_share.mk
@@ -21,7 +22,8 @@ signoff: final
 	signoff run signoff/event_builder.toml
 	$(MAKE) clock-network
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
-	$(MAKE) clock-windows
+	$(MAKE) clock-windows SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) gate-enables
 	$(MAKE) check-exceptions
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
@@ -29,8 +31,9 @@ signoff: final
 
 # clock power by part, hold buffers by class and adc output slack, from the sign-off's reports
 SIGNOFF_OUT ?= $(BUILD)/signoff/event_builder
-clock-network:
+clock-network: hold-buffer-names
 	python3 scripts/clock_network.py --def $(SIGNOFF_OUT)/layout/final.def \
+	  --holds-before $(BUILD)/clock_network/holds_before_route.txt \
 	  --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --power $(SIGNOFF_OUT)/power --timing $(SIGNOFF_OUT)/timing --out $(BUILD)/clock_network

@@ -6,7 +6,6 @@ set gate_domains [dict create]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 unset_timing_derate
-set_extraction_rules_file $::env(RCX_RULES)
 
 proc loads_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) != "" } {
@@ -19,16 +18,18 @@ proc loads_setting { name default } {
 set stage_step [loads_setting CLOCK_STAGE_STEP 0.05]
 set ::read_depth 0.05
 # adc port registers
-# Extracted, the port registers lay up to 0.085 ns later than this estimate behind a size-1 driver
-# and 0.02 to 0.05 ns behind the larger ones (runs loaded-c3 and c4), so each size's offset is added
-# before the goal is judged. Goals from 1.71 to 1.76 ns put the extracted registers 0.02 to 0.07 ns
-# either side of the goal (runs loaded-c5 to d4), and 1.75 ns kept both the adc outputs' setup
-# margin and the sample domain's derated skew. With the clock gates the sign-off read channel 0's
-# trigger output at +0.041 ns from that goal (run gated-g16), so the goal is 1.72 ns.
-set port_goal [loads_setting CLOCK_PORT_GOAL 1.72]
-set port_limit [loads_setting CLOCK_PORT_LIMIT 1.75]
+# Each driver size's offset between this estimate and the extraction is added before the goal is
+# judged: 0.04 to 0.06 ns behind a size-1 or size-2 driver and 0.02 ns behind the larger ones, with
+# the extraction that the sign-off makes (run parasitics-p2). With each output register standing
+# under its pin, the sign-off's parasitics gave the adc outputs 0.17 ns of setup slack from a goal
+# of 1.72 ns (run parasitics-p2), so the goal moved up, which takes the port registers nearer the
+# rest of the sample domain and its derated skew down. From a goal of 1.80 ns the branches with
+# the smallest drivers ended at 1.70 to 1.73 ns once extracted (run parasitics-p5), so the goal is
+# 1.88 ns, and the routed repair sizes any branch that ends late down to its own goal.
+set port_goal [loads_setting CLOCK_PORT_GOAL 1.88]
+set port_limit [loads_setting CLOCK_PORT_LIMIT 1.91]
 set port_slew 0.22
-set port_offset {sg13g2_buf_1 0.085 sg13g2_buf_2 0.03 sg13g2_buf_4 0.02 sg13g2_buf_8 0.02 sg13g2_buf_16 0.02}
+set port_offset {sg13g2_buf_1 0.05 sg13g2_buf_2 0.04 sg13g2_buf_4 0.02 sg13g2_buf_8 0.02 sg13g2_buf_16 0.02}
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -617,7 +618,11 @@ proc derated_skew { windows } {
 
 # A stage ahead of a tree's scan input shifts that whole tree. Each tree's shift per stage is
 # measured once; the counts of stages that give the least derated skew are then found over up to
-# five a tree, and placed.
+# five a tree, and placed. A stage also adds to its tree's common path, so the least skew came with
+# stages on all three trees and a derated shift insertion of 3.023 ns once extracted, over the
+# limit of 3.0 ns (run parasitics-p6), where this estimate read the latest arrival in shift 0.10 to
+# 0.14 ns early. Counts that take the latest derated arrival past scan_insertion are not taken.
+set scan_insertion [loads_setting CLOCK_SCAN_INSERTION 2.80]
 proc shifted { windows counts steps } {
   set result [dict create]
   dict for {tree window} $windows {
@@ -654,7 +659,12 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
     for { set link_count 0 } { $link_count <= 5 } { incr link_count } {
       for { set hclk_count 0 } { $hclk_count <= 5 } { incr hclk_count } {
         set counts [dict create smp $smp_count link $link_count hclk $hclk_count]
-        set trial [derated_skew [shifted $windows $counts $steps]]
+        set moved [shifted $windows $counts $steps]
+        set trial [derated_skew $moved]
+        set latest [tcl::mathfunc::max {*}[lmap window [dict values $moved] { lindex $window 1 }]]
+        if { 1.05 * $latest > $scan_insertion && $smp_count + $link_count + $hclk_count > 0 } {
+          continue
+        }
         if { $trial < [lindex $best 0] - 0.002 } {
           set best [list $trial $counts]
         }

@@ -530,10 +530,13 @@ proc make_tap { domain group iterms feed_net location } {
     $iterm connect $driven
     lappend ::leaf_nets $driven
   }
+  # A cluster's feed buffer is of size 16. With size 8, the feed of seven spread gates (0.2 pF)
+  # reached them with a slew of 0.17 ns, which made each gate 0.1 ns slower, and the gated groups
+  # set the domain's latest arrival (run parasitics-p1).
   foreach entry $roots {
     lassign $entry root members
     foreach chunk $members {
-      set net [add_buffer clock_gate_feed_${domain}_${group}_[incr cluster] sg13g2_buf_8 [centroid $chunk] $root]
+      set net [add_buffer clock_gate_feed_${domain}_${group}_[incr cluster] sg13g2_buf_16 [centroid $chunk] $root]
       set ::trunk_nets [lrange $::trunk_nets 0 end-1]
       lappend ::leaf_nets $net
       foreach iterm $chunk {
@@ -707,8 +710,11 @@ foreach {controller pin} {smp u_clock_smp.u_scan_gate.u_cell/CLK link u_clock_li
   $iterm connect [add_route clock_scan_route_$controller $scan_net $points]
 }
 
-# trunk nets on the double-width rule; the tree builder and repair leave them alone
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk nets take double spacing, and the tree builder and repair leave them alone. They kept
+# the default width, because the sign-off's extraction gives a wider wire the resistance of a
+# default one while the router's halves it, which put the link domain's control tap 0.32 ns late
+# at sign-off (run parasitics-p2).
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $trunk_nets {
   if { [lsearch -exact $tap_nets $net] < 0 } {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -758,9 +764,6 @@ proc drop_tap_stage { domain group } {
   odb::dbNet_destroy $output
 }
 
-# The estimate is read with the kit's extraction rules, which brings it within about 0.05 ns of the
-# extracted trunk; with the platform's wire values the long routes read several tenths late.
-set_extraction_rules_file $::env(RCX_RULES)
 
 set_propagated_clock [all_clocks]
 

@@ -26,6 +26,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DIE_AREA = 0 0 3562.56 1795.5
 export CORE_AREA = 9.6 11.34 3552.96 1784.16
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/place_layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -61,3 +61,34 @@ foreach {prefix port} {u_clock_smp clk_smp u_clock_link clk_link u_clock_hclk hc
     error "detail_place: no cells found for $prefix"
   }
 }
+
+# Each adc output's register and port buffer stand under its pin. The placer drew channel 0's
+# trigger register 147 um west of its pin toward its other loads, the longest adc output path.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if { ![string match adc_* [$bterm getName]] || [$bterm getIoType] != "OUTPUT" } {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [$core yMin]
+  set driver [[$bterm getNet] getFirstOutput]
+  while { $driver != "NULL" } {
+    set inst [$driver getInst]
+    $inst setLocation $x $y
+    incr moved
+    if { [[$inst getMaster] isSequential] } {
+      break
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      error "detail_place: [$bterm getName] is driven through [$inst getName], which has no input A"
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  if { $driver == "NULL" } {
+    error "detail_place: no register drives [$bterm getName]"
+  }
+}
+puts "detail_place: $moved cells of the adc outputs moved under their pins"

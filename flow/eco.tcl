@@ -1,8 +1,9 @@
 # Setup and hold repair on the routed design, timed with extracted parasitics. Global route read
 # the AHB read mux 1.3 ns better than extraction did, so its last misses are mended here and routed
-# again. The extraction rules are nominal, and setup is judged with the slow corner's capacitance,
-# 12% higher, so the repair sees every capacitance of the extraction scaled by that.
-proc scale_spef { source target factor resistance } {
+# again. The sign-off's slow and fast parasitics are its nominal extraction with every capacitance
+# scaled by 1.12 and 0.88, so the repair reads the same scaling. Resistance is not scaled, since the
+# cut layers now carry the technology LEF's values, as in the sign-off's extraction.
+proc scale_spef { source target factor } {
   set input [open $source r]
   set output [open $target w]
   set values 0
@@ -10,9 +11,7 @@ proc scale_spef { source target factor resistance } {
     if { [string index $line 0] eq "*" } {
       set keyword [lindex [split $line " "] 0]
       if { $keyword eq "*CAP" } {
-        set values $factor
-      } elseif { $keyword eq "*RES" } {
-        set values $resistance
+        set values 1
       } elseif { $keyword eq "*D_NET" } {
         set values 0
         set fields [split $line " "]
@@ -20,9 +19,9 @@ proc scale_spef { source target factor resistance } {
       } else {
         set values 0
       }
-    } elseif { $values != 0 && $line ne "" } {
+    } elseif { $values && $line ne "" } {
       set fields [split $line " "]
-      set line [join [lreplace $fields end end [expr { [lindex $fields end] * $values }]] " "]
+      set line [join [lreplace $fields end end [expr { [lindex $fields end] * $factor }]] " "]
     }
     puts $output $line
   }
@@ -30,23 +29,27 @@ proc scale_spef { source target factor resistance } {
   close $output
 }
 
-# The fast corner's hold is judged with 12% less capacitance, as the sign-off extracts it. The
-# sign-off's wires also have 2.1 times the resistance of this extraction (3.3 times on the trunks'
-# wide wires, run gated-g19), which put a capture clock 0.24 ns later there and left hold misses
-# between gated groups that this extraction read at +0.13 ns, so the fast corner's resistance is
-# scaled by 2.2. Scaled so at the slow corner too, setup repair worked on paths that the sign-off
-# did not find short, and the repair added 3,943 hold buffers and moved the sample domain's derated
-# skew from 0.504 to 0.576 ns (run gated-g24).
+set ::eco_dir [file dirname [file normalize [info script]]]
+
 proc extract_slow { } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco.spef
-  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_slow.spef 1.12 1.0
-  scale_spef $::env(RESULTS_DIR)/5_eco.spef $::env(RESULTS_DIR)/5_eco_fast.spef 0.88 2.2
+  set def $::env(RESULTS_DIR)/5_eco.def
+  set spef $::env(RESULTS_DIR)/5_eco.spef
+  file delete -force $spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  exec openroad -no_splash -no_init -threads 1 -exit [file join $::eco_dir extract.tcl] \
+    > $::env(LOG_DIR)/5_eco_extract.log 2>@1
+  if { ![file exists $spef] } {
+    error "eco: extraction wrote no parasitics, see $::env(LOG_DIR)/5_eco_extract.log"
+  }
+  scale_spef $spef $::env(RESULTS_DIR)/5_eco_slow.spef 1.12
+  scale_spef $spef $::env(RESULTS_DIR)/5_eco_fast.spef 0.88
   read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef
 }
 
-define_process_corner -ext_model_index 0 X
 extract_slow
 set eco_before [expr { [sta::worst_slack_cmd max] * 1e9 }]
 puts [format "eco: worst setup slack %.3f ns after extraction" $eco_before]
@@ -182,6 +185,139 @@ if { $scan_skew > 0.55 } {
   }
 }
 
+# The tree stage places each adc port branch for its goal from the placement estimate, which left
+# the branches 0.16 ns apart once extracted (1.620 to 1.807 ns, run parasitics-p2), and the port
+# registers are the sample domain's earliest. Each branch's driver and leaves are sized again
+# here from the extraction. Sizes that leave the channel's adc outputs 0.01 ns of setup slack come
+# first, then those that keep the domain's derated skew under 0.58 ns against its limit of 0.6 ns,
+# and among them the latest mean arrival that leaves the outputs port_margin of slack, or failing
+# that the most slack. A size-1 and a size-2 driver put a branch 0.15 to 0.2 ns apart (run
+# parasitics-p6), so these aims often pull against each other.
+set port_margin 0.05
+set port_slew 0.22
+set ::eco_resized {}
+
+proc eco_late_arrival { pin clock } {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 4 $pin
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if { [regexp "^\\($clock \\^\\) r \\S+:(\\S+) f" $line -> late] && $late != "---" } {
+      return $late
+    }
+  }
+  error "eco: no arrival at [get_full_name $pin]"
+}
+
+proc eco_rise_slew { pin } {
+  sta::redirect_string_begin
+  report_slews $pin
+  set report [sta::redirect_string_end]
+  if { [regexp {\^ \S+:(\S+) v} $report -> slew] } {
+    return $slew
+  }
+  error "eco: no slew at [get_full_name $pin]"
+}
+
+# nominal mean arrival of a branch's registers, and the worst slew at their clock pins
+proc eco_port_figure { leaves } {
+  set values {}
+  set slew 0
+  foreach leaf $leaves {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"] {
+      lappend values [expr { [eco_late_arrival $pin clk_smp] / 1.05 }]
+      set slew [expr { max($slew, [eco_rise_slew $pin]) }]
+    }
+  }
+  return [list [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] $slew]
+}
+
+# the adc outputs of each channel, by the register that drives them through the port buffers
+set block [ord::get_db_block]
+set port_outputs [dict create]
+foreach bterm [$block getBTerms] {
+  if { ![string match adc_* [$bterm getName]] || [$bterm getIoType] != "OUTPUT" } {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  while { $driver != "NULL" && ![[[$driver getInst] getMaster] isSequential] } {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if { $driver == "NULL" || ![regexp {^g_channel\\?\[([0-9]+)\\?\]} [[$driver getInst] getName] -> channel] } {
+    error "eco: no channel register drives [$bterm getName]"
+  }
+  dict lappend port_outputs $channel [$bterm getName]
+}
+
+proc eco_port_slack { ports } {
+  return [tcl::mathfunc::min {*}[lmap port $ports { get_property [get_ports $port] slack_max }]]
+}
+
+# the earliest port mean that keeps the derated skew at 0.58 ns with the latest register of the
+# domain, a common path credit of 0.06 ns and 0.02 ns between a branch's mean and its earliest
+set sample_latest 0
+foreach pin [get_pins -of_objects [all_registers -clock clk_smp] -filter "is_clock == true"] {
+  set cell [get_cells -of_objects $pin]
+  if { [get_property $cell is_memory] || [string match u_clock_* [get_full_name $cell]] } {
+    continue
+  }
+  set sample_latest [expr { max($sample_latest, [eco_late_arrival $pin clk_smp] / 1.05) }]
+}
+set port_floor [expr { (1.05 * $sample_latest - 0.06 - 0.58) / 0.95 + 0.02 }]
+puts [format "eco: sample domain's latest register at %.3f ns, port branches' mean kept above %.3f ns" $sample_latest $port_floor]
+
+foreach tap [$block getInsts] {
+  if { ![regexp {^clock_tap_smp_port([0-9]+)$} [$tap getName] -> channel] } {
+    continue
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^clock_leaf_smp_port${channel}_\[0-9\]+\$" [$inst getName]] } {
+      lappend leaves [$inst getName]
+    }
+  }
+  if { [llength $leaves] == 0 || ![dict exists $port_outputs $channel] } {
+    error "eco: port branch $channel has no leaves or no adc outputs"
+  }
+  set outputs [dict get $port_outputs $channel]
+  set driver_before [[$tap getMaster] getName]
+  set leaf_before [[[$block findInst [lindex $leaves 0]] getMaster] getName]
+  lassign [eco_port_figure $leaves] before_mean before_slew
+  set before_slack [eco_port_slack $outputs]
+  # A size may not raise the slew past the limit or past the tree stage's own, whichever is higher.
+  set slew_bound [expr { max($port_slew, $before_slew) }]
+  set best [list [expr { ($before_slack >= 0.01) * 4 + ($before_mean >= $port_floor) * 2 + ($before_slack >= $port_margin) }] \
+    [expr { $before_slack >= $port_margin ? $before_mean : $before_slack }] $driver_before $leaf_before $before_mean $before_slack]
+  foreach driver {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    replace_cell [get_cells [$tap getName]] $driver
+    foreach leaf_cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+      foreach leaf $leaves {
+        replace_cell [get_cells $leaf] $leaf_cell
+      }
+      lassign [eco_port_figure $leaves] mean slew
+      if { $slew > $slew_bound } {
+        continue
+      }
+      set slack [eco_port_slack $outputs]
+      set met [expr { ($slack >= 0.01) * 4 + ($mean >= $port_floor) * 2 + ($slack >= $port_margin) }]
+      set score [expr { $slack >= $port_margin ? $mean : $slack }]
+      if { $met > [lindex $best 0] || ($met == [lindex $best 0] && $score > [lindex $best 1] + 0.002) } {
+        set best [list $met $score $driver $leaf_cell $mean $slack]
+      }
+    }
+  }
+  lassign $best met score driver leaf_cell mean slack
+  replace_cell [get_cells [$tap getName]] $driver
+  foreach leaf $leaves {
+    replace_cell [get_cells $leaf] $leaf_cell
+  }
+  if { $driver != $driver_before || $leaf_cell != $leaf_before } {
+    lappend ::eco_resized [$tap getName] {*}$leaves
+  }
+  puts [format "eco: port branch %s, driver %s leaves %s: mean %.3f ns, adc setup slack %+.3f ns; before %s and %s, %.3f ns, %+.3f ns" \
+    $channel $driver $leaf_cell $mean $slack $driver_before $leaf_before $before_mean $before_slack]
+}
+
 # Sign-off read an adc output path 0.05 ns worse than this extraction (+0.045 here, -0.006 there),
 # so the repair runs whenever the margin that it keeps is not met, not only on a miss.
 set eco_margin 0.1
@@ -201,7 +337,8 @@ puts "eco: $cap_misses pins over their capacitance limit after extraction"
 set hold_margin 0.05
 set hold_before [expr { [sta::worst_slack_cmd min] * 1e9 }]
 puts [format "eco: worst hold slack %.3f ns after extraction" $hold_before]
-if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_before < $hold_margin || $scan_stages > 0 } {
+if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_before < $hold_margin || $scan_stages > 0
+     || [llength $::eco_resized] > 0 } {
   set block [ord::get_db_block]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -225,12 +362,13 @@ if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_b
   set touched [dict create]
   foreach inst [$block getInsts] {
     set id [$inst getId]
-    if { [dict exists $places $id] && [dict get $places $id] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    if { [dict exists $places $id] && [dict get $places $id] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+         && [lsearch -exact $::eco_resized [$inst getName]] < 0 } {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
         dict set touched [$net getId] $net
       }
     }

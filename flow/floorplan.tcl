@@ -150,6 +150,10 @@ foreach edge [concat $stack_edges [list [list $core_right $core_right]]] {
 # Wires between the bands turn at the corners of the stacks and of the lone sram, where the
 # router ran short of horizontal tracks. A small soft blockage beside each such corner keeps cells off.
 set corner_size 30.0
+# With the sign-off's parasitics in the flow, global route still overflowed by a track on each of
+# four edges 10 to 30 um above the channel 2 and 3 stack, within 45 um of its ends (run
+# parasitics-p7), so each block also reaches that far along the sram's edge.
+set corner_reach 50.0
 foreach entry $channel_srams {
   set box [[lindex $entry 1] getBBox]
   set left [to_um [$box xMin]]
@@ -157,9 +161,10 @@ foreach entry $channel_srams {
   set bottom [to_um [$box yMin]]
   set top [to_um [$box yMax]]
   foreach y [list [expr { $bottom - $corner_size }] $top] {
-    foreach x [list [expr { $left - $corner_size }] $right] {
+    foreach {x width} [list [expr { $left - $corner_size }] [expr { $corner_size + $corner_reach }] \
+                         [expr { $right - $corner_reach }] [expr { $corner_size + $corner_reach }]] {
       set x0 [expr { max($x, $core_left) }]
-      set x1 [expr { min($x + $corner_size, $core_right) }]
+      set x1 [expr { min($x + $width, $core_right) }]
       if { $x1 > $x0 } {
         set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y] [to_dbu $x1] \
           [to_dbu [expr { $y + $corner_size }]]]

@@ -1,3 +1,6 @@
+# the detailed placement step reads the platform's RC script after its hook, so the cut layers are set again
+source $::env(LAYER_PARASITICS_FILE)
+
 # setup repair at placement, so that later stages start from timing that closes
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -7,6 +7,9 @@ proc setting { name default } {
 
 set def_file [setting DEF build/flow/final.def]
 set spef_file [setting SPEF ""]
+# each corner may read its own parasitics, as the sign-off's scaled ones
+set corner_spefs [dict create slow [setting SPEF_SLOW $spef_file] fast [setting SPEF_FAST $spef_file]]
+set estimated [expr { [dict get $corner_spefs slow] == "" && [dict get $corner_spefs fast] == "" }]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]
 set skew_target [setting CLOCK_SKEW_TARGET 0.55]
@@ -58,9 +61,15 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
   set started [clock seconds]
   set missing {}
   set inputs [concat [list $def_file] $lef_files [dict get $liberty_files slow] [dict get $liberty_files fast] \
-    [lmap mode $modes { file join $constraints $mode.sdc }] [list $platform/setRC.tcl]]
-  if { $spef_file != "" } {
-    lappend inputs $spef_file
+    [lmap mode $modes { file join $constraints $mode.sdc }]]
+  foreach file [lsort -unique [dict values $corner_spefs]] {
+    if { $file != "" } {
+      lappend inputs $file
+    }
+  }
+  if { ([dict get $corner_spefs slow] == "") != ([dict get $corner_spefs fast] == "") } {
+    puts "clock_windows: FAIL (parasitics for one corner only)"
+    exit 2
   }
   foreach file $inputs {
     if { ![file readable $file] } {
@@ -72,10 +81,10 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
     puts "clock_windows: FAIL ([plural [llength $missing] miss])"
     exit 2
   }
-  if { $spef_file == "" } {
+  if { $estimated } {
     puts "layout: $def_file without SPEF, parasitics estimated from placement"
   } else {
-    puts "layout: $def_file with $spef_file"
+    puts "layout: $def_file with [dict get $corner_spefs slow] (slow) and [dict get $corner_spefs fast] (fast)"
   }
 
   proc collect { mode pipe } {
@@ -264,12 +273,15 @@ set clock_tree_built 1
 read_sdc [file join $constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 
-if { $spef_file != "" } {
+if { !$estimated } {
   foreach corner $corners {
-    read_spef -corner $corner $spef_file
+    read_spef -corner $corner [dict get $corner_spefs $corner]
   }
 } else {
-  source $platform/setRC.tcl
+  if { ![info exists ::env(RCX_RULES)] } {
+    set ::env(RCX_RULES) $platform/rcx_patterns.rules
+  }
+  source [file join [file dirname [file dirname $script]] flow parasitics.tcl]
   estimate_parasitics -placement
 }
 
