@@ -15,6 +15,7 @@ handoff: handoff-views
 -include sim/bench.mk
 -include sim/rate8.mk
 -include sim/load_share.mk
+-include sim/release_compare.mk
 -include model/model.mk
 
 # sign-off
