@@ -46,10 +46,14 @@ place:
 	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_DIR)/placed.def)
 	cp $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_DIR)/scan_chains.tsv
 
+# the flow redoes the floorplan and placement when their scripts change, so the placed DEF is
+# written again from the placement that the tree was built on
 cts:
 	test -f $(FLOW_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place
 	$(ORFS) clean_cts
 	$(ORFS) cts
+	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_DIR)/placed.def)
+	cp $(FLOW_RESULTS)/scan_chains_placed.tsv $(FLOW_DIR)/scan_chains.tsv
 
 # global route alone, to judge congestion before the detailed router
 grt:
