@@ -161,13 +161,23 @@ foreach entry $channel_srams {
   set bottom [to_um [$box yMin]]
   set top [to_um [$box yMax]]
   foreach y [list [expr { $bottom - $corner_size }] $top] {
-    foreach {x width} [list [expr { $left - $corner_size }] [expr { $corner_size + $corner_reach }] \
-                         [expr { $right - $corner_reach }] [expr { $corner_size + $corner_reach }]] {
+    foreach {x width} [list [expr { $left - $corner_size }] $corner_size $right $corner_size \
+                         $left $corner_reach [expr { $right - $corner_reach }] $corner_reach] {
       set x0 [expr { max($x, $core_left) }]
       set x1 [expr { min($x + $width, $core_right) }]
-      if { $x1 > $x0 } {
-        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y] [to_dbu $x1] \
-          [to_dbu [expr { $y + $corner_size }]]]
+      set y1 [expr { $y + $corner_size }]
+      # the reach along an edge where two srams of a stack abut would stand over the other sram
+      set clear 1
+      foreach other [$block getInsts] {
+        if { [$other isBlock] } {
+          set box [$other getBBox]
+          if { $x0 < [to_um [$box xMax]] && [to_um [$box xMin]] < $x1 && $y < [to_um [$box yMax]] && [to_um [$box yMin]] < $y1 } {
+            set clear 0
+          }
+        }
+      }
+      if { $x1 > $x0 && $clear } {
+        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y] [to_dbu $x1] [to_dbu $y1]]
         $blockage setSoft
       }
     }
