@@ -202,3 +202,43 @@ The plan for release 1.3's clock gates (specification, Clocking) was reviewed be
      - low
      - One figure with its derivation: 140 mW at most, a net saving of 25 mW with the gates' own power included, about two thirds of the eight largest groups' estimate.
      - The sign-off's power report of run signoff-r17: the block takes 108.59 mW, 56.40 mW below release 1.2 with the 336 gates' own 0.85 mW included, inside the 140 mW target; the clock network takes 37.07 mW, 0.27 mW over its target.
+
+Parasitics after release 1.3
+----------------------------
+
+The review of release 1.3 set its layout, its record and its checks against the sign-off's own parasitics and against release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The flow's extraction read wire resistance 2.1 to 3.3 times below the sign-off's, because the platform's RC script sets the cut layers to a tenth of the LEF's resistance, and the routed repair scaled its parasitics by factors found by trial. Trees were balanced and repairs judged on parasitics that were not the signed-off ones.
+     - high
+     - The flow's RC file sets the cut layers to the LEF's values in every stage, the routed repair extracts in OpenROAD as the sign-off does and scales only capacitance per corner, as the sign-off's corners do, and the trunks take the default width, which both extractions read alike.
+     - ``make parasitics-compare`` on the release 1.4 layout: resistance and capacitance within 5% of the sign-off's on 100.0% of the nets longer than 50 um at every corner. ``make mode-slack``: the flow's worst slack within 0.005 ns of the sign-off's in every mode and corner.
+   * - R2
+     - Release 1.3's clock measurements read the router's own parasitics. On the sign-off's parasitics the same layout has a derated sample-domain skew of 0.706 ns and 0.799 ns in shift, over the specification's limit of 0.6 ns, and trunk taps up to 0.238 ns apart.
+     - high
+     - The clock window measurement reads each corner's own SPEF, and ``make signoff`` gives it the sign-off's. Release 1.4 was closed on those figures.
+     - ``runs/parasitics.rst``, release 1.3 measured again; ``make clock-windows`` on the layout of run signoff-r19: 0.587 ns and 0.599 ns, taps 0.042 and 0.033 ns.
+   * - R3
+     - The floorplan check passed a core below its band down to a floor of 57%, so a missed target read as a pass.
+     - medium
+     - A core below the band fails unless ``tb/pending`` lists the ``starting_utilization`` row, which the check prints.
+     - The check on release 1.3's placed layout, which passed with the row and failed with it taken out (``runs/parasitics.rst``).
+   * - R4
+     - The proof of the gated RTL against release 1.2's RTL ended with a difference, which was taken for a failure to model after a hand check of one gate.
+     - medium
+     - The difference is taken to simulation, with both RTLs side by side, and the proof is attempted against an enable form of the gated RTL.
+     - ``runs/gated_rtl_proof.rst``: the witness has ``scan_en`` at 1; with the test inputs at 0 and over two random runs the RTLs agree; release 1.2's RTL is proved equal to the enable form, and the last link to the gated netlist is undecided.
+   * - R5
+     - The routed repair resized the port branches' clock buffers but routed again only signal nets, so the resized buffers' clock nets kept wires drawn for the old cells (runs parasitics-p6 and p8).
+     - high
+     - The repair routes again every net, clock nets included, of a cell that it moved, resized or added.
+     - Run parasitics-p10: 15 nets routed again after the port branches were resized; the sign-off's routing and LVS checks of run signoff-r19 pass.

@@ -3,7 +3,7 @@ Event builder integration
 
 ``event_builder`` is delivered as a hard block for the readout chip in IHP SG13G2. It is one flat level with ``CHANNELS`` = 5 and seven SRAM macros, and it connects to the chip through its signal pins on the north, east and south edges and its supply straps at the east and west edges. Its behaviour at the ports is given in the event builder interface manual, and its internal design in the event builder specification.
 
-The measured figures in this manual come from the routed design of release 1.3 on the frozen outline and its whole sign-off run signoff-r17, unless a figure names another run.
+The measured figures in this manual come from the routed design of release 1.4 on the frozen outline and its whole sign-off run signoff-r19, unless a figure names another run.
 
 Outline
 -------
@@ -450,7 +450,7 @@ In the shift mode all ports are driven and strobed on scan_clk with input delays
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, with the derates applied and the common path credited, and builds the sample and link trees as trunks with a local tree sized by load below each tap and a tree of its own below each clock gate (Clocking). The measured arrivals are from ``make clock-windows`` on the routed design of release 1.3 (run signoff-r17), at the slow corner. The nominal figures have no derates, and the derated ones take the late derate on the latest register and the early derate on the earliest.
+The insertion delay of each tree lies inside the block and is already counted in the block's timing against the port budgets and in the timing models. The parent therefore balances its clocks to the block's clock pins, not to registers inside it. The specification holds insertion delay to 3.0 ns and skew to 0.6 ns in each domain, with the derates applied and the common path credited, and builds the sample and link trees as trunks with a local tree sized by load below each tap and a tree of its own below each clock gate (Clocking). The measured arrivals are from ``make clock-windows`` on the routed design of release 1.4 (run signoff-r19) with the sign-off's parasitics, at the slow corner. The nominal figures have no derates, and the derated ones take the late derate on the latest register and the early derate on the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -461,23 +461,23 @@ The insertion delay of each tree lies inside the block and is already counted in
      - registers, nominal
      - derated
    * - clk_smp, func and capture
-     - latest register at the derived end of 2.135 ns at most
-     - 1.605 to 2.057 ns (adc port registers 1.605 to 1.713 ns)
-     - 1.524 to 2.160 ns, skew 0.576 ns
+     - latest register at the derived end of 2.143 ns at most
+     - 1.781 to 2.226 ns (adc port registers 1.781 to 1.871 ns)
+     - 1.692 to 2.337 ns, skew 0.587 ns
    * - clk_link, func and capture
-     - latest register at the derived end of 2.347 ns at most
-     - 1.947 to 2.127 ns (SRAM read capture registers 1.969 to 2.124 ns)
-     - 1.850 to 2.233 ns, skew 0.323 ns
+     - latest register at the derived end of 2.270 ns at most
+     - 2.047 to 2.268 ns (SRAM read capture registers 2.047 to 2.268 ns)
+     - 1.944 to 2.381 ns, skew 0.378 ns
    * - hclk, func
      - latest register in shift at 2.57 ns at most
-     - 1.314 to 1.393 ns
-     - 1.248 to 1.462 ns, skew 0.164 ns
+     - 1.539 to 1.690 ns
+     - 1.462 to 1.774 ns, skew 0.280 ns
    * - scan_clk, shift, over all three trees
      - each tree's latest register at 2.57 ns at most, derated skew 0.6 ns
-     - 2.040 to 2.492 ns
-     - 1.938 to 2.617 ns, skew 0.576 ns
+     - 2.208 to 2.653 ns
+     - 2.097 to 2.786 ns, skew 0.599 ns
 
-Every limit and every derived end is met. The sample domain's derated skew and the shift skew are 0.026 ns over the 0.55 ns target that the specification derives, because the ``adc_`` port registers stand early for their outputs' setup slack. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' feeds ahead of the registers, at 1.126 to 1.262 ns (sample side) and 0.912 to 1.266 ns (link side). Release 1.0's trees, measured in the same way, reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
+Every limit is met. The sample domain's latest register ends 0.083 ns past its derived end and 0.083 ns past 2.57 ns in shift, the derated insertion in shift is 2.786 ns against the 2.70 ns target, and the sample domain's derated skew and the shift skew lie 0.037 and 0.049 ns over the 0.55 ns target that the specification derives, because the ``adc_`` port registers stand early for their outputs' setup slack. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' feeds ahead of the registers, at 1.135 to 1.320 ns (sample side) and 0.945 to 1.423 ns (link side). Release 1.3's layout, measured in the same way on the sign-off's parasitics, had a derated sample-domain skew of 0.706 ns and 0.799 ns in shift, over the limit, which its own measurement on the flow's parasitics had read at 0.576 ns. Release 1.0's trees reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
 
 Resets
 ------
@@ -569,30 +569,30 @@ Every clock gate takes ``scan_en`` as its test enable, so all gated registers sh
 Power and IR drop
 -----------------
 
-Run signoff-r17 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates. From release 1.3 about two thirds of the registers sit behind clock gates, so the power follows the workload's hit rate more closely than before: the figures hold for the bench workload, at a fifth of the link's record rate on each of five channels.
+Run signoff-r19 computed the static IR drop with ideal 1.20 V and 0 V sources on all TopMetal2 pin shapes of the east and west edges. The power comes from the typical corner (1.20 V, 25 C) with switching activity from the bench workload, taken without cell delays, so glitch power is left out. Both figures are therefore estimates. From release 1.3 about two thirds of the registers sit behind clock gates, so the power follows the workload's hit rate more closely than before: the figures hold for the bench workload, at a fifth of the link's record rate on each of five channels.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
+     - run signoff-r19, release 1.4 (estimate)
      - run signoff-r17, release 1.3 (estimate)
-     - run signoff-r15, release 1.2 (estimate)
    * - power, bench workload
      - \-
-     - 108.6 mW, about 90 mA per rail, 37.1 mW of it in the clock network
-     - 165.0 mW, 45.7 mW in the clock network
+     - 108.8 mW, about 91 mA per rail, 37.5 mW of it in the clock network
+     - 108.6 mW, 37.1 mW in the clock network
    * - worst static drop of the two rails
      - 3% (36 mV)
+     - 5.26 mV (0.44%)
      - 5.34 mV (0.44%)
-     - 6.78 mV (0.57%)
 
-The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of at most about 10.7 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.091 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
+The slow corner at which the block was timed is 1.08 V at the cells. With the block's drop on both rails of at most about 10.6 mV, the chip's grid must hold VDD less VSS at each supply pin at 1.091 V or more (estimate) for that timing to stand. The drop in the chip's grid up to the pins lies outside the block's 3% and counts against the chip's budget.
 
 Hand-off views
 --------------
 
-``make handoff-views`` writes the views from the final database, one session for each corner with only that corner's libraries loaded. The current views were written by the target of commit 43d102c from the final database of run signoff-r17 (release 1.3).
+``make handoff-views`` writes the views from the final database, one session for each corner with only that corner's libraries loaded. The current views were written by the target of the release 1.4 commit from the final database of run signoff-r19.
 
 .. list-table::
    :header-rows: 1
@@ -659,12 +659,12 @@ The models leave out the following, and the chip team covers each with the netli
 * the typical corner (1.20 V, 25 C), at which the block was signed off but no model was written,
 * the input driver, as above.
 
-Each model was written with its own corner's SPEF. Those scale the layout flow's extraction, while sign-off extracted the layout again with via resistances of its own before scaling it, so the models' wire delays can differ slightly from sign-off's.
+Each model was written with its own corner's SPEF, the routed repair's nominal extraction scaled by 1.12 and 0.88. From release 1.4 that extraction is made as the sign-off makes it, with the same rules, corner and via resistance, so the models' wire delays are the sign-off's.
 
 Timing model against the block
 ------------------------------
 
-``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of release 1.3 (run signoff-r17), written with ``make handoff`` from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin. The ``adc_sample`` inputs carry the delay cells that their hold in shift needs, which is why their setup figures are larger than release 1.1's (1.988 ns at the worst bit, slow corner). The gated trees put the link outputs 0.46 ns later than release 1.2's models (2.974 against 2.513 ns at the slow corner) and the adc_sample setup figures within 0.05 ns of them.
+``make model-arcs`` reads a few port arcs from the two Liberty models and times the same arcs on the block's final layout with the same corner's hand-off SPEF and the func constraints, one session for each corner, at an input slew of 0.150 ns and the output load of the constraints. The figures are from the views and final layout of release 1.4 (run signoff-r19), written with ``make handoff`` from that database with each corner's scaled SPEF. The setup figure is the time by which the data must reach the pin before the clock edge at the clock pin. Against release 1.3's models the link outputs are 0.33 ns earlier (2.640 against 2.974 ns at the slow corner), and the ``adc_sample`` setup figures 1.4 ns smaller (0.749 against 2.194 ns), since the port registers are clocked later and their inputs need fewer hold delay cells in shift.
 
 .. list-table::
    :header-rows: 1
@@ -676,61 +676,61 @@ Timing model against the block
      - block without derates and uncertainty (ns)
    * - clk_link to link_data[0]
      - slow
-     - 2.974
-     - 3.122
-     - 2.973
+     - 2.640
+     - 2.772
+     - 2.640
    * - clk_link to link_data[0]
      - fast
-     - 1.229
-     - 1.290
-     - 1.228
-   * - clk_link to link_data, worst bit [0]
+     - 1.156
+     - 1.214
+     - 1.156
+   * - clk_link to link_data, worst bit [14]
      - slow
-     - 2.974
-     - 3.122
-     - 2.973
-   * - clk_link to link_data, worst bit [0]
+     - 2.737
+     - 2.874
+     - 2.737
+   * - clk_link to link_data, worst bit [14]
      - fast
-     - 1.229
-     - 1.290
-     - 1.228
+     - 1.189
+     - 1.248
+     - 1.188
    * - adc_sample[0] setup to clk_smp
      - slow
-     - 2.194
-     - 2.434
-     - 2.194
+     - 0.749
+     - 0.990
+     - 0.750
    * - adc_sample[0] setup to clk_smp
      - fast
-     - 0.919
-     - 1.159
-     - 0.919
-   * - adc_sample setup to clk_smp, worst bit [32]
+     - 0.283
+     - 0.524
+     - 0.284
+   * - adc_sample setup to clk_smp, worst bit [64]
      - slow
-     - 2.268
-     - 2.508
-     - 2.268
-   * - adc_sample setup to clk_smp, worst bit [34]
+     - 0.906
+     - 1.146
+     - 0.906
+   * - adc_sample setup to clk_smp, worst bit [47]
      - fast
-     - 0.967
-     - 1.207
-     - 0.967
-   * - hclk to ahb_hrdata, worst bit [10]
+     - 0.354
+     - 0.594
+     - 0.354
+   * - hclk to ahb_hrdata, worst bit [14]
      - slow
-     - 2.050
-     - 2.152
-     - 2.049
-   * - hclk to ahb_hrdata, worst bit [10]
+     - 2.375
+     - 2.493
+     - 2.374
+   * - hclk to ahb_hrdata, worst bit [14]
      - fast
-     - 0.859
-     - 0.902
-     - 0.859
+     - 0.999
+     - 1.048
+     - 0.998
 
 The model's clock-to-output arcs leave out the block's late derate of 1.05, and its setup values leave out the setup uncertainty of 0.24 ns, while both hold the block's own derates otherwise. Timed without them the block agrees with the model within 1 ps. The parent must therefore apply its own derate and uncertainty to the model's arcs, as it does to any cell, or the clock-to-output figures are about 5% optimistic.
 
 Sign-off coverage
 -----------------
 
-Run signoff-r17 ran the whole sign-off on the routed design of release 1.3, with the clock gates of the new RTL, the trunks of release 1.1 and local trees sized by load, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold (the gates' enables included), clock slew and skew at the ports, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the gated RTL, the clock measurement, the gate enable slack, the exception count with its shift proof and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Release 1.2 (commit c67a7fe, runs signoff-r15 and release-1.2), release 1.1 (commit 925bf0a) and release 1.0 (commit 6cda7ec) were signed off in the same way before the clock gates.
+Run signoff-r19 ran the whole sign-off on the routed design of release 1.4, with the clock gates of release 1.3's RTL, the trunks of release 1.1, local trees sized by load and the flow's parasitics extracted as the sign-off extracts them, and ended in SIGNOFF PASS. It covered the func, shift and capture modes at the slow, typical and fast corners, among them setup and hold (the gates' enables included), clock slew and skew at the ports, electrical rules, crossings, IR drop, antennas, routing, LVS and DRC. The checks frozen, rebuilt, levels and faults did not apply. The project's floorplan and scan check, the gate-level simulations of the routed netlist, its equivalence with the gated RTL, the clock measurement on the sign-off's parasitics, the gate enable slack, the exception count with its shift proof, the comparison of the flow's parasitics and slack with the sign-off's and the comparison of the timing models with the block also passed on that design, and the hand-off views described here were written from it. Release 1.3 (commit 43d102c, runs signoff-r17 and release-1.3), release 1.2 (commit c67a7fe), release 1.1 (commit 925bf0a) and release 1.0 (commit 6cda7ec) were signed off in the same way; release 1.3's own clock measurement read the flow's parasitics, and on the sign-off's its sample domain misses the skew limit.
 
 The table lists what the run left out or took from a simpler model, as its report gives it.
 

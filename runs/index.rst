@@ -351,6 +351,46 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 8 tracks on 6 gcell edges
      - 0
      - 6.397 die
+   * - parasitics-p1 to parasitics-p10 (the flow on the sign-off's parasitics)
+     - GDS, sign-off timing on p9 and p10; p3, p4 stopped at routing
+     - 5
+     - 95,916 synthesized
+     - +0.012 (p9, p10) to -0.334 (p7) on the sign-off's parasitics
+     - \-
+     - +0.061 to +0.072
+     - 1 to 5 tracks, 1 on 1 at the end
+     - 0
+     - 6.397 die
+   * - signoff-r18 (layout of parasitics-p9, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS; the floorplan check after it failed on corner blocks over srams
+     - 5
+     - 95,916 synthesized, 121,586 final
+     - +0.013 at sign-off
+     - 0 (sign-off)
+     - +0.072
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
+   * - signoff-r19 (layout of parasitics-p10, release 1.4, whole sign-off run)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 5
+     - 95,916 synthesized, 121,586 final
+     - +0.013 at sign-off
+     - 0 (sign-off)
+     - +0.072
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
+   * - early-p10 (placed DEF of parasitics-p10, the sign-off's early mode)
+     - placement, SIGNOFF PARTIAL by design (4 passed)
+     - 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6.397 die
 
 Records:
 
@@ -371,3 +411,5 @@ Records:
    release_1_2
    clock_gates
    release_1_3
+   gated_rtl_proof
+   parasitics
