@@ -755,7 +755,7 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - exceptions
      - a proof of 23 exceptions of the crossing constraints that the run found inside one clock
    * - equivalence with the RTL
-     - the scan path (compared with ``scan_en`` at 0 and ``scan_out`` left out). 12 of 84,574 compare points rest on 20,000 random cycles rather than a proof.
+     - the scan path (compared with ``scan_en`` at 0 and ``scan_out`` left out). 11 of 84,577 compare points rest on 20,000 random cycles rather than a proof.
    * - test
      - test patterns and fault coverage
 

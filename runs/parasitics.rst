@@ -313,6 +313,41 @@ Hold buffers are counted by class from the sign-off's reports, split into those 
      - 0.44%
      - 0.44%
 
+The project's own checks after run signoff-r19 all passed on its layout: the floorplan and scan check on the final DEF, the clock measurement on the sign-off's parasitics (``clock_windows: PASS (8 of 28 targets missed)``), the gate enable slack over 343 gates in 15 units (worst setup +1.779 ns and worst hold +0.255 ns, both at the FIFOs), the flow's slack against the sign-off's, the exception count with its shift proof (1,705 endpoints in 46 exceptions), the seven gate-level simulations of the routed netlist (the three seeded faults caught, 43,616 scan bits compared) and the routed netlist's equivalence with the RTL.
+
+The clock network's power by part (``make clock-network``, typical corner, bench workload, estimates) shows where the 0.47 mW went: the stages that bring the sample domain's early groups up to its latest grew by 411 cells and 0.79 mW, and the gate feeds of size 16 took 0.55 mW more, against 1.88 mW less in the sample domain's local tree leaves, which now start later and drive less.
+
+.. list-table:: Clock network power by part, releases 1.3 and 1.4 (mW, cells in brackets)
+   :header-rows: 1
+
+   * - part
+     - release 1.3 (signoff-r17)
+     - release 1.4 (signoff-r19)
+   * - clk_smp gate feeds
+     - 1.529 (50)
+     - 1.931 (50)
+   * - clk_smp gated trees
+     - 3.612 (3,233)
+     - 3.686 (3,231)
+   * - clk_smp group stages
+     - 1.520 (672)
+     - 2.305 (1,083)
+   * - clk_smp local tree leaves
+     - 7.743 (1,059)
+     - 5.864 (1,042)
+   * - clk_link gate feeds, gated trees, group stages
+     - 0.276, 0.307, 0.733
+     - 0.426, 0.421, 0.682
+   * - clk_link local tree leaves
+     - 2.940 (389)
+     - 3.949 (361)
+   * - clock gates, all domains
+     - 0.846 (336)
+     - 0.868 (343)
+   * - clock network
+     - 37.068 (7,108)
+     - 37.543 (7,511)
+
 The sign-off's early mode on the placed DEF of run parasitics-p10 (``signoff run --early``) ended in SIGNOFF PARTIAL, as it does by design on a placed layout: 4 checks passed (lock, constrained, sdc and exceptions), placement did not apply, and the checks that need a routed layout did not run. On the same placed DEF the floorplan check passed, with the core at 59.0% reported as a listed miss. On the placed layout of release 1.3 the check passed with the ``starting_utilization`` row in ``tb/pending`` and failed with the row taken out::
 
     FAIL: core             utilization  59.1% after placement and its repair, against the 62% the outline was sized for, below the target of 62.0% +- 2.0, and no starting_utilization row in build/fp_check/pending_without_row
