@@ -391,6 +391,16 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - \-
      - \-
      - 6.397 die
+   * - release-1.4 (commit bf3f590, make signoff from a fresh clone)
+     - GDS, whole sign-off, SIGNOFF PASS; the same netlist and final DEF as signoff-r19
+     - 5
+     - 95,916 synthesized, 121,586 final
+     - +0.013 at sign-off
+     - 0 (sign-off)
+     - +0.072
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
 
 Records:
 
@@ -413,3 +423,4 @@ Records:
    release_1_3
    gated_rtl_proof
    parasitics
+   release_1_4
