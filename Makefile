@@ -16,6 +16,7 @@ handoff: handoff-views
 -include sim/rate8.mk
 -include sim/load_share.mk
 -include sim/release_compare.mk
+-include sim/reset_terms.mk
 -include model/model.mk
 
 # sign-off
