@@ -141,7 +141,7 @@ The designed clock structure of release 1.1 (specification, Clocking) was review
 Clock plan after release 1.1
 ----------------------------
 
-The plan for release 1.2's trees (specification, Clocking) was reviewed before its scripts were written, by working failures of the new windows and trees at their limits, across the mode changes and against the budgets. Each finding below is fixed in the specification. The figures are from ``make clock-windows`` and the sign-off's reports on the layout of run signoff-r15 at the slow corner, and the record of that pass (``runs/clock_loads.rst``) gives the rest.
+The plan for release 1.2's trees (specification, Clocking) was reviewed before its scripts were written, by working failures of the new windows and trees at their limits, across the mode changes and against the budgets. Each finding below is fixed in the specification. The figures are from ``make clock-windows`` and the sign-off's reports on the layout of run signoff-r15 at the slow corner, and the record of that pass (``runs/clock_loads.rst``) gives the rest. The clock measurement read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance, and release 1.2 was not measured again on the sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -477,7 +477,7 @@ The insertion delay of each tree lies inside the block and is already counted in
      - 2.208 to 2.653 ns
      - 2.097 to 2.786 ns, skew 0.599 ns
 
-Every limit is met. The sample domain's latest register ends 0.083 ns past its derived end and 0.083 ns past 2.57 ns in shift, the derated insertion in shift is 2.786 ns against the 2.70 ns target, and the sample domain's derated skew and the shift skew lie 0.037 and 0.049 ns over the 0.55 ns target that the specification derives, because the ``adc_`` port registers stand early for their outputs' setup slack. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' feeds ahead of the registers, at 1.135 to 1.320 ns (sample side) and 0.945 to 1.423 ns (link side). Release 1.3's layout, measured in the same way on the sign-off's parasitics, had a derated sample-domain skew of 0.706 ns and 0.799 ns in shift, over the limit, which its own measurement on the flow's parasitics had read at 0.576 ns. Release 1.0's trees reached 3.037 ns in shift with the late derate, over the 3.0 ns limit.
+Every limit is met. The sample domain's latest register ends 0.083 ns past its derived end and 0.083 ns past 2.57 ns in shift, the derated insertion in shift is 2.786 ns against the 2.70 ns target, and the sample domain's derated skew and the shift skew lie 0.037 and 0.049 ns over the 0.55 ns target that the specification derives, because the ``adc_`` port registers stand early for their outputs' setup slack. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' feeds ahead of the registers, at 1.135 to 1.320 ns (sample side) and 0.945 to 1.423 ns (link side). Release 1.3's layout, measured in the same way on the sign-off's parasitics, had a derated sample-domain skew of 0.706 ns and 0.799 ns in shift, over the limit, which its own measurement on the flow's parasitics had read at 0.576 ns. Release 1.0's trees reached 3.037 ns in shift with the late derate, over the 3.0 ns limit, on the flow's own parasitics, in which vias had a tenth of the sign-off's resistance.
 
 Resets
 ------

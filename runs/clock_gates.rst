@@ -527,6 +527,8 @@ Before and after
      - 0.57% (6.78 mV)
      - 0.44% (5.34 mV)
 
+The clock figures of all three releases were measured on the flow's own parasitics, in which vias had a tenth of the sign-off's resistance (Release 1.4: the flow's parasitics brought to the sign-off's, section Cause). Release 1.3's were measured again on the sign-off's parasitics in the same record, and those of releases 1.0 and 1.2 were not.
+
 .. list-table:: Hold buffers by class, release 1.3 (run signoff-r17)
    :header-rows: 1
 

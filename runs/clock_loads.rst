@@ -206,7 +206,7 @@ In shift the hold buffers on scan paths fell from 1,581 to 79, and the least hol
    * - hold buffers
      - 1,074
 
-The clock window measurement on the same layout misses two targets, both kept open in ``tb/pending``. 183 of the 288 link read capture registers lie before the late half of their domain's window, because a read group is brought up by its earliest register only to within 0.05 ns of the domain's latest group. Over the three trees in shift the nominal span is 0.406 ns against the derived 0.326 ns, because the sample tree's own window from its port registers to its latest register is that wide. The figure that binds, the derated shift skew with the common path credited, is 0.533 ns, inside 0.55 ns::
+The clock window measurement on the same layout, which reads the flow's own parasitics with vias at a tenth of the sign-off's resistance (Release 1.4: the flow's parasitics brought to the sign-off's, section Cause), misses two targets, both kept open in ``tb/pending``. 183 of the 288 link read capture registers lie before the late half of their domain's window, because a read group is brought up by its earliest register only to within 0.05 ns of the domain's latest group. Over the three trees in shift the nominal span is 0.406 ns against the derived 0.326 ns, because the sample tree's own window from its port registers to its latest register is that wide. The figure that binds, the derated shift skew with the common path credited, is 0.533 ns, inside 0.55 ns::
 
     func slow clk_smp derated skew 0.534 ns, limit 0.600: ok, target 0.550: target met
     shift slow scan_clk derated skew 0.533 ns, limit 0.600: ok, target 0.550: target met
@@ -311,3 +311,4 @@ Before and after
      - 0.61%
      - 0.57% (6.78 mV)
 
+The clock figures of the three releases were measured on the flow's own parasitics, as above, and none was measured again on the sign-off's.

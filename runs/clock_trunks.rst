@@ -31,7 +31,7 @@ Release 1.0 with the derates
      - 2.458 to 2.892 ns, skew 0.434 ns
      - 2.335 to 3.037 ns, skew 0.665 ns (miss), insertion 3.037 ns (miss)
 
-The controllers' own sequencer registers, which are clocked at the clock pin ahead of the gates that start each tree, are left out of every figure. The sign-off command's clock check passes the same layout, since it judges the trees, the port skew and the slew, not the insertion of single registers.
+The controllers' own sequencer registers, which are clocked at the clock pin ahead of the gates that start each tree, are left out of every figure. The sign-off command's clock check passes the same layout, since it judges the trees, the port skew and the slew, not the insertion of single registers. The measurement read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance (Release 1.4: the flow's parasitics brought to the sign-off's, section Cause), and release 1.0 was not measured again on the sign-off's parasitics.
 
 Building the trunks
 -------------------
@@ -221,5 +221,7 @@ The setup slack of the func and capture modes at the slow corner fell from +0.09
    * - static IR drop
      - 0.54% (VDD)
      - 0.61%
+
+The clock figures of both columns were measured on the flow's own parasitics, with vias at a tenth of the sign-off's resistance.
 
 What was not run: the clock figures of the typical corner, and the sign-off's release mode on the new layout before the release run.

@@ -351,6 +351,16 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 8 tracks on 6 gcell edges
      - 0
      - 6.397 die
+   * - release-1.3 (commit 43d102c, make signoff from a fresh clone, then the sign-off's release mode)
+     - GDS, whole sign-off and own checks, SIGNOFF PASS; release mode SIGNOFF PASS; the same netlist and final layout as signoff-r17
+     - 5
+     - 95,916 synthesized, 123,157 final
+     - +0.041 at sign-off
+     - 0 (sign-off)
+     - +0.077
+     - 8 tracks on 6 gcell edges
+     - 0
+     - 6.397 die
    * - parasitics-p1 to parasitics-p10 (the flow on the sign-off's parasitics)
      - GDS, sign-off timing on p9 and p10; p3, p4 stopped at routing
      - 5
@@ -401,6 +411,44 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 1 track on 1 gcell edge
      - 0
      - 6.397 die
+
+Releases
+--------
+
+Each release was built by one ``make signoff`` from a fresh clone of its commit. The verdicts are those of the whole sign-off run and of that release run, and of the sign-off's release mode after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 22 56
+
+   * - release
+     - commit
+     - sign-off run
+     - verdict
+   * - 1.0
+     - 6cda7ec
+     - signoff-r12, release-1.0
+     - SIGNOFF PASS in both; release mode SIGNOFF PASS
+   * - 1.1
+     - 925bf0a
+     - signoff-r13, release-1.1
+     - SIGNOFF PASS in both; release mode not run
+   * - 1.2
+     - c67a7fe
+     - signoff-r15, release-1.2
+     - SIGNOFF PASS in both; release mode SIGNOFF PASS
+   * - 1.3
+     - 43d102c
+     - signoff-r17, release-1.3
+     - SIGNOFF PASS in both; release mode SIGNOFF PASS
+   * - 1.4
+     - bf3f590
+     - signoff-r19, release-1.4
+     - SIGNOFF PASS in both; release mode SIGNOFF PASS
+
+The clock measurements of releases 1.0 to 1.3 read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance. Release 1.3's were taken again on the sign-off's parasitics and release 1.4's were taken on them.
+
+From release 1.2 the layout targets build the trunks with local trees sized by load, from release 1.3 they build the RTL with its clock gates, and from release 1.4 they time the layout with the sign-off's parasitics. An earlier release is rebuilt by checking out its commit and running ``make signoff`` there. ``CLOCK_TREE=stock`` still selects the tree builder's own structure on later commits, in a results folder of its own, but only the release commits repeat releases 1.0 and 1.1 exactly.
 
 Records:
 

@@ -313,6 +313,8 @@ Hold buffers are counted by class from the sign-off's reports, split into those 
      - 0.44%
      - 0.44%
 
+Release 1.2's clock figures are those of its own measurement on the flow's parasitics, in which vias had a tenth of the sign-off's resistance (Cause above). They were not measured again on the sign-off's parasitics.
+
 The project's own checks after run signoff-r19 all passed on its layout: the floorplan and scan check on the final DEF, the clock measurement on the sign-off's parasitics (``clock_windows: PASS (8 of 28 targets missed)``), the gate enable slack over 343 gates in 15 units (worst setup +1.779 ns and worst hold +0.255 ns, both at the FIFOs), the flow's slack against the sign-off's, the exception count with its shift proof (1,705 endpoints in 46 exceptions), the seven gate-level simulations of the routed netlist (the three seeded faults caught, 43,616 scan bits compared) and the routed netlist's equivalence with the RTL.
 
 The clock network's power by part (``make clock-network``, typical corner, bench workload, estimates) shows where the 0.47 mW went: the stages that bring the sample domain's early groups up to its latest grew by 411 cells and 0.79 mW, and the gate feeds of size 16 took 0.55 mW more, against 1.88 mW less in the sample domain's local tree leaves, which now start later and drive less.

@@ -61,6 +61,37 @@ Figures
    * - link rate at five channels, bench
      - 31.21 M records/s
 
+The next table gives the figures of the same layout that the one above leaves out. The clock figures were taken after the release by the clock measurement with the derates and the common path credited (Release 1.1: designed clock trunks, section Release 1.0 with the derates), and the hold buffers by run clock-r10, the sign-off's timing and power checks on this layout.
+
+.. list-table:: Figures at the release, slow corner unless named
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - layout of signoff-r12
+   * - derated skew, func and capture (own measurement)
+     - clk_smp 0.542 ns, clk_link 0.360 ns, hclk 0.095 ns
+   * - derated skew, scan_clk in shift (own measurement)
+     - 0.665 ns, over the 0.6 ns limit
+   * - derated insertion delay (own measurement)
+     - 3.037 ns in shift, over the 3.0 ns limit (2.892 ns without the derate)
+   * - shift span over the three trees, nominal (own measurement)
+     - 0.434 ns
+   * - clock windows, func (own measurement)
+     - the windows of 1.45 to 1.90 and 1.50 to 1.95 ns, clk_smp registers to 2.088 ns (open)
+   * - adc port registers (own measurement)
+     - 1.696 to 1.750 ns, six delay stages
+   * - trunk taps
+     - no trunk
+   * - hold buffers
+     - 1,346, 330 of them on scan paths (run clock-r10)
+   * - setup slack at placement, func
+     - -0.20 ns after the placement repair, ideal clocks
+   * - static IR drop by rail
+     - VDD 0.54% (the 0.536% above), VSS 0.52%
+
+The clock measurement read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance (Release 1.4: the flow's parasitics brought to the sign-off's, section Cause). No clock figure of this release was measured again on the sign-off's parasitics.
+
 Differences from the README
 ---------------------------
 
@@ -85,4 +116,4 @@ Hand-off views
 Open
 ----
 
-The three rows of ``signoff/pending`` stand as before, with their figures unchanged by this run: the sample tree's clock window (21,276 of 21,278 registers at 1.881 to 2.172 ns against 1.90 ns, and the read capture registers past the end of theirs), the global-route overflow above, and the four surviving mutants that drop a reset.
+The three rows of ``signoff/pending`` stand as before, with their figures unchanged by this run: the sample tree's clock window (21,276 of 21,278 registers at 1.881 to 2.172 ns against 1.90 ns, and the read capture registers past the end of theirs), the global-route overflow above, and the four surviving mutants that drop a reset. The clock window figures are those of the flow's own parasitics, as above. The clock measurement with the derates, taken after the release, found the derated shift insertion at 3.037 ns, over the 3.0 ns limit, and the derated shift skew at 0.665 ns.

@@ -41,4 +41,24 @@ None. The README's figures for release 1.1 come from signoff-r13 and its layout,
 Not run
 -------
 
-The sign-off command's release mode (``--release``) was not run on this commit. The hand-off views of ``doc/integration.rst`` were written with ``make handoff`` from the layout of signoff-r13 in the development tree, not in this clone. Since the final DEF is the same, the views were not written again here. The open targets of ``tb/pending`` (the end of the clock windows, the clock power, the global-route overflow and four mutants) are not met in this release.
+The sign-off command's release mode (``--release``) was not run on this commit. The hand-off views of ``doc/integration.rst`` were written with ``make handoff`` from the layout of signoff-r13 in the development tree, not in this clone. Since the final DEF is the same, the views were not written again here. The open targets of ``tb/pending`` are not met in this release: the sample and link registers end about 0.3 ns past their windows (on the flow's own parasitics, whose vias had a tenth of the sign-off's resistance), the clock network takes 61.93 mW against at most 36.8 mW, global routing leaves 6 edges of overflow, and four reset-drop mutants survive.
+
+Targets of the release
+----------------------
+
+Four of the project's own clock targets were set for this release and replaced in release 1.2, when the windows and spans were derived from the derated skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - release 1.1
+   * - derated insertion delay
+     - 2.40 ns (limit 3.0 ns)
+   * - clock windows, func
+     - 0.45 ns wide, ending at 1.70 ns
+   * - adc port registers
+     - at most 1.83 ns, within 0.5 ns of the sample domain's mean
+   * - scan_clk in shift over the three trees
+     - 0.55 ns, with the trees lined up

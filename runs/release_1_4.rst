@@ -39,7 +39,7 @@ The sign-off's release mode applies the release bars, under which an open item f
 
     SIGNOFF PASS event_builder: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Its DRC check noted that the kit's extra rules were not run, since the release has over 10,000 cells. The project's own open targets in ``tb/pending`` are not sign-off items, so the release mode does not judge them; they stay open and are listed in the README.
+Its DRC check noted that the kit's extra rules were not run, since the release has over 10,000 cells. The project's own open targets in ``tb/pending`` are not sign-off items, so the release mode does not judge them. They stay open and are listed below.
 
 Releases 1.3 and 1.2 stay buildable from their commits (43d102c and c67a7fe) by running ``make signoff`` there; those builds were not run again for this release.
 
@@ -47,3 +47,17 @@ Differences from the README
 ---------------------------
 
 None. The README's figures for release 1.4 come from signoff-r19 and its layout, which this run repeated exactly.
+
+Open
+----
+
+The release is signed off with these of the project's own targets open, each with its row in ``tb/pending``:
+
+* the sample domain's derated skew and the shift skew at 0.587 and 0.599 ns against 0.55 ns, with the 0.6 ns limit met, the derated shift insertion at 2.786 ns against 2.70 ns, the shift span and the link read captures (``clock_windows``)
+* +0.013 ns of setup slack at ``adc_trigger[3]`` against +0.05 ns (``setup_slack``)
+* the clock network's 37.54 mW against 36.8 mW (``clock_power``) and the block's 108.84 mW against release 1.3's 108.59 mW (``total_power``)
+* 1 track of global-route overflow on 1 edge (``global_route``)
+* the bus clock's tree-stage estimate at the fast corner (``tree_stage_correlation``)
+* the starting utilization of the gated netlist in the frozen outline (``starting_utilization``)
+* ten surviving mutants (``mutant_survivors``)
+* the proof of the gated RTL against release 1.2's RTL, which reaches an enable form of the gated RTL but not its netlist (``gated_rtl_equivalence``)

@@ -79,7 +79,7 @@ The controller's cells now join the fence that holds their pin (commit c3a5d36),
      - 0.502 ns
      - 21,213 of 21,278 past 1.90 ns, skew and insertion met
 
-The best figure is that of attempt 3. On the final layout of commit 79e2519 (the RTL fixes and a sixth port delay stage, below) the sample tree lies at 1.881 to 2.172 ns, the port registers at 1.696 to 1.750 ns, and the link tree's read capture registers at 1.967 to 2.084 ns, now past the end of their window as well. What remains is the tree's own depth: the trunk from the south pin reaches the middle of the core at about 0.7 ns, and the balanced branches take 1.2 to 1.4 ns more through 11 to 18 levels, so every register lands 0 to 0.18 ns past the window's end. The skew limit of 0.6 ns and the insertion limit of 3.0 ns are met in every mode, the port registers stand at the early end (1.628 ns at most, against 1.83 ns), the read capture registers of the link tree at its late end (1.831 to 1.944 ns, inside its window), and the shift trees' latest arrivals line up within 0.119 ns. The row clock_windows stays open with this figure.
+The best figure is that of attempt 3. On the final layout of commit 79e2519 (the RTL fixes and a sixth port delay stage, below) the sample tree lies at 1.881 to 2.172 ns, the port registers at 1.696 to 1.750 ns, and the link tree's read capture registers at 1.967 to 2.084 ns, now past the end of their window as well. What remains is the tree's own depth: the trunk from the south pin reaches the middle of the core at about 0.7 ns, and the balanced branches take 1.2 to 1.4 ns more through 11 to 18 levels, so every register lands 0 to 0.18 ns past the window's end. The skew limit of 0.6 ns and the insertion limit of 3.0 ns are met in every mode, the port registers stand at the early end (1.628 ns at most, against 1.83 ns), the read capture registers of the link tree at its late end (1.831 to 1.944 ns, inside its window), and the shift trees' latest arrivals line up within 0.119 ns. The row clock_windows stays open with this figure. These arrivals, like every clock figure of release 1.0, were read on the flow's own parasitics, in which vias had a tenth of the sign-off's resistance (Release 1.4: the flow's parasitics brought to the sign-off's, section Cause).
 
 Global route
 ------------
