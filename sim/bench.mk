@@ -16,14 +16,16 @@ BENCH_MODELS := sim/kit_cells.sv \
 BENCH_FILES := model/event_model.sv tb/bench_pkg.sv tb/adc_source.sv tb/trigger_monitor.sv \
 	tb/link_receiver.sv tb/ahb_master.sv tb/event_builder_tb.sv
 
-# one entry per run; commas separate the plusargs of a run
+# One entry per run; commas separate the plusargs of a run. counter_carry simulates 10.9 ms and
+# takes about a minute. copy_age fails on the released RTL: in the first 37 hclk cycles after
+# hresetn alone its counter reads are up to 32 hclk cycles old, against the interface's 16.
 BENCH_RUNS := test=workload test=registers test=resets test=reset_random,seed=1 \
 	test=reset_random,seed=2 test=backpressure test=link_timeout test=link_stall \
 	test=ts_sync test=coincidence test=filters test=pulses \
 	test=reset_sweep,transfer=settings_smp test=reset_sweep,transfer=settings_link \
 	test=reset_sweep,transfer=counters_smp test=reset_sweep,transfer=counters_link \
 	test=reset_sweep,transfer=flush test=reset_sweep,transfer=fifo test=reset_sweep,transfer=watermark \
-	test=reset_sweep,transfer=counters_smp,kind=0,dense
+	test=reset_sweep,transfer=counters_smp,kind=0,dense test=copy_age test=counter_carry
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vevent_builder_tb
 

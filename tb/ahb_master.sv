@@ -50,6 +50,7 @@ module ahb_master (
     int cycles = 0;
     bit ready, error;
     bit [31:0] data;
+    realtime sampled_at;
     responses.delete();
     foreach (transfers[i]) begin
       response_t r;
@@ -57,6 +58,7 @@ module ahb_master (
       r.error = 0;
       r.waits = 0;
       r.error_first = 0;
+      r.sampled_at = 0;
       responses.push_back(r);
     end
     if (transfers.size() == 0) return;
@@ -66,6 +68,7 @@ module ahb_master (
       ready = hreadyout;
       error = hresp;
       data = hrdata;
+      sampled_at = $realtime;
       if (data_index >= 0 && !ready) begin
         responses[data_index].waits++;
         if (error) responses[data_index].error_first = 1;
@@ -82,6 +85,7 @@ module ahb_master (
         if (data_index >= 0) begin
           responses[data_index].data = data;
           responses[data_index].error = error;
+          responses[data_index].sampled_at = sampled_at;
         end
         data_index = address_index < transfers.size() ? address_index : -1;
         address_index++;

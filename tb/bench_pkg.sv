@@ -38,6 +38,7 @@ package bench_pkg;
     bit error;
     int waits;
     bit error_first;
+    realtime sampled_at;
   } response_t;
 
   localparam bit [1:0] IDLE = 2'b00;
@@ -62,6 +63,12 @@ package bench_pkg;
 
   int baseline[CHANNELS];
   int samples[CHANNELS][MAX_SAMPLES];
+
+  // samples from repeat_from up to repeat_until repeat the first repeat_length of them, for runs
+  // longer than the table
+  longint repeat_from = -1;
+  longint repeat_length = 1;
+  longint repeat_until = -1;
 
   // sample edges of clk_smp since time 0; an edge's index is the value before it counts
   longint smp_edge;
@@ -147,6 +154,10 @@ package bench_pkg;
     // samples
 
     static function automatic int x_at(int c, longint n);
+      if (repeat_from >= 0 && n >= repeat_from && n < repeat_until)
+        n = repeat_from + (n - repeat_from) % repeat_length;
+      else if (repeat_from >= 0 && n >= repeat_until)
+        return baseline[c];
       if (n < 0 || n >= MAX_SAMPLES) return baseline[c];
       return samples[c][n];
     endfunction
@@ -180,6 +191,14 @@ package bench_pkg;
         for (longint n = n_from; n <= n_to; n++) begin
           if (n >= 0 && n < MAX_SAMPLES) samples[c][n] = baseline[c];
         end
+      end
+    endfunction
+
+    // the ADC level of a channel moves by amount from sample n_from on
+    static function automatic void shift_level(int c, longint n_from, int amount);
+      baseline[c] += amount;
+      for (longint n = n_from; n < MAX_SAMPLES; n++) begin
+        if (n >= 0) samples[c][n] += amount;
       end
     endfunction
 

@@ -48,9 +48,9 @@ module event_builder_tb;
   logic clk_link = 1'b0;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_smp_n = 1'b0;
-  logic rst_link_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_smp_n = 1'b1;
+  logic rst_link_n = 1'b1;
+  logic hresetn = 1'b1;
   logic link_ready = 1'b1;
 
   logic [15*CHANNELS-1:0] adc_sample;
@@ -378,12 +378,14 @@ module event_builder_tb;
     wait_samples(64);
   endtask
 
+  // The resets start high and fall before the first clock edge, so that a two-state simulator
+  // sees the falling edge that a four-state one sees from unknown.
   task automatic power_up();
-    realtime width;
+    link_ready = 1'b1;
+    #0.1;
     rst_smp_n = 1'b0;
     rst_link_n = 1'b0;
     hresetn = 1'b0;
-    link_ready = 1'b1;
     #200;
     rst_smp_n = 1'b1;
     #13.7;
@@ -605,6 +607,125 @@ module event_builder_tb;
     end
   endtask
 
+  // counter copies
+
+  // One list for every channel, because the simulator mixes up the queues of an array of queues.
+  bit strobe_watch = 0;
+  realtime strobe_at[$];
+  int strobe_channel[$];
+  int strobe_total[CHANNELS];
+
+  // a strobe seen before an edge was loaded one period earlier
+  always @(posedge clk_smp) begin
+    if (strobe_watch && rst_smp_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (adc_trigger[c]) begin
+          strobe_at.push_back($realtime - smp_period);
+          strobe_channel.push_back(c);
+          strobe_total[c]++;
+        end
+      end
+    end
+  end
+
+  function automatic int strobes_until(int c, realtime limit);
+    int count = strobe_total[c];
+    for (int i = strobe_at.size() - 1; i >= 0 && strobe_at[i] > limit; i--) begin
+      if (strobe_channel[i] == c) count--;
+    end
+    return count;
+  endfunction
+
+  // when channel c's count first passed the given number of strobes
+  function automatic realtime strobe_passed(int c, int count);
+    foreach (strobe_at[i]) begin
+      if (strobe_channel[i] == c) begin
+        count--;
+        if (count < 0) return strobe_at[i];
+      end
+    end
+    return $realtime;
+  endfunction
+
+  function automatic int records_until(realtime limit);
+    int count = u_rx.received_at.size();
+    while (count > 0 && u_rx.received_at[count - 1] > limit) count--;
+    return count;
+  endfunction
+
+  // Reads of counter copies one after another, each between the count 16 hclk cycles before it and
+  // the count at it, and never below the previous read of the same counter. HITS is timed by the
+  // strobes and RECORDS_SENT by the records taken on the link, and a count may move up to two sample
+  // cycles or five link cycles away from its pin. RECORDS lies below the hits of its channel.
+  int strobe_base[CHANNELS];
+
+  task automatic start_strobe_watch();
+    @(negedge clk_smp);
+    strobe_at.delete();
+    strobe_channel.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      strobe_base[c] = strobes[c];
+      strobe_total[c] = 0;
+    end
+    strobe_watch = 1;
+  endtask
+
+  task automatic read_copies(bit [11:0] addresses[$], realtime length, output int reads);
+    realtime age = 16 * 20.0;
+    realtime stop_at = $realtime + length;
+    longint previous[$];
+    foreach (addresses[i]) previous.push_back(-1);
+    reads = 0;
+    while ($realtime < stop_at) begin
+      int i = reads % addresses.size();
+      int c = (addresses[i] >= CONTROL) ? (addresses[i] - CONTROL) / 64 : 0;
+      bit [11:0] register = addresses[i] - 12'(64 * c);
+      bit [31:0] value;
+      realtime at;
+      longint low, high;
+      realtime passed;
+      transfer_t t[$];
+      response_t r[$];
+      t.push_back(stimulus::make(0, addresses[i]));
+      bus(t, r);
+      value = r[0].data;
+      at = r[0].sampled_at;
+      if (addresses[i] == RECORDS_SENT) begin
+        low = records_until(at - age - 5 * 7.999) - rx_base;
+        high = records_until(at) - rx_base;
+        passed = (value + rx_base < u_rx.received_at.size()) ? u_rx.received_at[value + rx_base] : at;
+      end else begin
+        low = strobe_base[c] + strobes_until(c, at - age - 2 * smp_period);
+        high = strobe_base[c] + strobes_until(c, at + 2 * smp_period);
+        passed = strobe_passed(c, value - strobe_base[c]);
+        if (register != HITS) low = 0;
+      end
+      if (r[0].error) fail($sformatf("read of %03h answered ERROR", addresses[i]));
+      else if (value > high)
+        fail($sformatf("counter %03h reads %0d (0x%0h) at %0t, more than the %0d counted", addresses[i], value, value, at, high));
+      else if (value < low)
+        fail($sformatf("counter %03h reads %0d at %0t, older than 16 hclk cycles: %0d counted by then, and the count left %0d %0.1f hclk cycles before the read",
+                       addresses[i], value, at, low, value, (at - passed) / 20.0));
+      else if (longint'(value) < previous[i])
+        fail($sformatf("counter %03h went from %0d to %0d", addresses[i], previous[i], value));
+      previous[i] = value;
+      reads++;
+    end
+  endtask
+
+  // hits and records on both sides of each copy, dense enough that a copy out of step shows
+  task automatic watch_snapshots(int length);
+    bit [11:0] addresses[$];
+    int reads;
+    for (int c = 0; c < CHANNELS; c++) addresses.push_back(channel_register(c, HITS));
+    addresses.push_back(RECORDS_SENT);
+    start_strobe_watch();
+    void'(traffic(ALL, 20, length, 17, 30, 300, 2500));
+    read_copies(addresses, smp_period * length, reads);
+    strobe_watch = 0;
+    $display("counter copies: %0d reads, %0d strobes", reads, strobe_at.size());
+  endtask
+
   task automatic test_workload();
     realtime start;
     channel_setting_t s[CHANNELS];
@@ -790,6 +911,7 @@ module event_builder_tb;
     sync_timestamp(48'h0000_0300_0000);
     void'(traffic(ALL, 40, 400, 40, 90, 300, 2500));
     wait_samples(500);
+    watch_snapshots(2000);
     #6000;
     compare_stream();
     check_channel_counters(1);
@@ -937,6 +1059,17 @@ module event_builder_tb;
       #600;
       for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
     end
+
+    set_builder_registers(16, 1, 15, 0, 0);
+    baseline_through_reset();
+    for (int state = 0; state < 4; state++) begin
+      reset_in_state(state, 0);
+      reset_in_state(state, 1);
+    end
+    sweep_name = "";
+    sync_timestamp(48'h0000_0F00_0000);
+    check_traffic();
+    wait_samples(1000);
     #6000;
     compare_stream();
     check_channel_counters();
@@ -1043,6 +1176,11 @@ module event_builder_tb;
     void'(traffic(ALL, 40, 500, 30, 60, 300, 2500));
     wait_samples(600);
 
+    // About 70 more records per channel first, so that the fill below takes each write pointer past
+    // 512 while the read pointer is still below it. A full FIFO then spans the pointers' second wrap.
+    void'(traffic(ALL, 40, 2400, 30, 40, 300, 2500));
+    wait_samples(2500);
+
     // link_ready held low until the FIFOs overflow
     @(posedge clk_link);
     #0.5;
@@ -1061,6 +1199,12 @@ module event_builder_tb;
     link_ready = 1'b1;
     #84000;
 
+    // every FIFO has taken 512 records
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, RECORDS), value);
+      if (value < 520) fail($sformatf("channel %0d wrote only %0d records, short of two FIFO wraps", c, value));
+    end
+
     // hit queue overflow behind the longest filter
     disable_channel(0);
     s = written[0];
@@ -1072,6 +1216,14 @@ module event_builder_tb;
     n_from = traffic(8'h01, 20, 600, 18, 18, 300, 2000);
     model::add_zone(n_from - 10, n_from + 600, 0, 1, 0, 0);
     wait_samples(700);
+
+    // The other channels write again after both their pointers have wrapped twice, as channel 0 did
+    // above, and their first records carry the lost bit of the overflow.
+    n_from = smp_edge + 40;
+    for (int c = 1; c < CHANNELS; c++) stimulus::add_pulse(c, n_from + 7 * c, 1500);
+    model::add_zone(n_from - 10, n_from + 7 * CHANNELS + 10, 0, 1, 0, 1);
+    void'(traffic(ALL - 1, 120, 600, 40, 80, 300, 2500));
+    wait_samples(800);
     #6000;
     compare_stream();
     check_channel_counters();
@@ -1228,6 +1380,27 @@ module event_builder_tb;
     stimulus::add_pulse(1, n_boundary - 250, 1400);
     stimulus::add_pulse(1, n_boundary - 3, 1300);
     wait_samples(n_boundary + 500 + WATERMARK_LAG + 200 - smp_edge);
+
+    // One pulse per channel in each of eight flushes, at offsets from 110 samples before the edge
+    // that samples ts_sync to 70 after it, so that hits are pending, measured, written, queued for the
+    // link or not yet triggered as the flush starts and ends. Records after the flush on the new
+    // timestamp are compared in full; RECORDS, LOST and RECORDS_FLUSHED must account for the rest.
+    set_builder_registers(16, 1, 15, 0, 0);
+    for (int round = 0; round < 8; round++) begin
+      longint n_sync = smp_edge + 150;
+      for (int c = 0; c < CHANNELS; c++)
+        stimulus::add_pulse(c, n_sync - 110 + (9 * (CHANNELS * round + c)) / 2, stimulus::random_range(600, 2500));
+      model::add_zone(n_sync - 1500, n_sync + 60);
+      while (smp_edge < n_sync - 1) @(posedge clk_smp);
+      sync_preset = preset_written;
+      sync_cycles = 1;
+      sync_done = 0;
+      sync_request = 1;
+      while (!sync_done) @(posedge clk_smp);
+      stimulus::forget_history();
+      wait_samples(100);
+    end
+    wait_samples(600);
     #5000;
     disable_channel(4);
     wait_drained(4);
@@ -1514,6 +1687,114 @@ module event_builder_tb;
       test_occ_smp = 1'b0;
       test_occ_double = 1'b0;
     end
+  endtask
+
+  // Counters through their 16-bit carries. The fastest way to 65,536 truncated records is the largest
+  // window (1023 samples) with every channel triggering at the shortest hold-off (a hit every 17
+  // samples): 61 hits a channel fall in one window, so an event of 305 records truncates 50, and the
+  // next event opens 1037 samples after the last. The first event is cut to 290 records, so the
+  // count stands at 0xFFFF after 1311 events and passes 0x10000 with the next, 10.9 ms of samples.
+  // RECORDS_SENT passes 0x10000 with the records of event 257, and HITS and RECORDS near event 1074.
+  localparam int CARRY_PERIOD = 1037;
+  localparam int CARRY_HITS = 61;
+
+  task automatic test_counter_carry();
+    channel_setting_t s[CHANNELS];
+    bit [11:0] addresses[$];
+    bit [31:0] value;
+    longint n0;
+    int reads;
+    foreach (s[c]) begin
+      s[c] = standard_setting();
+      s[c].pileup = 16;
+    end
+    configure(s, ALL);
+    set_builder_registers(1023, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_4000_0000);
+
+    // the first event, then one period that repeats
+    n0 = smp_edge + 100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int amplitude[CARRY_HITS];
+      foreach (amplitude[i]) amplitude[i] = stimulus::random_range(400, 2500);
+      for (int i = 0; i < CARRY_HITS - 3; i++) stimulus::add_pulse(c, n0 + 17 * i, amplitude[i]);
+      for (int i = 0; i < CARRY_HITS; i++) stimulus::add_pulse(c, n0 + CARRY_PERIOD + 17 * i, amplitude[i]);
+    end
+    repeat_from = n0 + CARRY_PERIOD;
+    repeat_length = CARRY_PERIOD;
+    repeat_until = n0 + 1313 * CARRY_PERIOD;
+
+    // RECORDS_SENT across its carry, which the records of event 257 take
+    wait_samples(n0 + 257 * CARRY_PERIOD - smp_edge);
+    addresses = '{RECORDS_SENT};
+    read_copies(addresses, 2 * CARRY_PERIOD * smp_period, reads);
+    read(RECORDS_SENT, value);
+    if (value < 32'h1_0000) fail($sformatf("RECORDS_SENT %0d has not passed its carry", value));
+
+    // HITS and RECORDS across theirs
+    wait_samples(n0 + 1073 * CARRY_PERIOD - smp_edge);
+    addresses.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(channel_register(c, HITS));
+      addresses.push_back(channel_register(c, RECORDS));
+    end
+    start_strobe_watch();
+    read_copies(addresses, 2 * CARRY_PERIOD * smp_period, reads);
+    strobe_watch = 0;
+
+    // RECORDS_TRUNCATED at 0xFFFF inside event 1311, and past 0x10000 inside event 1312, each read
+    // while the open event holds fewer than 255 records
+    for (int event_index = 1311; event_index <= 1312; event_index++) begin
+      wait_samples(n0 + event_index * CARRY_PERIOD + 600 - smp_edge);
+      model::build(smp_edge);
+      read(RECORDS_TRUNCATED, value);
+      $display("RECORDS_TRUNCATED %0d (0x%0h) in event %0d", value, value, event_index);
+      expect_equal($sformatf("RECORDS_TRUNCATED in event %0d", event_index), value, expected_truncated);
+      expect_equal($sformatf("the bench's own tally of truncated records in event %0d", event_index),
+                   expected_truncated, 35 + 50 * (event_index - 1));
+    end
+
+    wait_samples(repeat_until + 1500 - smp_edge);
+    #4000;
+    compare_stream();
+    check_channel_counters();
+    check_link_counters();
+    check_conservation();
+  endtask
+
+  // Counter copies through an hclk reset alone while hits keep arriving, read one after another from
+  // the first transfer after the release, each held to the same rule as in steady traffic.
+  task automatic test_copy_age();
+    bit [11:0] addresses[$];
+    int reads;
+    configure_standard();
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0D00_0000);
+    for (int c = 0; c < CHANNELS; c++) addresses.push_back(channel_register(c, HITS));
+    addresses.push_back(RECORDS_SENT);
+    start_strobe_watch();
+    void'(traffic(ALL, 40, 1200, 17, 30, 300, 2500));
+    wait_samples(300);
+    all_loose();
+    model::add_zone(smp_edge - 1500, smp_edge + 1500);
+    h_reset_pulse();
+    after_h_reset();
+    $display("hresetn released at %0t", $realtime);
+
+    // the pulses end before the defaults disable the channels, whose baselines would track them
+    stimulus::mute(smp_edge + 60, MAX_SAMPLES - 1);
+    read_copies(addresses, 3000.0, reads);
+    strobe_watch = 0;
+    $display("counter copies after hresetn: %0d reads", reads);
+    wait_ready();
+    configure_standard();
+    sync_timestamp(48'h0000_0D10_0000);
+    check_traffic();
+    wait_samples(1200);
+    #4000;
+    compare_stream();
+    check_channel_counters();
+    check_link_counters(0);
   endtask
 
   // reset sweep over the transfers between clocks
@@ -1969,6 +2250,131 @@ module event_builder_tb;
     case_end(kind, n_mark, errors_before, 1);
   endtask
 
+  // Channel 0's BASELINE SHIFT, written away from its reset value while the channel runs, is held
+  // until a sample reset alone sends the settings again. The ADC level moves during the reset, so the
+  // restorer must start again from the first sample after the release, and pulses right after the
+  // settings return are compared exactly.
+  task automatic baseline_through_reset();
+    channel_setting_t s = written[0];
+    longint n_mark, n_release, n;
+    sweep_name = "[baseline]";
+    s.baseline_shift = 10;
+    write_setting(0, s);
+    read_expect(channel_register(0, BASELINE), 10, "written while running");
+    wait_samples(300);
+    all_loose();
+    n_mark = smp_edge;
+    stimulus::mute(n_mark + 1, MAX_SAMPLES - 1);
+    stimulus::shift_level(0, n_mark + 1, 170);
+    smp_reset_pulse();
+    n_release = smp_edge;
+    after_smp_reset(n_release);
+    wait_ready();
+    read_expect(channel_register(0, BASELINE), 10, "after a sample reset");
+    read_expect(channel_register(1, BASELINE), 15, "after a sample reset");
+    model::add_zone(n_mark - 1500, n_release + 60, 0);
+    n = n_release + 200;
+    while (smp_edge < n - 120) @(posedge clk_smp);
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+    for (int i = 0; i < 4; i++) begin
+      for (int c = 0; c < CHANNELS; c++) stimulus::add_pulse(c, n + 70 * i + 9 * c, stimulus::random_range(400, 2500));
+    end
+    wait_samples(1300);
+  endtask
+
+  // A reset at its minimum length while a flush runs, a settings handshake has just been
+  // acknowledged, records are read from the event buffer or a time marker has just won the
+  // selection. The reset that clears that state comes alone (kind 0) or with the other two (kind 1),
+  // then a bus transfer follows in the first cycles after the release, and traffic once ready.
+  task automatic reset_in_state(int state, int kind);
+    string states[4] = '{"flush", "settings", "event reads", "marker"};
+    int sweep_kind;
+    longint n_mark, n;
+    bit [31:0] value;
+    transfer_t t[$];
+    response_t r[$];
+    if (state == 1) sweep_kind = kind ? 3 : 0;
+    else sweep_kind = kind ? 3 : 1;
+    sweep_name = $sformatf("[%s, %s]", states[state], kind_name(sweep_kind));
+    sync_timestamp(48'h0000_0E00_0000 + 48'h10_0000 * (2 * state + kind));
+    check_traffic();
+    wait_samples(1000);
+    all_loose();
+    n_mark = smp_edge;
+
+    case (state)
+      // a flush in progress, its request seen by the link domain
+      0: begin
+        stimulus::mute(smp_edge + 1, smp_edge + 110);
+        sync_preset = preset_written;
+        sync_cycles = 1;
+        sync_done = 0;
+        sync_request = 1;
+        @(posedge ts_sync);
+        @(posedge clk_smp);
+        #(12.0 * smp_period + 0.7);
+        sweep_reset(sweep_kind);
+        while (!sync_done) @(posedge clk_smp);
+      end
+      // a CONTROL write whose handshake the sample domain has just acknowledged
+      1: begin
+        int c = kind + 1;
+        int code = (~offset[c]) & 6'h3F;
+        foreach (offset_before[i]) begin
+          offset_before[i] = offset[i];
+          offset_after[i] = offset[i];
+        end
+        offset_after[c] = code;
+        offset_watch = 1;
+        write(channel_register(c, CONTROL), (32'(code) << 8) | 32'(enabled[c]));
+        offset[c] = code;
+        #(20.0 + 5.0 * smp_period + 0.9);
+        sweep_reset(sweep_kind);
+      end
+      // records leaving the event buffer for the link
+      2: begin
+        n = smp_edge + 20;
+        for (int c = 0; c < CHANNELS; c++) stimulus::add_pulse(c, n + 3 * c, 1500);
+        while (smp_edge < n + 200) @(posedge clk_smp);
+        while (link_kchar) @(posedge clk_link);
+        repeat (kind + 1) @(posedge clk_link);
+        #1.1;
+        sweep_reset(sweep_kind);
+      end
+      // the watermarks reach a bit-31 boundary, so the marker source wins the selection
+      default: begin
+        longint boundary = 48'h0001_8000_0000;
+        longint preset = boundary + WATERMARK_LAG - 250;
+        sync_timestamp(preset);
+        n = pulse_start_for(boundary + WATERMARK_LAG) + 4;
+        n_mark = smp_edge;
+        while (smp_edge < n + 5 + 3 * kind) @(posedge clk_smp);
+        #(0.3 + 2.0 * kind);
+        sweep_reset(sweep_kind);
+      end
+    endcase
+
+    // the first transfer after the release: the bus answers, the reset domain's registers do not yet
+    t = '{stimulus::make(0, ID), stimulus::make(0, (state == 1) ? channel_register(3, TRIGGER) : WINDOW)};
+    bus(t, r);
+    if (r[0].error || r[0].data != ID_VALUE)
+      fail($sformatf("%s ID right after the release: error %0d, %08h", sweep_name, r[0].error, r[0].data));
+    if (!r[1].error) fail($sformatf("%s a register of a domain not yet ready answered OKAY", sweep_name));
+    sweep_recover(sweep_kind);
+    #600;
+    offset_watch = 0;
+    if (state == 1) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        read(channel_register(c, CONTROL), value);
+        expect_equal($sformatf("%s OFFSET of channel %0d", sweep_name, c), value[13:8], offset[c]);
+        expect_equal($sformatf("%s adc_offset of channel %0d against its register", sweep_name, c),
+                     adc_offset[6*c +: 6], value[13:8]);
+      end
+    end
+    model::add_zone(n_mark - 600, smp_edge + 150);
+    for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+  endtask
+
   // hclk cycles from a write landing to the end of its handshake, by back-to-back STATUS reads
   task automatic measure_handshake(bit link_side, int span);
     transfer_t t[$];
@@ -2054,6 +2460,7 @@ module event_builder_tb;
     int seed_value = 1;
     if ($value$plusargs("test=%s", test_name)) begin end
     if (test_name == "reset_sweep") limit = 20000000;
+    if (test_name == "counter_carry") limit = 12000000;
     if ($value$plusargs("seed=%d", seed_value)) begin end
     stimulus::seed(seed_value);
     stimulus::reset_bench();
@@ -2168,7 +2575,23 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
-    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep"})) begin
+    if (test_name == "copy_age") begin
+      test_copy_age();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "counter_carry") begin
+      test_counter_carry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
