@@ -22,9 +22,9 @@ handoff: handoff-views
 -include tools/four_state.mk
 -include model/model.mk
 
-# sign-off
+# sign-off; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: final
-	signoff run signoff/event_builder.toml
+	signoff run signoff/event_builder.toml $(SIGNOFF_FLAGS)
 	$(MAKE) clock-network
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
 	$(MAKE) clock-windows SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
