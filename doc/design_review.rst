@@ -21,12 +21,12 @@ The plan was reviewed before design work by working concrete cases through it: a
      - After ``link_ready`` low, channel 2 holds 1000, 1005 and 1010, W = 16, all watermarks far ahead. After two pops its head buffer is empty while 1010 is still being read, the window closes without it, and 1010 then opens a false event with channel 5's 1020.
      - high
      - A channel counts as empty only with the crossed write pointer equal to the read pointer and no read in the credit loop. The window closes when the least key is at or above T0 + W.
-     - bench backlog run; merge pipeline model
+     - bench backlog run; every channel FIFO filled past 512 records so that each pointer wraps twice (test=backpressure, which catches a wrap bit held at 0); merge pipeline model
    * - 3
      - ``ts_sync`` at timestamp 0x2000_0000 makes every watermark jump by many Gray bits, and the open window reads as unpassed for 2^29 cycles, so all later records pile into it. A change of k + m on a live channel moves its watermark by up to 224 cycles.
      - high
      - The watermark lags by the longest latency of any setting. Settings apply only to a disabled, drained channel. ``ts_sync`` runs a flush handshake that clears pipelines, FIFOs, head buffers, the open window and the crossings on both sides, and counts what it discards.
-     - bench ``ts_sync`` runs below and above 2^31, and a setting change on a disabled channel; watermark protocol model
+     - bench ``ts_sync`` runs below and above 2^31, and a setting change on a disabled channel; pulses at 40 offsets around eight flushes, with every hit accounted for in RECORDS, LOST and RECORDS_FLUSHED; watermark protocol model
    * - 4
      - ``link_ready`` falls while word 1 of a record is on the pins. It reaches the word choice two cycles late, words 1 and 2 are lost, and the receiver stays two words out of step.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - An AHB address phase in the first cycle after ``hresetn`` rises finds the slave still in its synchronized reset with ``ahb_hreadyout`` high, so the transfer completes OKAY and is lost. Pin-registered AHB inputs would also leave the response register unable to answer the transfer captured at the same edge.
      - high
      - AHB inputs are not registered at the pins. The bus interface takes ``hresetn`` directly, the rest uses a synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until that copy is released.
-     - bench access in the first cycle after each reset, zero-wait IDLE and back-to-back NONSEQ
+     - bench access in the first cycle after each reset, zero-wait IDLE and back-to-back NONSEQ; a transfer in the first cycles after each reset that meets a flush, an acknowledged handshake, event buffer reads or a winning marker (test=resets); counter copies read from the first transfer after an hclk reset alone (test=copy_age), which are up to 32 hclk cycles old against 16 and fail (pending row ``counter_copy_age``)
    * - 8
      - A strobe loaded six cycles after its sample's capture leaves the pin 52 to 58 ns after the sample reaches it, against the 48 ns limit.
      - high

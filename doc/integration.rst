@@ -759,4 +759,4 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - test
      - test patterns and fault coverage
 
-Several of the project's targets stay open on this design: the sample domain's derated skew and the shift skew are 0.576 ns against a 0.55 ns target (the 0.6 ns limit is met), one ``adc_`` output has +0.041 ns of setup slack against a +0.05 ns target, the clock network takes 37.07 mW against 36.8 mW, the layout holds 2,054 hold buffers against 1,346, global routing ends with an overflow of 8 tracks on 6 gcell edges before detailed routing, which ends with no violations, ten mutants survive, and the gated RTL was not proved against release 1.2's RTL, which the locked testbench stands for.
+Several of the project's targets stay open on this design. The sample domain's derated skew and the shift skew are 0.587 and 0.599 ns against a 0.55 ns target, within the 0.6 ns limit, and the derated shift insertion is 2.786 ns against 2.70 ns. The worst ``adc_`` output has +0.013 ns of setup slack against a +0.05 ns target. The clock network takes 37.54 mW against 36.8 mW and the block 108.84 mW against 108.59 mW (bench workload, typical corner, estimates). Global routing ends with 1 track of overflow on 1 gcell edge before detailed routing, which ends with no violations. Counter reads in the first 37 hclk cycles after an hclk reset alone return copies up to 32 hclk cycles old, against the 16 cycles of the interface manual (section Registers), which a parent that reads counters right after ``hresetn`` should allow for until a functional ECO mends it. Nine mutants survive the sign-off's mutant check, of which two are proved equivalent and one is caught by a longer bench run, and the gated RTL is proved against release 1.2's RTL only as far as an enable form.

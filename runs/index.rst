@@ -411,6 +411,16 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 1 track on 1 gcell edge
      - 0
      - 6.397 die
+   * - signoff-r20 (release 1.5's testbench, make signoff with --record from an empty folder)
+     - GDS, whole sign-off, SIGNOFF PASS; the same netlist and final DEF as signoff-r19, mutants 86.7% and 75.0% in control logic
+     - 5
+     - 95,916 synthesized, 121,586 final
+     - +0.013 at sign-off
+     - 0 (sign-off)
+     - +0.072
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
 
 Releases
 --------
@@ -472,3 +482,4 @@ Records:
    gated_rtl_proof
    parasitics
    release_1_4
+   mutants
