@@ -92,10 +92,11 @@ if code == 1:
         widths = {name: int(high) + 1 if high else 1 for high, name in ports}
         values = {name: ['x'] * widths[name] for name in widths}
         last = None
-        for step in sorted({change[0] for change in changes}):
-            for when, bit, value in changes:
-                if when != step:
-                    continue
+        by_frame = {}
+        for when, bit, value in changes:
+            by_frame.setdefault(when, []).append((bit, value))
+        for step in sorted(by_frame):
+            for bit, value in by_frame[step]:
                 name, _, index = bit.partition('[')
                 if name in values:
                     values[name][int(index[:-1]) if index else 0] = value
