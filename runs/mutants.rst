@@ -41,7 +41,7 @@ Release 1.4's RTL left ten survivors in the sign-off's mutant check (runs signof
      - survives
    * - 12
      - the sample side's configuration acknowledge without reset
-     - proof undecided; resets right after an acknowledged handshake (test=resets)
+     - proof undecided in one run and not equivalent on a boxed block in the other; resets right after an acknowledged handshake (test=resets)
      - survives
    * - 109
      - channel 0's watermark release without its FIFO clear term
@@ -73,79 +73,79 @@ Proofs
 
 The full block was too large for the checker, so the modules that a mutant does not touch are boxes, whose outputs are free and whose inputs are compared in every frame. A pass therefore holds for any behaviour of the boxed modules, while a difference at a box pin need not reach a port. Mutants inside the event assembly are proved on that unit alone, with all of its inputs free.
 
-The run below, mutant-proofs-0, was made with the patches and wrappers as committed and the target before an edit of its comments alone, 4 threads and two proofs at a time.
+Run mutant-proofs-0 was made with the patches and wrappers as committed and the target before an edit of its comments alone, and run mutant-proofs-1 with the committed target from an empty build folder, each with 4 threads a proof and two proofs at a time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 50 12 14
+   :widths: 8 14 46 16 16
 
    * - mutant
      - level
      - boxes
-     - wall time
-     - result
+     - mutant-proofs-0
+     - mutant-proofs-1
    * - 97
      - event assembly
      - merge unit, coincidence unit
-     - 91 s
-     - equivalent
+     - equivalent, 91 s
+     - equivalent, 104 s
    * - 105
      - event assembly
      - event buffer, link formatter
-     - 30 s
-     - equivalent
+     - equivalent, 30 s
+     - equivalent, 37 s
    * - 0
      - block
      - channels, configuration handshakes, event assembly
-     - 28 s
-     - not equivalent
+     - not equivalent, 28 s
+     - not equivalent, 25 s
    * - 5
      - block
      - register file, status handshakes, event assembly, channel FIFOs, trigger and filter stages
-     - 1,201 s
-     - undecided
+     - undecided, 1,201 s
+     - undecided, 1,205 s
    * - 9
      - block
      - channels, register file, handshakes, coincidence unit, event buffer, link formatter
-     - 188 s
-     - undecided
+     - undecided, 188 s
+     - undecided, 203 s
    * - 12
      - block
      - channels, status handshakes, event assembly
-     - 316 s
-     - undecided
+     - undecided, 316 s
+     - not equivalent, 410 s
    * - 98
      - event assembly
      - merge unit, event buffer, link formatter
-     - 532 s
-     - undecided
+     - undecided, 532 s
+     - undecided, 542 s
    * - 102
      - block
      - register file, handshakes, coincidence unit, event buffer, link formatter, hit assemblers, baseline restorers, trigger and filter stages
-     - 715 s
-     - undecided
+     - undecided, 715 s
+     - undecided, 714 s
    * - 109
      - block
      - as for 102
-     - 613 s
-     - undecided
+     - undecided, 613 s
+     - undecided, 602 s
    * - 111
      - block
      - register file, handshakes, event assembly, channel FIFOs, baseline restorers, trigger and filter stages
-     - 709 s
-     - undecided
+     - undecided, 709 s
+     - undecided, 703 s
    * - 8 (control)
      - event assembly
      - merge unit, coincidence unit
-     - 1 s
-     - not equivalent
+     - not equivalent, 1 s
+     - not equivalent, 1 s
    * - 94 (control)
      - block
      - channels, status handshakes, event assembly
-     - 18 s
-     - not equivalent
+     - not equivalent, 18 s
+     - not equivalent, 20 s
 
-Every undecided proof ended with the checker finding neither a relation between the registers of the two designs nor a run that parts them, mutant 5 after its whole share of the budget. Mutant 98 first shows after 65,535 truncated records and mutant 102 after 256 records through channel 2's FIFO, far beyond the depth that the search reaches, and both are caught by bench runs instead.
+Every undecided proof ended with the checker finding neither a relation between the registers of the two designs nor a run that parts them, mutant 5 after its whole share of the budget. Mutant 12 came out differently in the two runs. In mutant-proofs-1 the checker found ``ahb_hrdata[2]`` different in frame 22,450 and marked its witness incomplete, with the channels, the status handshakes and the event assembly boxed, so the difference may rest on outputs of those boxes that the real units never give. The witness was not replayed on the whole block, and mutant 12 stays a survivor. The witness writer of the target took 51 minutes on that trace without ending, and was rewritten to group the trace by frame (48 s). Mutant 98 first shows after 65,535 truncated records and mutant 102 after 256 records through channel 2's FIFO, far beyond the depth that the search reaches, and both are caught by bench runs instead.
 
 Mutant 0 is not equivalent: ``ahb_hrdata[0]`` differs in a bus read of a channel counter while the channel's status changes, because the mutant's hold register keeps loading while the acknowledge is low and the copy that the bus reads can be newer than the design's. Both copies keep the interface's rule, which bounds a copy's age and not its freshness, so no check written from the interface can catch it in a zero-delay simulation. In silicon the hold register would change while the bus side copies it, which the qualified crossing forbids.
 
