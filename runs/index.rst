@@ -421,6 +421,16 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 1 track on 1 gcell edge
      - 0
      - 6.397 die
+   * - release-1.5 (commit 2a8e967, make signoff from a fresh clone, then the sign-off's release mode)
+     - GDS, whole sign-off and own checks, SIGNOFF PASS; release mode SIGNOFF PASS; the same netlist and final DEF as signoff-r19 and signoff-r20
+     - 5
+     - 95,916 synthesized, 121,586 final
+     - +0.013 at sign-off
+     - 0 (sign-off)
+     - +0.072
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
 
 Releases
 --------
@@ -455,6 +465,10 @@ Each release was built by one ``make signoff`` from a fresh clone of its commit.
      - bf3f590
      - signoff-r19, release-1.4
      - SIGNOFF PASS in both; release mode SIGNOFF PASS
+   * - 1.5
+     - 2a8e967
+     - signoff-r20, release-1.5
+     - SIGNOFF PASS in both; release mode SIGNOFF PASS
 
 The clock measurements of releases 1.0 to 1.3 read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance. Release 1.3's were taken again on the sign-off's parasitics and release 1.4's were taken on them.
 
@@ -483,3 +497,4 @@ Records:
    parasitics
    release_1_4
    mutants
+   release_1_5
