@@ -662,7 +662,7 @@ lappend link_rules nearest {^g_channel\[[0-9]+\]\.}
 lappend link_rules head {^u_event_assembly\.u_merge\.head_buffer}
 lappend link_rules merge {^u_event_assembly\.(u_merge|u_coincidence)\.}
 lappend link_rules formatter {^u_event_assembly\.}
-lappend link_rules control {^(u_link_config|u_link_status|u_reset_link|u_ready_[a-z]+_on_link|u_flush_request_sync)[.$]}
+lappend link_rules control {^(u_link_config|u_link_status|u_reset_link|u_reset_marker|u_ready_[a-z]+_on_link|u_flush_request_sync)[.$]}
 clone_spread_gates link $link_root $link_rules
 set link_groups [assign_groups link $link_root $link_rules]
 

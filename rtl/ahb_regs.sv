@@ -21,6 +21,8 @@ module ahb_regs #(
   input  logic                                             link_ready,
   input  logic                                             sample_busy,
   input  logic                                             link_busy,
+  input  logic                                             sample_copy_valid,
+  input  logic                                             link_copy_valid,
   output logic                                             sample_start,
   output logic                                             link_start,
   output logic [47:0]                                      ts_preset,
@@ -131,12 +133,14 @@ module ahb_regs #(
   logic held_write;
   logic [2:0] held_size;
   logic logic_ready;
+  logic load_defaults;
   logic address_phase;
   logic use_held;
   logic [11:2] decide_address;
   logic decide_write;
   logic [2:0] decide_size;
   decode_t decide_decode;
+  logic decide_counter;
   logic decide_error;
   logic decide_busy;
   logic [31:0] read_data;
@@ -174,25 +178,38 @@ module ahb_regs #(
   assign decide_size = use_held ? held_size : ahb_hsize;
   assign decide_decode = decode(decide_address);
 
+  // counter words, read from the status copies
+  always_comb begin
+    if (decide_address[11:8] == 4'h0) begin
+      decide_counter = decide_address[7:2] >= WORD_EVENTS_ACCEPTED;
+    end else begin
+      decide_counter = decide_address[5:2] >= WORD_HITS;
+    end
+  end
+
+  // After hresetn the copies are held until the first one taken after the reset, so a read of a
+  // counter or of STATUS waits for it while the domain is ready.
   always_comb begin
     decide_error = !decide_decode.mapped || decide_size != 3'd2;
     decide_busy = 1'b0;
     case (decide_decode.domain)
       DOMAIN_SAMPLE: begin
         decide_error = decide_error || !sample_ready;
-        decide_busy = sample_busy;
+        decide_busy = decide_write ? sample_busy : decide_counter && !sample_copy_valid;
       end
       DOMAIN_LINK: begin
         decide_error = decide_error || !link_ready;
-        decide_busy = link_busy;
+        decide_busy = decide_write ? link_busy : decide_counter && !link_copy_valid;
       end
       default: begin
+        decide_busy = !decide_write && decide_address[7:2] == WORD_STATUS && sample_ready
+                   && !sample_copy_valid;
       end
     endcase
   end
 
-  // The status handshakes take their first counter copies at the edge after the hclk logic leaves
-  // reset, so transfers are held one cycle longer to avoid returning the cleared copies.
+  // The settings take their reset values at the first edge after the hclk logic leaves reset, so
+  // transfers are held until then.
   always_ff @(posedge hclk or negedge rst_hclk_n) begin
     if (!rst_hclk_n) begin
       logic_ready <= 1'b0;
@@ -200,6 +217,8 @@ module ahb_regs #(
       logic_ready <= 1'b1;
     end
   end
+
+  assign load_defaults = rst_hclk_n && !logic_ready;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -218,7 +237,7 @@ module ahb_regs #(
             state <= BUS_ERROR;
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b1;
-          end else if (decide_write && decide_busy) begin
+          end else if (decide_busy) begin
             state <= BUS_WAIT;
             ahb_hreadyout <= 1'b0;
           end else if (decide_write) begin
@@ -246,7 +265,7 @@ module ahb_regs #(
             state <= BUS_ERROR;
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b1;
-          end else if (decide_write && decide_busy) begin
+          end else if (decide_busy) begin
             state <= BUS_WAIT;
             ahb_hreadyout <= 1'b0;
           end else if (decide_write) begin
@@ -296,7 +315,16 @@ module ahb_regs #(
     ts_preset_load = 1'b0;
     channel_settings_load = 1'b0;
     builder_settings_load = 1'b0;
-    if (write_enable && held_address[11:8] == 4'h0) begin
+    if (load_defaults) begin
+      ts_preset_next = '0;
+      channel_next = {CHANNELS{CHANNEL_RESET}};
+      builder_next = BUILDER_RESET;
+      required_next = '0;
+      veto_next = '0;
+      ts_preset_load = 1'b1;
+      channel_settings_load = 1'b1;
+      builder_settings_load = 1'b1;
+    end else if (write_enable && held_address[11:8] == 4'h0) begin
       case (held_address[7:2])
         WORD_TS_PRESET_LO: begin
           ts_preset_next[31:0] = ahb_hwdata;
@@ -374,19 +402,14 @@ module ahb_regs #(
     end
   end
 
-  always_ff @(posedge hclk or negedge rst_hclk_n) begin
-    if (!rst_hclk_n) begin
-      required_mask <= '0;
-      veto_mask <= '0;
-    end else begin
-      required_mask <= required_next;
-      veto_mask <= veto_next;
-    end
+  // Settings registers, clocked on a write to one of their words. They have no reset, because the
+  // fast sides can still load them for two of their cycles after hresetn falls: the reset values
+  // are loaded on the first edge after the hclk logic leaves reset instead.
+  always_ff @(posedge hclk) begin
+    required_mask <= required_next;
+    veto_mask <= veto_next;
   end
 
-  // Settings registers, clocked on a write to one of their words. The gates of the registers with
-  // a reset value other than zero are also open in reset, because a two-state simulation sees no
-  // reset edge at time zero.
   clock_gate u_ts_preset_gate (
     .clk(hclk),
     .enable(ts_preset_load),
@@ -394,42 +417,30 @@ module ahb_regs #(
     .gated_clk(ts_preset_clk)
   );
 
-  always_ff @(posedge ts_preset_clk or negedge rst_hclk_n) begin
-    if (!rst_hclk_n) begin
-      ts_preset <= '0;
-    end else begin
-      ts_preset <= ts_preset_next;
-    end
+  always_ff @(posedge ts_preset_clk) begin
+    ts_preset <= ts_preset_next;
   end
 
   clock_gate u_channel_settings_gate (
     .clk(hclk),
-    .enable(channel_settings_load || !rst_hclk_n),
+    .enable(channel_settings_load),
     .test_enable(scan_en),
     .gated_clk(channel_settings_clk)
   );
 
-  always_ff @(posedge channel_settings_clk or negedge rst_hclk_n) begin
-    if (!rst_hclk_n) begin
-      channel_settings <= {CHANNELS{CHANNEL_RESET}};
-    end else begin
-      channel_settings <= channel_next;
-    end
+  always_ff @(posedge channel_settings_clk) begin
+    channel_settings <= channel_next;
   end
 
   clock_gate u_builder_settings_gate (
     .clk(hclk),
-    .enable(builder_settings_load || !rst_hclk_n),
+    .enable(builder_settings_load),
     .test_enable(scan_en),
     .gated_clk(builder_settings_clk)
   );
 
-  always_ff @(posedge builder_settings_clk or negedge rst_hclk_n) begin
-    if (!rst_hclk_n) begin
-      builder_settings <= BUILDER_RESET;
-    end else begin
-      builder_settings <= builder_next;
-    end
+  always_ff @(posedge builder_settings_clk) begin
+    builder_settings <= builder_next;
   end
 
   // read data, taken from the next register values so that a read right after a write returns it

@@ -135,7 +135,6 @@ module channel
     .clk(clk_smp),
     .rst_n(rst_smp_n),
     .fire(fire),
-    .flushing(flushing),
     .interval(pileup_interval),
     .close(pileup_close),
     .active(pileup_active)

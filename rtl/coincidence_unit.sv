@@ -25,6 +25,7 @@ module coincidence_unit
   output logic                write_enable,
   output record_t             write_record,
   output logic                write_commit,
+  output logic                commit_before_write,
   output logic                write_discard,
   output logic [31:0]         events_accepted,
   output logic [31:0]         events_rejected,
@@ -60,6 +61,7 @@ module coincidence_unit
 
   // decisions of the pop cycle
   logic                judged;
+  logic                outside;
   logic                open_event;
   logic                join_event;
   logic                truncate;
@@ -92,25 +94,30 @@ module coincidence_unit
   // the upper half is completed a cycle after the opening. The winner that was selected against the
   // unfinished end is then passed over, and the merge selects again.
   assign judged = winner_valid && !end_pending;
-  assign open_event = judged && !window_open && winner_head && !buffer_full;
-  assign write_marker = judged && winner_marker && !buffer_full && (!window_open || winner_below_end);
   assign close_event = judged && window_open && !winner_below_end;
-  assign truncate = judged && window_open && winner_below_end && winner_head && event_full;
-  assign join_event = judged && window_open && winner_below_end && winner_head && !truncate && !buffer_full;
   assign accept = close_event && accept_ready;
   assign reject = close_event && !accept_ready;
 
+  // The winner that closes an event starts the next one, or is written as a marker outside it, in
+  // the same decision, so that events of one record still take a record every write slot. A
+  // rejected event that held a marker needs the write slot to write it again at the commit pointer.
+  assign outside = !window_open || (close_event && !(reject && marker_held));
+  assign open_event = judged && outside && winner_head && !buffer_full;
+  assign write_marker = judged && winner_marker && !buffer_full && (outside || winner_below_end);
+  assign truncate = judged && window_open && winner_below_end && winner_head && event_full;
+  assign join_event = judged && window_open && winner_below_end && winner_head && !truncate && !buffer_full;
+
   assign take = open_event || join_event || truncate || write_marker;
 
-  // a rejected event that held a marker writes it again at the commit pointer
   always_comb begin
     write_enable = open_event || join_event || write_marker || (reject && marker_held);
     write_record = winner_record;
     write_record.start = open_event;
-    if (reject) begin
+    if (reject && marker_held) begin
       write_record = held_marker;
     end
-    write_commit = accept || (write_marker && !window_open) || (reject && marker_held);
+    write_commit = accept || (write_marker && outside) || (reject && marker_held);
+    commit_before_write = accept && open_event;
     write_discard = reject || clear;
   end
 
@@ -129,13 +136,20 @@ module coincidence_unit
       // registered to keep the settings mux off the window-end adder
       window_length <= window == '0 ? 10'd1 : window;
       end_pending <= end_carry;
-      if (clear || close_event) begin
+      if (clear) begin
         window_open <= 1'b0;
         pattern <= '0;
         event_hits <= '0;
         event_full <= 1'b0;
         marker_held <= 1'b0;
       end else begin
+        if (close_event) begin
+          window_open <= 1'b0;
+          pattern <= '0;
+          event_hits <= '0;
+          event_full <= 1'b0;
+          marker_held <= 1'b0;
+        end
         if (open_event) begin
           window_open <= 1'b1;
           pattern <= winner_channel;
@@ -148,7 +162,7 @@ module coincidence_unit
           event_hits <= event_hits + 8'd1;
           event_full <= event_hits == 8'(EVENT_LIMIT - 1);
         end
-        if (write_marker && window_open) begin
+        if (write_marker && !outside) begin
           marker_held <= 1'b1;
         end
       end

@@ -11,6 +11,7 @@ module config_sync #(
   input  logic             clk_fast,
   input  logic             rst_fast_n,
   input  logic             scan_en,
+  input  logic             fast_ready,
   input  logic             hclk_ready,
   output logic [WIDTH-1:0] shadow
 );
@@ -20,6 +21,7 @@ module config_sync #(
   logic acknowledge;
   logic acknowledge_seen;
   logic request_seen;
+  logic answering;
   logic shadow_clk;
 
   // hclk side
@@ -52,6 +54,10 @@ module config_sync #(
   );
 
   // fast side
+  // After a reset of this domain the request can still show a handshake that was answered before,
+  // so the fast side answers only once its own domain and hclk are both ready.
+  assign answering = fast_ready && hclk_ready;
+
   sync_cell #(
     .WIDTH(1),
     .STAGES(event_builder_pkg::SYNC_STAGES)
@@ -65,7 +71,7 @@ module config_sync #(
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       acknowledge <= 1'b0;
-    end else if (!hclk_ready) begin
+    end else if (!answering) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_seen;
@@ -76,7 +82,7 @@ module config_sync #(
   // two-state simulation sees no reset edge at time zero and would never load the reset value.
   clock_gate u_shadow_gate (
     .clk(clk_fast),
-    .enable((hclk_ready && request_seen != acknowledge) || !rst_fast_n),
+    .enable((answering && request_seen != acknowledge) || !rst_fast_n),
     .test_enable(scan_en),
     .gated_clk(shadow_clk)
   );

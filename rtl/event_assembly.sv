@@ -5,6 +5,7 @@ module event_assembly
 ) (
   input  logic                clk_link,
   input  logic                rst_link_n,
+  input  logic                rst_marker_n,
   input  logic                scan_en,
   input  logic                sample_ready,
   input  logic                flush_request,
@@ -41,6 +42,7 @@ module event_assembly
   logic                write_enable;
   record_t             write_record;
   logic                write_commit;
+  logic                commit_before_write;
   logic                write_discard;
   logic                buffer_full;
 
@@ -58,6 +60,7 @@ module event_assembly
   ) u_merge (
     .clk_link(clk_link),
     .rst_link_n(rst_link_n),
+    .rst_marker_n(rst_marker_n),
     .scan_en(scan_en),
     .sample_ready(sample_ready),
     .flush_request(flush_request),
@@ -107,6 +110,7 @@ module event_assembly
     .write_enable(write_enable),
     .write_record(write_record),
     .write_commit(write_commit),
+    .commit_before_write(commit_before_write),
     .write_discard(write_discard),
     .events_accepted(status.events_accepted),
     .events_rejected(status.events_rejected),
@@ -121,6 +125,7 @@ module event_assembly
     .write_enable(write_enable),
     .write_record(write_record),
     .write_commit(write_commit),
+    .commit_before_write(commit_before_write),
     .write_discard(write_discard),
     .full(buffer_full),
     .read_request(read_request),

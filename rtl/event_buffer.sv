@@ -8,6 +8,7 @@ module event_buffer
   input  logic        write_enable,
   input  record_t     write_record,
   input  logic        write_commit,
+  input  logic        commit_before_write,
   input  logic        write_discard,
   output logic        full,
   input  logic        read_request,
@@ -80,11 +81,12 @@ module event_buffer
     .gated_clk(commit_pointer_clk)
   );
 
+  // a write that opens the next event stays out of the commit
   always_ff @(posedge commit_pointer_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       commit_pointer <= '0;
     end else begin
-      commit_pointer <= write_pointer_next;
+      commit_pointer <= commit_before_write ? write_base : write_pointer_next;
     end
   end
 

@@ -76,6 +76,7 @@ module event_builder #(
   logic rst_smp_sync_n;
   logic rst_link_sync_n;
   logic rst_hclk_sync_n;
+  logic rst_marker_n;
   logic ready_smp;
   logic ready_link;
   logic ready_hclk;
@@ -116,6 +117,8 @@ module event_builder #(
   channel_status_t [CHANNELS-1:0] channel_status_hclk;
   builder_status_t builder_status_link;
   builder_status_t builder_status_hclk;
+  logic sample_copy_valid;
+  logic link_copy_valid;
 
   // channels to builder
   record_t head_record [CHANNELS];
@@ -177,6 +180,15 @@ module event_builder #(
     .test_mode(test_mode),
     .rst_n(rst_hclk_sync_n),
     .ready(ready_hclk)
+  );
+
+  // The time-marker source keeps its place through a reset of the link domain alone, so that no
+  // marker is sent twice; only a sample-domain reset, which restarts the timestamp, clears it.
+  reset_sync u_reset_marker (
+    .clk(clk_link_tree),
+    .rst_in_n(rst_smp_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_marker_n)
   );
 
   // ready indicators into the sample domain
@@ -296,6 +308,8 @@ module event_builder #(
     .link_ready(ready_link_on_hclk),
     .sample_busy(sample_busy),
     .link_busy(link_busy),
+    .sample_copy_valid(sample_copy_valid),
+    .link_copy_valid(link_copy_valid),
     .sample_start(sample_start),
     .link_start(link_start),
     .ts_preset(ts_preset),
@@ -321,6 +335,7 @@ module event_builder #(
     .clk_fast(clk_smp_tree),
     .rst_fast_n(rst_smp_sync_n),
     .scan_en(scan_en),
+    .fast_ready(ready_smp),
     .hclk_ready(ready_hclk_on_smp),
     .shadow({ts_preset_smp, channel_settings_smp})
   );
@@ -338,6 +353,7 @@ module event_builder #(
     .clk_fast(clk_link_tree),
     .rst_fast_n(rst_link_sync_n),
     .scan_en(scan_en),
+    .fast_ready(ready_link),
     .hclk_ready(ready_hclk_on_link),
     .shadow({builder_settings_link, required_mask_link, veto_mask_link})
   );
@@ -349,12 +365,14 @@ module event_builder #(
     .clk_fast(clk_smp_tree),
     .rst_fast_n(rst_smp_sync_n),
     .scan_en(scan_en),
+    .fast_ready(ready_smp),
     .hclk_ready(ready_hclk_on_smp),
     .status(channel_status_smp),
     .hclk(hclk_tree),
     .rst_hclk_n(rst_hclk_sync_n),
     .peer_ready(ready_smp_on_hclk),
-    .copy(channel_status_hclk)
+    .copy(channel_status_hclk),
+    .copy_valid(sample_copy_valid)
   );
 
   status_sync #(
@@ -363,12 +381,14 @@ module event_builder #(
     .clk_fast(clk_link_tree),
     .rst_fast_n(rst_link_sync_n),
     .scan_en(scan_en),
+    .fast_ready(ready_link),
     .hclk_ready(ready_hclk_on_link),
     .status(builder_status_link),
     .hclk(hclk_tree),
     .rst_hclk_n(rst_hclk_sync_n),
     .peer_ready(ready_link_on_hclk),
-    .copy(builder_status_hclk)
+    .copy(builder_status_hclk),
+    .copy_valid(link_copy_valid)
   );
 
   // channels
@@ -405,6 +425,7 @@ module event_builder #(
   ) u_event_assembly (
     .clk_link(clk_link_tree),
     .rst_link_n(rst_link_sync_n),
+    .rst_marker_n(rst_marker_n),
     .scan_en(scan_en),
     .sample_ready(ready_smp_on_link),
     .flush_request(flush_request_on_link),

@@ -5,6 +5,7 @@ module merge_unit
 ) (
   input  logic                clk_link,
   input  logic                rst_link_n,
+  input  logic                rst_marker_n,
   input  logic                scan_en,
   input  logic                sample_ready,
   input  logic                flush_request,
@@ -59,6 +60,10 @@ module merge_unit
 
   // time-marker source, the boundary is kept as bits 47 to 31
   logic [16:0]  boundary;
+  logic [16:0]  kept_boundary;
+  logic         boundary_kept;
+  logic         boundary_load;
+  logic         kept_boundary_clk;
   logic [16:0]  boundary_start;
   logic [1:0]   boundary_distance;
   logic         marker_valid;
@@ -255,9 +260,14 @@ module merge_unit
   // bits 31 and 30 of B - W modulo 2^32, the low 30 bits of B being zero
   assign boundary_distance = {boundary[0], 1'b0} - watermark[0][31:30] - 2'(watermark[0][29:0] != '0);
 
+  // The boundary after the last marker taken is kept through a reset of this domain alone. When
+  // merging resumes, a kept boundary one above the start means that the start was sent already.
+  // It is read only then, long after a sample-domain reset has cleared it.
+  assign boundary_load = merging && !marker_valid;
+
   clock_gate u_boundary_gate (
     .clk(clk_link),
-    .enable(!read_clear && ((merging && !marker_valid) || marker_advance)),
+    .enable(!read_clear && (boundary_load || marker_advance)),
     .test_enable(scan_en),
     .gated_clk(boundary_clk)
   );
@@ -265,8 +275,38 @@ module merge_unit
   always_ff @(posedge boundary_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       boundary <= '0;
+    end else if (!boundary_load) begin
+      boundary <= boundary + 17'd1;
+    end else if (boundary_kept && kept_boundary == boundary_start + 17'd1) begin
+      boundary <= kept_boundary;
     end else begin
-      boundary <= merging && !marker_valid ? boundary_start : boundary + 17'd1;
+      boundary <= boundary_start;
+    end
+  end
+
+  clock_gate u_kept_boundary_gate (
+    .clk(clk_link),
+    .enable(marker_advance),
+    .test_enable(scan_en),
+    .gated_clk(kept_boundary_clk)
+  );
+
+  always_ff @(posedge kept_boundary_clk or negedge rst_marker_n) begin
+    if (!rst_marker_n) begin
+      kept_boundary <= '0;
+    end else begin
+      kept_boundary <= boundary + 17'd1;
+    end
+  end
+
+  // a flush restarts the time base, so the next start is taken from the watermark
+  always_ff @(posedge clk_link or negedge rst_marker_n) begin
+    if (!rst_marker_n) begin
+      boundary_kept <= 1'b0;
+    end else if (flush_acknowledge) begin
+      boundary_kept <= 1'b0;
+    end else if (marker_advance) begin
+      boundary_kept <= 1'b1;
     end
   end
 

@@ -2,7 +2,6 @@ module pileup_inspector (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       fire,
-  input  logic       flushing,
   input  logic [8:0] interval,
   output logic       close,
   output logic       active
@@ -14,9 +13,6 @@ module pileup_inspector (
   // samples since the previous trigger, saturating
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      elapsed <= '1;
-      seen <= 1'b0;
-    end else if (flushing) begin
       elapsed <= '1;
       seen <= 1'b0;
     end else if (fire) begin

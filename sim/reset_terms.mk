@@ -1,4 +1,4 @@
-# every bench run on a copy of the RTL without the reset terms in three gate enables:
+# every bench run on a copy of the RTL without the reset term in the shadow gate enable:
 # make bench-reset-terms (from the repository root); rtl/ is not changed
 
 TERMS_BUILD ?= build/reset_terms
