@@ -98,6 +98,12 @@ load_ff = 10
 figure = "bench_link_mrecords_per_s"
 min = 31.0
 
+# the merge drains one record every two link cycles, 62.5 M records/s at 125 MHz, also when every
+# event holds one record; the margin covers the clock's 100 ppm and the window end's carry pass-over
+[[goal]]
+figure = "bench_merge_mrecords_per_s"
+min = 62.4
+
 # outline frozen with the rtl: a 2:1 core at 62% of the placed area of cells and macros
 # (3,891,520 um2), which with the flow's margins gives a die of 3562.26 x 1794.21 um
 [[goal]]
