@@ -503,7 +503,7 @@ Each reset is active low and is asserted asynchronously. The block releases it t
    * - ``hresetn``
      - hclk
      - 2 cycles (40 ns)
-     - on an hclk edge, since the AHB-Lite interface takes it directly. ``ahb_hreadyout`` stays low for four hclk cycles after the release, until the first counter copies have been taken
+     - on an hclk edge, since the AHB-Lite interface takes it directly. ``ahb_hreadyout`` stays low for three hclk cycles after the release, and reads of counters or STATUS wait up to 38 hclk cycles for the first counter copies after it
 
 The block gives the reset pins no input budget, so the chip team times the release of ``hresetn`` against hclk at the block's pin in the chip's constraints.
 

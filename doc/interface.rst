@@ -146,14 +146,14 @@ A sample is taken from ``adc_sample`` at every ``clk_smp`` rising edge. The time
 
 ``adc_trigger`` of channel c rises for one cycle when the channel's difference filter reaches its threshold, the channel is enabled and no hold-off is running. The strobe register loads at the fourth ``clk_smp`` edge after the edge that captured the sample on which the filter crossed, so the strobe leaves the pin within 48 ns of that sample reaching the pin (the derivation is in the specification). Every strobe is issued whether or not the hit later reaches the link.
 
-``adc_offset`` of channel c follows the OFFSET field of the channel's CONTROL register about 10 sample cycles after the AHB write completes.
+``adc_offset`` of channel c follows the OFFSET field of the channel's CONTROL register at most 10 sample cycles after the AHB write completes.
 
 While the sample domain is in reset, ``adc_trigger`` is low and ``adc_offset`` holds 0x20.
 
 Timestamp synchronisation
 -------------------------
 
-``ts_sync`` is sampled at every ``clk_smp`` edge. A high level at an edge gives the sample captured at the next edge the timestamp TS_PRESET, and starts a flush. ``ts_sync`` may stay high for several cycles, and then the last high edge counts. The flush discards every hit that is pending in the channel pipelines (counted in each channel's LOST counter), every record in the channel FIFOs, head buffers and the credit loop, and every hit record of the open event (counted in RECORDS_FLUSHED). Committed records in the event buffer are kept and sent. No trigger strobe is issued during the flush, which ends 44 to 46 sample cycles after the last high level of ``ts_sync``, and at most 56 when that level falls while the previous flush is still being acknowledged. Samples taken during the flush reach the filters, so filters keep their state. A ``ts_sync`` during a flush loads the timestamp again and restarts the flush.
+``ts_sync`` is sampled at every ``clk_smp`` edge. A high level at an edge gives the sample captured at the next edge the timestamp TS_PRESET, and starts a flush. ``ts_sync`` may stay high for several cycles, and then the last high edge counts. The flush discards every hit that is pending in the channel pipelines (counted in each channel's LOST counter), every record in the channel FIFOs, head buffers and the credit loop, and every hit record of the open event (counted in RECORDS_FLUSHED). Committed records in the event buffer are kept and sent. No trigger strobe is issued during the flush, which ends 44 to 46 sample cycles after the first high level of ``ts_sync``, or 33 after the last if that is later, and at most 56 after the last when it falls while the previous flush is still being acknowledged. Samples taken during the flush reach the filters, so filters keep their state. A ``ts_sync`` during a flush loads the timestamp again and extends the flush as above.
 
 Link
 ----
@@ -181,7 +181,7 @@ Hit record
      - a second trigger came within the pile-up interval before or after this one
    * - 61
      - lost
-     - at least one earlier hit of this channel was lost since its last written record
+     - a hit of this channel was lost after its previous record was written and before this one was
    * - 60
      - cfd_valid
      - the constant-fraction zero crossing was found; otherwise fine is 0 and coarse is the trigger sample's timestamp
@@ -198,7 +198,7 @@ Hit record
      - coarse
      - low 32 bits of the timestamp
 
-A time marker has channel 15, start, pileup, lost, cfd_valid and fine at 0, the timestamp bits 47 to 32 in the energy field, and bits 31 to 0 of the boundary in coarse (0x0000_0000 or 0x8000_0000). It is placed in stream order: every record before it has a lower timestamp, and every record after it the same or a higher one, modulo 2^32. The first marker after a reset or flush comes at the first boundary that the watermark passes.
+A time marker has channel 15, start, pileup, lost, cfd_valid and fine at 0, the timestamp bits 47 to 32 in the energy field, and bits 31 to 0 of the boundary in coarse (0x0000_0000 or 0x8000_0000). It is placed in stream order: every record before it has a lower timestamp, and every record after it the same or a higher one, modulo 2^32. The first marker after a flush or a sample-domain reset is that of the first boundary above the watermark less 64 when merging resumes. After ``rst_link_n`` alone no marker that was sent comes again.
 
 Events
 ------
@@ -230,7 +230,7 @@ Every register is 32 bits wide and is accessed by 32-bit transfers only (HSIZE =
      - STATUS
      - RO
      - hclk
-     - 0 SAMPLE_READY, 1 LINK_READY, 2 SAMPLE_BUSY, 3 LINK_BUSY, 16+c DRAINED of channel c
+     - 0 SAMPLE_READY, 1 LINK_READY, 2 SAMPLE_BUSY, 3 LINK_BUSY: a settings handshake to that domain is in flight, 16+c DRAINED of channel c
    * - 0x008
      - TS_PRESET_LO
      - RW
@@ -296,57 +296,57 @@ Every register is 32 bits wide and is accessed by 32-bit transfers only (HSIZE =
      - RO
      - link
      - records discarded by ``ts_sync``
-   * - 0x100 + 0x40c
+   * - 0x100 + 0x40 x c
      - CONTROL
      - RW
      - sample
      - 0 ENABLE (0), 13:8 OFFSET (0x20)
-   * - 0x104 + 0x40c
+   * - 0x104 + 0x40 x c
      - TRIGGER
      - RW
      - sample
      - 14:0 THRESHOLD (100), 18:16 GAP in samples, 0 acts as 1 (2)
-   * - 0x108 + 0x40c
+   * - 0x108 + 0x40 x c
      - HOLDOFF
      - RW
      - sample
      - 7:0 HOLDOFF in samples, below 16 acts as 16 (32), 24:16 PILEUP interval in samples (64)
-   * - 0x10C + 0x40c
+   * - 0x10C + 0x40 x c
      - ENERGY
      - RW
      - sample
      - 5:0 RISE k, 0 acts as 1 (4), 13:8 FLAT m (4), 19:16 SHIFT (3). With k + m above 32, m acts as 32 - k; k above 32 acts as 32
-   * - 0x110 + 0x40c
+   * - 0x110 + 0x40 x c
      - POLE_ZERO
      - RW
      - sample
      - 15:0 M in units of 1/256 (0)
-   * - 0x114 + 0x40c
+   * - 0x114 + 0x40 x c
      - CFD
      - RW
      - sample
      - 3:0 DELAY D in samples, 0 acts as 1 (2), 6:4 FRACTION f in eighths, 0 acts as 1 (4)
-   * - 0x118 + 0x40c
+   * - 0x118 + 0x40 x c
      - BASELINE
      - RW
      - sample
      - 3:0 SHIFT of the baseline average (6)
-   * - 0x120 + 0x40c
+   * - 0x120 + 0x40 x c
      - HITS
      - RO
      - sample
      - triggers of the enabled channel
-   * - 0x124 + 0x40c
+   * - 0x124 + 0x40 x c
      - RECORDS
      - RO
      - sample
      - records written into the channel FIFO
-   * - 0x128 + 0x40c
+   * - 0x128 + 0x40 x c
      - LOST
      - RO
      - sample
      - hits without a record: hit queue full, FIFO full, flush, link-domain reset or a settings restart
-   * - 0x12C + 0x40c
+   * - 0x12C + 0x40 x c
      - PILEUPS
      - RO
      - sample
@@ -356,7 +356,7 @@ Every other address in 0x000 to 0xFFF, and channel numbers at or above CHANNELS,
 
 Counters count up from 0 at their domain's reset and wrap at 2^32. A counter read returns a copy that is refreshed continuously by the status handshake, at most 16 hclk cycles old.
 
-Channel settings (TRIGGER, HOLDOFF, ENERGY, POLE_ZERO, CFD, BASELINE) are applied only while the channel is disabled and drained (STATUS.DRAINED). Written at other times, they are held and applied as soon as the channel is next disabled and drained. ENABLE, OFFSET and TS_PRESET apply as soon as they reach the sample domain. When new channel settings and ENABLE arrive in one handshake, as they do after a sample-domain reset, a trigger within the next eight sample cycles can come before the energy filter has restarted on the new settings. Such a hit is counted in LOST.
+Channel settings (TRIGGER, HOLDOFF, ENERGY, POLE_ZERO, CFD, BASELINE) are applied only while the channel is disabled and drained (STATUS.DRAINED). Written at other times, they are held and applied as soon as the channel is next disabled and drained. ENABLE, OFFSET and TS_PRESET apply as soon as they reach the sample domain. A new WINDOW applies to the windows that open after it reaches the link domain, new MULTIPLICITY and masks to the events that close after it. When new channel settings and ENABLE arrive in one handshake, as they do after a sample-domain reset, a trigger within the next eight sample cycles can come before the energy filter has restarted on the new settings. Such a hit is counted in LOST. In those cycles the trigger may still use the settings applied before (after a sample-domain reset, the reset values).
 
 Bus transfers
 -------------
@@ -384,7 +384,13 @@ The slave responds with zero wait states, except as listed below. A read returns
    * - transfer with ``ahb_hsel`` low
      - ignored
    * - address phase in the first hclk cycle after ``hresetn`` rises
-     - the transfer is taken; ``ahb_hreadyout`` stays low until the hclk logic has left reset and has taken its first counter copies (four hclk cycles), then it completes normally
+     - the transfer is taken; ``ahb_hreadyout`` stays low until the hclk logic has left reset (three hclk cycles), then it completes normally
+   * - write to a sample or link register in the first 35 hclk cycles after ``hresetn`` rises
+     - wait states until the defaults have been sent, at most 37
+   * - read of a counter or STATUS in the first 37 hclk cycles after ``hresetn`` rises, with the counter's domain ready (the sample domain for STATUS)
+     - wait states until that domain's first counter copy after the reset, at most 38
+   * - write to a read-only register
+     - OKAY, nothing changes
    * - hclk reset alone
      - registers return to their reset values, which are sent to both domains; counters keep counting in their domains
    * - read-back of a write to the same address in the next transfer
@@ -410,14 +416,14 @@ Each reset is asynchronous when asserted. It is released inside its domain throu
      - clears the FIFO read sides, head buffers, event buffer, formatter and link counters; sends idle. The sample domain clears the FIFO write sides and counts hits that complete meanwhile as LOST. Builder settings are sent again once ready.
    * - ``hresetn``
      - 2 hclk cycles
-     - returns every register to its reset value and sends the defaults to both domains, which disables every channel.
+     - returns every register to its reset value and sends the defaults to both domains, which disables every channel. The defaults reach both domains within 35 hclk cycles after the release.
 
 A reset shorter than its minimum may leave a domain partly reset. Reset lengths above the minimum are free, and the resets may overlap in any order. While ``test_mode`` is high every reset and every crossed reset follows its reset pin directly.
 
 Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset of at least its minimum length may meet a transfer between clocks in any cycle, alone or together with the other resets. Apart from the records that the table above discards without a count, no record is lost, sent twice or sent out of stream order, and an event is sent whole or not at all. A bus transfer whose address phase ends while ``hresetn`` is low is not taken.
+A reset of at least its minimum length may meet a transfer between clocks in any cycle, alone or together with the other resets. Apart from the records that the table above discards without a count, no record is lost, sent twice or sent out of stream order, and an event is sent whole or not at all, except the event being sent when ``rst_link_n`` is asserted, whose records not yet sent are discarded without a count. A bus transfer whose address phase ends while ``hresetn`` is low is not taken.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +436,7 @@ A reset of at least its minimum length may meet a transfer between clocks in any
    * - counter copy to hclk
      - A counter read returns no less than an earlier read of the same counter, unless the counter's own domain was reset between them, and no more than the count. This holds for the first transfer after ``hresetn`` rises as for every other.
    * - ``ts_sync`` flush
-     - ``rst_smp_n`` ends the flush and the timestamp restarts from 0. With ``rst_link_n`` alone the sample domain completes the flush without the acknowledge and the timestamp keeps TS_PRESET. With ``hresetn`` alone the flush completes unchanged, since the preset was taken when ``ts_sync`` was sampled. RECORDS_FLUSHED counts a flush's records at most once, and the next ``ts_sync`` runs a complete flush.
+     - ``rst_smp_n`` ends the flush and the timestamp restarts from 0. With ``rst_link_n`` alone the sample domain completes the flush without the acknowledge and the timestamp keeps TS_PRESET. With ``hresetn`` alone the flush completes unchanged, since the preset was taken when ``ts_sync`` was sampled. RECORDS_FLUSHED counts a flush's records at most once, and the next ``ts_sync`` runs a complete flush. With the link domain not ready at ``ts_sync`` the flush ends 33 to 34 sample cycles after the last high level, and when it leaves ready during the flush, between that and the end given above.
    * - FIFO write and read
      - A hit whose record has not been written when the sample domain sees the link domain leave ready is counted in LOST, and a record written before is discarded with the FIFO. Once a channel is idle, RECORDS + LOST equals HITS.
    * - watermark

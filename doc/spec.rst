@@ -93,7 +93,7 @@ The strobe path has three register stages between the input and output port regi
 Baseline restorer
 ~~~~~~~~~~~~~~~~~
 
-The baseline b is an average with 8 fraction bits, updated while no pulse is present as b += ((x << 8) - b) >> SHIFT. A pulse is present from a trigger until the later end of the hold-off and the pile-up interval. The first sample after a reset or flush loads b directly. The output is y[n] = x[n] - round(b), a signed 16-bit value.
+The baseline b is an average with 8 fraction bits, updated while no pulse is present as b += ((x << 8) - b) >> SHIFT. A pulse is present from the trigger sample n_t through n_t + max(HOLDOFF, PILEUP) - 1, and a flush does not end it. After a reset, b is loaded with the sample captured at the third clk_smp edge after ``rst_smp_n`` rises, the first that the port register takes. After a flush, it is loaded with the sample captured three edges before the flush ends. The output is y[n] = x[n] - round(b), with b as updated through sample n - 2, a signed 16-bit value.
 
 Decimator and energy filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +149,7 @@ Keys and selection
 
 The merge unit keeps a head buffer of HEAD_DEPTH = 4 records for each channel, filled by the credit loop. Every channel offers a key while both domains are ready and no flush runs. The key is its oldest head's coarse timestamp. With an empty head buffer it is the low 32 bits of the channel's crossed watermark, but only while the channel is empty as seen on clk_link; otherwise the channel offers no key and the selection waits. The enable bit does not remove a channel from the merge: a disabled channel delivers what it holds and then offers its watermark, which advances like every other.
 
-A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After reset or flush B is set, on the first merging cycle, to the first multiple of 2^31 above channel 0's crossed watermark minus 64, so that a boundary that channel 0 has only just passed, while another channel's watermark may still lie below it, is not skipped. The marker source is a candidate only while B minus channel 0's watermark, modulo 2^32, lies in [-2^30, 2^30), that is, while bits 31 and 30 of the difference agree. Every other key then lies within 2^30 + 2^20 of B (a head is never older than the link timeout), so no two keys are ever 2^31 apart, where the modulo compare would be ambiguous.
+A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After a reset or flush B is set, on the first merging cycle, to the first multiple of 2^31 above channel 0's crossed watermark minus 64, so that a boundary that channel 0 has only just passed, while another channel's watermark may still lie below it, is not skipped. The boundary after the last marker taken is also kept in registers that only a sample-domain reset clears, and a flush invalidates. After a link-domain reset alone, when the kept boundary lies one above that start, the start was sent already and B continues from the kept boundary, so no marker is sent twice. The marker source is a candidate only while B minus channel 0's watermark, modulo 2^32, lies in [-2^30, 2^30), that is, while bits 31 and 30 of the difference agree. Every other key then lies within 2^30 + 2^20 of B (a head is never older than the link timeout), so no two keys are ever 2^31 apart, where the modulo compare would be ambiguous.
 
 The selection compares every pair of keys modulo 2^32 at once (a < b when bit 31 of a - b is set), breaks ties by the lower source with the marker lowest, and registers the winner. In the next cycle it pops the winner if it is a head. A selection and its pop take two link cycles, which gives one record every two cycles. Pops fall on even cycles of a free-running phase bit, matching the event buffer's write slots.
 
@@ -158,11 +158,11 @@ Windows
 
 With no window open, a winning head opens a window at T0 = its key, with end E = T0 + WINDOW, and becomes the event's first record. With a window open:
 
-* a winner whose key is at or above E closes the window (every key is then at or above E, since the winner is the least), and nothing is popped in that cycle;
+* a winner whose key is at or above E closes the window (every key is then at or above E, since the winner is the least), and in the same pop cycle a winning head opens the next window and a winning marker is written outside it;
 * a winning head below E joins the event;
 * a winning watermark below E waits.
 
-E is formed in two halves of 16 bits. When the lower half carries, the upper half is completed in the cycle after the opening, and the pop that follows, whose winner was selected against the unfinished E, is passed over and selected again. For opening times spread evenly, this costs one pop slot in WINDOW of every 65,536 windows.
+The one exception is a rejected event that holds a marker: the write slot then writes the marker again, and the winner is popped in the next pop cycle. E is formed in two halves of 16 bits. When the lower half carries, the upper half is completed in the cycle after the opening, and the pop that follows, whose winner was selected against the unfinished E, is passed over and selected again. For opening times spread evenly, this costs one pop slot in WINDOW of every 65,536 windows.
 
 At the close the event is accepted when the number of distinct channels lies in [MIN, MAX], it holds every REQUIRED_MASK channel and no VETO_MASK channel. Hit records beyond 255 are popped and dropped (RECORDS_TRUNCATED) but count for the pattern.
 
@@ -171,7 +171,7 @@ A marker that wins while no window is open is written and committed alone. A mar
 Event buffer
 ~~~~~~~~~~~~
 
-The buffer holds 1024 records in two single-port 512 x 64 SRAMs, interleaved by address bit 0. Each SRAM gives even link cycles to the writer and odd ones to the reader, so a write and a read never meet on one macro. It keeps three pointers: the write pointer, the commit pointer (accepted or marker records end here) and the free pointer (records sent or expired end here). An accept moves the commit pointer to the write pointer, and a reject moves the write pointer back to the commit pointer. The writer stalls while the buffer is full. Since an event holds at most 256 records including one marker, and committed records always leave by the link or the timeout, a full buffer with a window open cannot deadlock.
+The buffer holds 1024 records in two single-port 512 x 64 SRAMs, interleaved by address bit 0. Each SRAM gives even link cycles to the writer and odd ones to the reader, so a write and a read never meet on one macro. It keeps three pointers: the write pointer, the commit pointer (accepted or marker records end here) and the free pointer (records sent or expired end here). An accept moves the commit pointer to the write pointer, ahead of the next event's first record when that is written in the same cycle, and a reject moves the write pointer back to the commit pointer, where that record is then written. The writer stalls while the buffer is full. Since an event holds at most 256 records including one marker, and committed records always leave by the link or the timeout, a full buffer with a window open cannot deadlock.
 
 Link formatter
 ~~~~~~~~~~~~~~
@@ -183,16 +183,16 @@ The late view means that words of the next record may be taken after an untaken 
 Throughput
 ~~~~~~~~~~
 
-The link takes one record every four cycles, 31.25 M records/s at 125 MHz. Eight channels at 3.9 M hits/s offer 31.2 M records/s, 99.8% of the link, with no header record. The merge drains a record every two cycles, twice the link rate, so a backlog after ``link_ready`` low or a burst clears. The sustained bench run measures the rate at the link.
+The link takes one record every four cycles, 31.25 M records/s at 125 MHz. Eight channels at 3.9 M hits/s offer 31.2 M records/s, 99.8% of the link, with no header record. The merge drains a record every two cycles, twice the link rate, also when every event holds one record, so a backlog after ``link_ready`` low or a burst clears. The sustained bench run measures the rate at the link, and a backlog of rejected single-record events measures the merge.
 
 Settings and counters across clocks
 -----------------------------------
 
-The hclk register file is the master copy of every setting. ``config_sync`` sends each fast domain its settings by a toggle handshake: the hclk side holds the registers stable and toggles a request, the fast domain sees the toggle through a synchronizer and loads its shadow registers, and toggles an acknowledgement back. A write to a domain's register during a handshake waits (wait states) until it ends, and a handshake starts after every write and whenever the domain becomes ready, so every domain holds the latest settings after a reset of either side.
+The hclk register file is the master copy of every setting. ``config_sync`` sends each fast domain its settings by a toggle handshake: the hclk side holds the registers stable and toggles a request, the fast domain sees the toggle through a synchronizer and loads its shadow registers, and toggles an acknowledgement back. A write to a domain's register during a handshake waits (wait states) until it ends, and a handshake starts after every write and whenever the domain becomes ready, so every domain holds the latest settings after a reset of either side. The fast side loads and acknowledges only while its own domain and hclk are both ready, since after a reset of either side its synchronized request can still show a handshake that was answered before.
 
 In the sample domain each channel keeps two copies: the received settings, and the applied settings, which follow the received ones only while the channel is drained. ENABLE and OFFSET use the received copy directly.
 
-``status_sync`` copies the counters and status flags of each fast domain to hclk in a continuous toggle loop: the hclk side toggles a request, the fast domain loads its hold registers and toggles back, and hclk copies the hold registers. One loop takes at most 16 hclk cycles.
+``status_sync`` copies the counters and status flags of each fast domain to hclk in a continuous toggle loop: the hclk side toggles a request, the fast domain loads its hold registers and toggles back, and hclk copies the hold registers. One loop takes at most 16 hclk cycles. After a reset of either side the first loop copies nothing, because its hold registers may be older than the reset.
 
 Clocks and resets
 -----------------
@@ -242,7 +242,7 @@ A link-domain reset alone clears the link side of every Gray count, which then r
 
 The minimum lengths in the interface manual cover the reset synchronizer (2 cycles) and the reset recovery of the flip-flops, with margin. The stretch of 32 cycles covers the other domains' synchronizers and the hclk handshakes, which need at most 3 hclk cycles = 60 ns to see a change, against 256 ns.
 
-``hresetn`` is released on an hclk edge, so the AHB bus interface takes it directly and captures an address phase in the first cycle after release. The rest of the hclk logic uses the synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until one cycle after that copy is released. The status handshakes take their first counter copies in that cycle, and a read before it would return the cleared copies.
+``hresetn`` is released on an hclk edge, so the AHB bus interface takes it directly and captures an address phase in the first cycle after release. The rest of the hclk logic uses the synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until one cycle after that copy is released. The settings registers have no reset: they keep their values through ``hresetn`` and load their reset values in that cycle, because each fast side can still load its shadow registers for two of its cycles after ``hresetn`` falls. The fast sides see hclk ready again 32 hclk cycles later, so the first counter copies after the reset arrive about 38 hclk cycles after the release, and a read of a counter or of STATUS waits for them.
 
 With ``test_mode`` high, each synchronized or crossed reset is taken from its reset pin through a mux after the synchronizer, so the tester holds every domain out of reset while it shifts and captures.
 
@@ -253,7 +253,7 @@ A ``ts_sync`` flush is a four-phase handshake between the sample and link domain
 
 1. The sample domain loads the timestamp, clears the pending hits (counted LOST), stops FIFO writes with the write pointers held, and raises flush request.
 2. The link domain sees the request, stops merging, waits six cycles so that the held write pointers have crossed, adds the records in the FIFOs, the credit loop, the head buffers and the open event to RECORDS_FLUSHED, clears them, resets the marker source and raises flush acknowledge.
-3. The sample domain sees the acknowledge, or the link domain not ready, clears the FIFO write pointers, waits 32 cycles and drops the request.
+3. The sample domain sees the acknowledge, or the link domain not ready, clears the FIFO write pointers, waits until ``ts_sync`` has been low for 32 cycles and drops the request.
 4. The link domain sees the request low, drops the acknowledge and resumes with the new watermarks on the next cycle, and only if it still sees the sample domain ready.
 
 The link domain starts merging only one cycle after it sees the sample domain ready, and only with the flush request low. A request seen together with ready runs the flush first. The sample domain writes into the FIFOs only while its own ready indicator is high, because a read pointer that the link side advanced just before it saw a reset would otherwise cross back after the write side was cleared. Each channel holds its watermark from the first cycle of a flush until its FIFO is cleared (step 3), so that a timestamp load whose request must wait is not seen as a jump while merging.
