@@ -484,6 +484,10 @@ ruleset link_ready: boolean; input: 0..4 do
           undefine window_end;
           event_count := 0;
           marker_in_event := false;
+        endif;
+        -- the winner that closed an event starts the next in the same pop, unless the write slot
+        -- went to a rejected event's marker
+        if wrote then
         elsif winner_kind = HEAD_KEY then
           source := winner_source;
           if window_open & event_count = EVENT_LIMIT then
