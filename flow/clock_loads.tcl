@@ -242,6 +242,48 @@ foreach inst $macros {
   }
 }
 puts "clock_loads: $macro_drivers SRAM clock pins on drivers of their own"
+
+# A tap can pass the limit once its SRAM driver is added, and a slice's tap takes its adc port
+# branch later on: its other loads are split again, so that the SRAM and the port branch keep
+# their early clocks.
+foreach inst [$block getInsts] {
+  if { ![regexp {^clock_tap_} [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  set kept 0
+  if { [regexp {^clock_tap_smp_slice([0-9]+)$} [$inst getName] -> channel]
+       && [$block findInst clock_tap_smp_port$channel] != "NULL" } {
+    incr kept
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [regexp {^clock_macro_} [[$iterm getInst] getName]] } {
+      incr kept
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  }
+  if { [llength $loads] + $kept <= 8 } {
+    continue
+  }
+  set ordered [lsort -integer -index 0 $loads]
+  set parts [expr { int(ceil([llength $ordered] / double(8 - $kept))) }]
+  set size [expr { int(ceil([llength $ordered] / double($parts))) }]
+  for { set first 0 } { $first < [llength $ordered] } { incr first $size } {
+    set chunk [lrange $ordered $first [expr { $first + $size - 1 }]]
+    set x [expr { [tcl::mathop::+ {*}[lmap load $chunk { lindex $load 0 }]] / double([llength $chunk]) / $units }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $chunk { lindex $load 1 }]] / double([llength $chunk]) / $units }]
+    set name clock_split_[incr splits]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $chunk { lindex $load 2 }] \
+      -buffer_name $name -net_name ${name}_net -location [list $x $y]
+  }
+  puts "clock_loads: [$inst getName] drove [llength $loads] loads besides $kept kept, now $parts buffers"
+}
 estimate_parasitics -placement
 
 set leaves [collect_leaves]
