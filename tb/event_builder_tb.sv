@@ -658,6 +658,7 @@ module event_builder_tb;
   // strobes and RECORDS_SENT by the records taken on the link, and a count may move up to two sample
   // cycles or five link cycles away from its pin. RECORDS lies below the hits of its channel.
   int strobe_base[CHANNELS];
+  int longest_wait = 0;
 
   task automatic start_strobe_watch();
     @(negedge clk_smp);
@@ -690,6 +691,7 @@ module event_builder_tb;
       bus(t, r);
       value = r[0].data;
       at = r[0].sampled_at;
+      if (r[0].waits > longest_wait) longest_wait = r[0].waits;
       if (addresses[i] == RECORDS_SENT) begin
         low = records_until(at - age - 5 * 7.999) - rx_base;
         high = records_until(at) - rx_base;
@@ -1762,31 +1764,51 @@ module event_builder_tb;
     check_conservation();
   endtask
 
-  // Counter copies through an hclk reset alone while hits keep arriving, read one after another from
-  // the first transfer after the release, each held to the same rule as in steady traffic.
+  // Counter copies through hclk resets alone of two and three cycles while every channel triggers
+  // every 17 samples, read one after another from the first cycle after each release, each held to
+  // the same rule as in steady traffic.
   task automatic test_copy_age();
     bit [11:0] addresses[$];
     int reads;
-    configure_standard();
-    set_builder_registers(16, 1, 15, 0, 0);
-    sync_timestamp(48'h0000_0D00_0000);
+    int longest = 0;
     for (int c = 0; c < CHANNELS; c++) addresses.push_back(channel_register(c, HITS));
     addresses.push_back(RECORDS_SENT);
-    start_strobe_watch();
-    void'(traffic(ALL, 40, 1200, 17, 30, 300, 2500));
-    wait_samples(300);
-    all_loose();
-    model::add_zone(smp_edge - 1500, smp_edge + 1500);
-    h_reset_pulse();
-    after_h_reset();
-    $display("hresetn released at %0t", $realtime);
+    for (int low = 2; low <= 3; low++) begin
+      configure_standard();
+      set_builder_registers(16, 1, 15, 0, 0);
+      sync_timestamp(48'h0000_0D00_0000 + 48'h10_0000 * low);
+      start_strobe_watch();
+      void'(traffic(ALL, 40, 1200, 17, 17, 300, 2500));
+      wait_samples(300);
+      all_loose();
+      model::add_zone(smp_edge - 1500, smp_edge + 1500);
 
-    // the pulses end before the defaults disable the channels, whose baselines would track them
-    stimulus::mute(smp_edge + 60, MAX_SAMPLES - 1);
-    read_copies(addresses, 3000.0, reads);
-    strobe_watch = 0;
-    $display("counter copies after hresetn: %0d reads", reads);
-    wait_ready();
+      // the pulses end before the defaults disable the channels, whose baselines would track them
+      stimulus::mute(smp_edge + 80, MAX_SAMPLES - 1);
+
+      // The first read is handed over while hresetn is low, so its address phase is in the first
+      // cycle after the release. hresetn rises just after the edge, as from a flip-flop of the bus,
+      // so that the edge itself still sees it low.
+      longest_wait = 0;
+      @(posedge hclk);
+      hresetn <= 1'b0;
+      repeat (low - 1) @(posedge hclk);
+      fork
+        begin
+          @(posedge hclk);
+          #0.5;
+          hresetn = 1'b1;
+          after_h_reset();
+          $display("hresetn released at %0t after %0d cycles low", $realtime, low);
+        end
+        read_copies(addresses, 3000.0, reads);
+      join
+      strobe_watch = 0;
+      $display("counter copies after hresetn: %0d reads, longest wait %0d hclk cycles", reads, longest_wait);
+      if (longest_wait > longest) longest = longest_wait;
+      wait_ready();
+    end
+    $display("longest wait of a counter read after hresetn: %0d hclk cycles", longest);
     configure_standard();
     sync_timestamp(48'h0000_0D10_0000);
     check_traffic();
