@@ -1819,6 +1819,90 @@ module event_builder_tb;
     check_link_counters(0);
   endtask
 
+  // Every channel enabled on a sharp trigger, then sample resets at 40 phases against hclk, with
+  // pulses in the first 25 cycles after each release. The hclk side has made an odd number of
+  // handshakes, so its request toggle stands at 1 when each reset starts. Until the domain is ready
+  // the channels hold their reset settings: no strobe, and every offset code at 0x20.
+  longint early_from = -1;
+  longint early_to = -1;
+  int early_trial = 0;
+
+  bit early_strobe = 0;
+  bit early_offset = 0;
+
+  always @(posedge clk_smp) begin
+    if (smp_edge > early_from && smp_edge <= early_to) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (adc_trigger[c] && !early_strobe)
+          fail($sformatf("[trial %0d] channel %0d strobe for sample %0d, %0d cycles after the release of rst_smp_n and before the domain was ready",
+                         early_trial, c, smp_edge - 5, smp_edge - 5 - early_from));
+        if (adc_trigger[c]) early_strobe = 1;
+      end
+      if (adc_offset !== {CHANNELS{6'h20}} && !early_offset)
+        fail($sformatf("[trial %0d] adc_offset %h %0d cycles after the release of rst_smp_n, before the domain was ready",
+                       early_trial, adc_offset, smp_edge - early_from));
+      if (adc_offset !== {CHANNELS{6'h20}}) early_offset = 1;
+    end
+  end
+
+  task automatic test_smp_reset_settings();
+    channel_setting_t s[CHANNELS];
+    int missed = 0;
+    foreach (s[c]) begin
+      s[c] = standard_setting();
+      s[c].threshold = 300;
+      s[c].gap = 1;
+      offset[c] = 8 + 3 * c;
+    end
+
+    // the handshake after power-up, then five TRIGGER and five CONTROL writes
+    configure(s, ALL);
+    set_builder_registers(16, 1, 15, 0, 0);
+    wait_samples(200);
+
+    for (int trial = 0; trial < 40; trial++) begin
+      int errors_before = errors;
+      realtime start, released_at;
+      longint n_release, n;
+      all_loose();
+
+      // hclk and clk_smp repeat their phases every 40 ns
+      start = 40.0 * $ceil(($realtime + 100.0) / 40.0) + 1.0 * trial + 0.2;
+      #(start - $realtime);
+      smp_reset_pulse();
+      n_release = smp_edge;
+      released_at = $realtime;
+      after_smp_reset(n_release);
+      early_trial = trial;
+      early_strobe = 0;
+      early_offset = 0;
+      early_from = n_release;
+      early_to = n_release + 33;
+      for (int c = 0; c < CHANNELS; c++) begin
+        stimulus::add_step(c, n_release + 3, 2000, 2);
+        stimulus::add_step(c, n_release + 13, 2000, 2);
+        stimulus::add_step(c, n_release + 23, 2000, 2);
+      end
+      wait_samples(40);
+      wait_ready();
+      #600;
+
+      // once the settings are back, a pulse strobes every channel
+      for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+      n = smp_edge + 20;
+      for (int c = 0; c < CHANNELS; c++) stimulus::add_step(c, n + 2 * c, 2000, 2);
+      wait_samples(60);
+      for (int c = 0; c < CHANNELS; c++)
+        if (strobes[c] == 0) fail($sformatf("[trial %0d] channel %0d gave no strobe once ready", trial, c));
+      if (errors != errors_before) begin
+        missed++;
+        $display("trial %0d: released at %0t, early strobe %0d, early offset %0d", trial, released_at, early_strobe, early_offset);
+      end
+    end
+    early_to = -1;
+    $display("sample resets with a channel out of its reset settings before ready: %0d of 40", missed);
+  endtask
+
   // reset sweep over the transfers between clocks
 
   localparam int KINDS = 4;
@@ -2613,7 +2697,16 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
-    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age"})) begin
+    if (test_name == "smp_reset_settings") begin
+      test_smp_reset_settings();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age",
+                               "smp_reset_settings"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
