@@ -1903,6 +1903,54 @@ module event_builder_tb;
     $display("sample resets with a channel out of its reset settings before ready: %0d of 40", missed);
   endtask
 
+  // Marker 0 leaves about 384 cycles after a sample reset alone. A link reset alone 0 to 7 link cycles
+  // after its fourth word was taken must not send it again, and RECORDS_SENT counts what the link takes.
+  task automatic test_marker_link_reset();
+    localparam bit [63:0] MARKER_ZERO = 64'h0F00_0000_0000_0000;
+    for (int trial = 0; trial < 8; trial++) begin
+      int index, first, repeats;
+      int waited = 0;
+      bit [31:0] sent;
+      realtime again_at = 0;
+      index = u_rx.received.size();
+      first = -1;
+      smp_reset_pulse();
+      after_smp_reset(smp_edge);
+
+      // the edge at which the fourth word is taken
+      while (first < 0) begin
+        @(posedge clk_link);
+        #0.1;
+        for (int g = index; g < u_rx.received.size(); g++) if (u_rx.received[g] == MARKER_ZERO) first = g;
+        if (++waited > 3000) break;
+      end
+      if (first < 0) begin
+        fail($sformatf("[trial %0d] marker 0 did not leave after the sample reset", trial));
+        continue;
+      end
+      repeat (trial) @(posedge clk_link);
+      #1.3;
+      rx_base = u_rx.received.size();
+      link_reset_seen = 1;
+      link_reset_pulse();
+      wait_ready();
+      #3000;
+
+      repeats = 0;
+      for (int g = first + 1; g < u_rx.received.size(); g++) begin
+        if (u_rx.received[g] == MARKER_ZERO) begin
+          if (repeats == 0) again_at = u_rx.received_at[g];
+          repeats++;
+        end
+      end
+      if (repeats != 0)
+        fail($sformatf("[trial %0d] marker 0, taken at %0t, sent again at %0t after a link reset %0d link cycles later",
+                       trial, u_rx.received_at[first], again_at, trial));
+      read(RECORDS_SENT, sent);
+      expect_equal($sformatf("[trial %0d] RECORDS_SENT after the link reset", trial), sent, u_rx.received.size() - rx_base);
+    end
+  endtask
+
   // reset sweep over the transfers between clocks
 
   localparam int KINDS = 4;
@@ -2705,8 +2753,16 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
+    if (test_name == "marker_link_reset") begin
+      test_marker_link_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
     if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age",
-                               "smp_reset_settings"})) begin
+                               "smp_reset_settings", "marker_link_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
