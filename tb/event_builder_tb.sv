@@ -1951,6 +1951,83 @@ module event_builder_tb;
     end
   endtask
 
+  // Pile-up and baseline through a flush. A: the trigger after the flush lies 70 samples after the one
+  // before it, inside a PILEUP of 300, so its record carries pileup and PILEUPS counts it. B: a trigger
+  // 20 samples before the flush holds the baseline for 500 samples, past a swell that ends before the
+  // next pulse, so that pulse of 2000 for 3 samples gives exactly 4 x 6000 >> 3 = 3000.
+  task automatic sync_at(longint n_sync);
+    while (smp_edge < n_sync - 1) @(negedge clk_smp);
+    sync_preset = preset_written;
+    sync_cycles = 1;
+    sync_done = 0;
+    sync_request = 1;
+    while (!sync_done) @(posedge clk_smp);
+  endtask
+
+  task automatic channel_records(int c, int index, output bit [63:0] found[$]);
+    found.delete();
+    for (int g = index; g < u_rx.received.size(); g++) if (u_rx.received[g][59:56] == 4'(c)) found.push_back(u_rx.received[g]);
+  endtask
+
+  task automatic test_pileup_flush();
+    channel_setting_t s[CHANNELS];
+    bit [31:0] counted_before, counted_after;
+    bit [63:0] found[$];
+    longint n_sync;
+    int index;
+    foreach (s[c]) s[c] = standard_setting();
+    s[0].threshold = 200;
+    s[0].gap = 1;
+    s[0].holdoff = 16;
+    s[0].pileup = 300;
+    s[0].rise = 2;
+    s[0].flat = 0;
+    configure(s, 1);
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0A00_0000);
+
+    // case a
+    read(channel_register(0, PILEUPS), counted_before);
+    n_sync = smp_edge + 100;
+    stimulus::add_step(0, n_sync - 10, 1000, 3);
+    stimulus::add_step(0, n_sync + 60, 1000, 3);
+    index = u_rx.received.size();
+    sync_at(n_sync);
+    wait_samples(60 + 1200);
+    channel_records(0, index, found);
+    read(channel_register(0, PILEUPS), counted_after);
+    if (found.size() != 1) fail($sformatf("[pile-up] %0d records of channel 0 after the flush, expected 1", found.size()));
+    else if (!found[0][62]) fail($sformatf("[pile-up] record 70 samples after the trigger before the flush has pileup clear: %s",
+                                           model::describe(found[0])));
+    expect_equal("[pile-up] PILEUPS of channel 0 over the flush", counted_after - counted_before, 1);
+
+    // case b
+    disable_channel(0);
+    s[0].pileup = 500;
+    s[0].rise = 4;
+    s[0].flat = 4;
+    s[0].shift = 3;
+    s[0].baseline_shift = 8;
+    write_setting(0, s[0]);
+    wait_drained(0);
+    enable(1);
+    wait_samples(300);
+    n_sync = smp_edge + 100;
+    stimulus::add_step(0, n_sync - 20, 1500, 3);
+    for (int i = 0; i < 150; i++) begin
+      samples[0][n_sync + 100 + i] += 4 * (i + 1);
+      samples[0][n_sync + 310 + i] += 596 - 4 * i;
+    end
+    for (int i = 250; i < 310; i++) samples[0][n_sync + i] += 600;
+    stimulus::add_step(0, n_sync + 560, 2000, 3);
+    index = u_rx.received.size();
+    sync_at(n_sync);
+    wait_samples(560 + 1200);
+    channel_records(0, index, found);
+    if (found.size() != 1) fail($sformatf("[baseline] %0d records of channel 0 after the flush, expected 1", found.size()));
+    else expect_equal("[baseline] energy of the pulse after the swell", found[0][55:40], 3000);
+  endtask
+
   // reset sweep over the transfers between clocks
 
   localparam int KINDS = 4;
@@ -2761,8 +2838,16 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
+    if (test_name == "pileup_flush") begin
+      test_pileup_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
     if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age",
-                               "smp_reset_settings", "marker_link_reset"})) begin
+                               "smp_reset_settings", "marker_link_reset", "pileup_flush"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
