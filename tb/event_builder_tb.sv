@@ -2028,6 +2028,66 @@ module event_builder_tb;
     else expect_equal("[baseline] energy of the pulse after the swell", found[0][55:40], 3000);
   endtask
 
+  // Five channels each trigger every 17 samples on steps of two samples, 3 or 4 samples apart, into
+  // events of one record that MULTIPLICITY.MIN 2 rejects: 0.294 records per link cycle, which the merge
+  // must take with no FIFO filling. EVENTS_REJECTED is read 42,000 cycles apart, and a final pair
+  // gives the link a record to compare.
+  localparam int RATE_SAMPLES = 44000;
+
+  task automatic test_merge_rate();
+    channel_setting_t s[CHANNELS];
+    longint n0;
+    bit [31:0] first, last, value;
+    realtime first_at, last_at;
+    real offered, taken;
+    transfer_t t[$];
+    response_t r[$];
+    foreach (s[c]) begin
+      s[c] = standard_setting();
+      s[c].threshold = 150;
+      s[c].gap = 1;
+      s[c].holdoff = 16;
+      s[c].rise = 1;
+      s[c].flat = 0;
+    end
+    configure(s, ALL);
+    set_builder_registers(1, 2, 15, 0, 0);
+    sync_timestamp(48'h0000_1100_0000);
+    n0 = smp_edge + 40;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (longint n = n0 + (17 * c) / CHANNELS; n < n0 + RATE_SAMPLES; n += 17) stimulus::add_step(c, n, 600, 2);
+    end
+
+    t.push_back(stimulus::make(0, EVENTS_REJECTED));
+    wait_samples(n0 + 1500 - smp_edge);
+    bus(t, r);
+    first = r[0].data;
+    first_at = r[0].sampled_at;
+    wait_samples(n0 + RATE_SAMPLES - 500 - smp_edge);
+    bus(t, r);
+    last = r[0].data;
+    last_at = r[0].sampled_at;
+    offered = real'(CHANNELS) / 17.0 * 7.999 / smp_period;
+    taken = real'(last - first) / ((last_at - first_at) / 7.999);
+    $display("merge rate: EVENTS_REJECTED rose by %0d in %0.1f link cycles, %0.4f records per link cycle, %0.4f offered",
+             last - first, (last_at - first_at) / 7.999, taken, offered);
+    if (taken < 0.995 * offered || taken > 1.005 * offered)
+      fail($sformatf("the merge took %0.4f records per link cycle against the %0.4f offered", taken, offered));
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, LOST), value);
+      expect_equal($sformatf("LOST of channel %0d", c), value, 0);
+    end
+
+    n0 += RATE_SAMPLES + 100;
+    stimulus::add_pulse(0, n0, 1500);
+    stimulus::add_pulse(2, n0, 1500);
+    wait_samples(n0 + 1200 - smp_edge);
+    #4000;
+    compare_stream();
+    check_channel_counters();
+    check_link_counters();
+  endtask
+
   // reset sweep over the transfers between clocks
 
   localparam int KINDS = 4;
@@ -2830,6 +2890,14 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
+    if (test_name == "merge_rate") begin
+      test_merge_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
     if (test_name == "marker_link_reset") begin
       test_marker_link_reset();
       finish_run();
@@ -2847,7 +2915,7 @@ module event_builder_tb;
   initial begin
     wait (powered);
     if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age",
-                               "smp_reset_settings", "marker_link_reset", "pileup_flush"})) begin
+                               "smp_reset_settings", "merge_rate", "marker_link_reset", "pileup_flush"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
