@@ -1488,6 +1488,146 @@ module event_builder_tb;
     check_channel_counters(1);
     check_link_counters();
     check_conservation();
+    merge_throughput();
+  endtask
+
+  // The merge's rate with every FIFO backlogged by events of one record, which WINDOW 1 and
+  // MULTIPLICITY.MIN 2 reject. Each channel triggers every 17 samples, 0.294 records per cycle in all,
+  // which is less than the merge takes, so the backlog is built first: with link_ready low and every
+  // event accepted the event buffer fills and the merge stalls, while the FIFOs fill to about 200
+  // records each. MIN then goes to 2 and a timeout of one cycle discards the committed records.
+  // Channels 0 and 1 share a sample twice in the backlog, and these two accepted pairs are the only
+  // records on the link afterwards. Their commits lie exactly as far apart as their arrivals, so the
+  // records between them over those link cycles give the rate without the copy age of a counter.
+  localparam int MERGE_SPACING = 17;
+  localparam int MERGE_RELEASE = 413;
+  localparam int MERGE_FIRST_PAIR = 350;
+  localparam int MERGE_SECOND_PAIR = 560;
+  localparam int MERGE_LAST = 563;
+
+  task automatic merge_counts(output bit [31:0] accepted, output bit [31:0] rejected, output bit [31:0] expired);
+    read(EVENTS_ACCEPTED, accepted);
+    read(EVENTS_REJECTED, rejected);
+    read(RECORDS_EXPIRED, expired);
+  endtask
+
+  task automatic merge_throughput();
+    longint n0, n_first, n_second;
+    int place[CHANNELS];
+    int scheduled[CHANNELS];
+    int between = 0;
+    int total = 0;
+    int link_index;
+    int cycles;
+    real rate, figure;
+    realtime link_up, first_at, second_at;
+    bit [31:0] hits_start[CHANNELS];
+    bit [31:0] lost_start[CHANNELS];
+    bit [31:0] accepted_start, rejected_start, expired_start;
+    bit [31:0] accepted_stall, rejected_stall, expired_stall;
+    bit [31:0] accepted_end, rejected_end, expired_end;
+    bit [31:0] value, again;
+    bit [63:0] pairs[$];
+
+    set_builder_registers(1, 1, 15, 0, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, HITS), hits_start[c]);
+      read(channel_register(c, LOST), lost_start[c]);
+      place[c] = (MERGE_SPACING * c) / CHANNELS;
+      scheduled[c] = 0;
+    end
+    merge_counts(accepted_start, rejected_start, expired_start);
+
+    // pulses, channel 1 moved onto channel 0's sample for the two pairs
+    n0 = smp_edge + 100;
+    n_first = n0 + MERGE_SPACING * MERGE_FIRST_PAIR;
+    n_second = n0 + MERGE_SPACING * MERGE_SECOND_PAIR;
+    for (int k = 0; k <= MERGE_LAST; k++) begin
+      bit pair = k == MERGE_FIRST_PAIR || k == MERGE_SECOND_PAIR;
+      for (int c = 0; c < CHANNELS; c++) begin
+        longint n = n0 + MERGE_SPACING * k + place[c];
+        if (c == 1 && (k == MERGE_FIRST_PAIR - 1 || k == MERGE_SECOND_PAIR - 1)) continue;
+        if (c == 1 && pair) n = n0 + MERGE_SPACING * k;
+        stimulus::add_pulse(c, n, 1500);
+        scheduled[c]++;
+        total++;
+        if (n > n_first && n < n_second) between++;
+      end
+    end
+
+    // the event buffer fills behind link_ready low and the merge stalls
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b0;
+    wait_samples(n0 + MERGE_SPACING * MERGE_RELEASE + 80 - smp_edge);
+    merge_counts(accepted_stall, rejected_stall, expired_stall);
+    #400;
+    read(EVENTS_ACCEPTED, again);
+    if (again != accepted_stall || accepted_stall - accepted_start < 1000)
+      fail($sformatf("[merge] the merge did not stall behind the full event buffer: %0d then %0d events accepted",
+                     accepted_stall - accepted_start, again - accepted_start));
+
+    // rejected from here on, and the committed records expire
+    write(MULTIPLICITY, 32'h0F02);
+    write(LINK_TIMEOUT, 1);
+    for (int i = 0; i < 100; i++) begin
+      read(RECORDS_EXPIRED, value);
+      if (value - expired_start == again - accepted_start) break;
+      #400;
+    end
+    if (value - expired_start != again - accepted_start)
+      fail($sformatf("[merge] %0d of %0d committed records expired", value - expired_start, again - accepted_start));
+    link_index = u_rx.received.size();
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b1;
+    link_up = $realtime;
+    write(LINK_TIMEOUT, 32'h10_0000);
+
+    // both pairs on the link, then the backlog is gone
+    for (int i = 0; i < 400 && u_rx.received.size() < link_index + 4; i++) #200;
+    wait_samples(n0 + MERGE_SPACING * MERGE_LAST + 600 - smp_edge);
+    #6000;
+    merge_counts(accepted_end, rejected_end, expired_end);
+    #400;
+    read(EVENTS_REJECTED, again);
+    if (again != rejected_end) fail("[merge] the merge still took records at the end of the phase");
+
+    // every hit written and merged once, no record lost
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, HITS), value);
+      expect_equal($sformatf("[merge] HITS of channel %0d", c), value - hits_start[c], scheduled[c]);
+      read(channel_register(c, LOST), value);
+      expect_equal($sformatf("[merge] LOST of channel %0d", c), value - lost_start[c], 0);
+    end
+    expect_equal("[merge] events accepted after the switch", accepted_end - accepted_stall, 2);
+    expect_equal("[merge] events rejected after the switch", rejected_end - rejected_stall,
+                 total - (accepted_stall - accepted_start) - 4);
+
+    // the pairs are the only records on the link since it came up
+    for (int g = link_index; g < u_rx.received.size(); g++) pairs.push_back(u_rx.received[g]);
+    if (pairs.size() != 4 || pairs[0][59:56] != 0 || pairs[1][59:56] != 1 || pairs[2][59:56] != 0 || pairs[3][59:56] != 1
+        || !pairs[0][63] || !pairs[2][63] || pairs[0][31:0] != pairs[1][31:0] || pairs[2][31:0] != pairs[3][31:0]) begin
+      fail($sformatf("[merge] %0d records on the link after it came up, expected the two pairs", pairs.size()));
+      foreach (pairs[i]) $display("  %s", model::describe(pairs[i]));
+      return;
+    end
+    first_at = u_rx.received_at[link_index];
+    second_at = u_rx.received_at[link_index + 2];
+
+    // the second pair still waited behind the backlog, so no watermark held the merge between them
+    if (second_at - (n_second - smp_edge) * smp_period - $realtime < (WATERMARK_LAG + 352 + 64) * smp_period)
+      fail($sformatf("[merge] the backlog ran out before the second pair, taken at %0t", second_at));
+
+    // from the first pair's commit to the second's the merge takes the records between them and the second pair
+    cycles = int'((second_at - first_at) / 7.999);
+    rate = real'(between + 2) / cycles;
+    figure = rate * 1000.0 / 7.999;
+    $display("merge: %0d records in %0d link cycles between the pairs, taken at %0t and %0t, link up at %0t",
+             between + 2, cycles, first_at, second_at, link_up);
+    $display("FIGURE merge_mrecords_per_s %0.2f", figure);
+    if (figure < 62.4) fail($sformatf("[merge] the merge takes %0.4f records per link cycle, %0.2f M records/s against 62.4",
+                                      rate, figure));
   endtask
 
   task automatic disable_channel(int c);
