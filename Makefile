@@ -17,6 +17,7 @@ handoff: handoff-views
 -include sim/load_share.mk
 -include sim/release_compare.mk
 -include sim/reset_terms.mk
+-include sim/settings_hold.mk
 -include sim/mutant_bench.mk
 -include tools/mutant_proofs.mk
 -include tools/four_state.mk
