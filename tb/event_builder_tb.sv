@@ -2094,7 +2094,10 @@ module event_builder_tb;
   // Pile-up and baseline through a flush. A: the trigger after the flush lies 70 samples after the one
   // before it, inside a PILEUP of 300, so its record carries pileup and PILEUPS counts it. B: a trigger
   // 20 samples before the flush holds the baseline for 500 samples, past a swell that ends before the
-  // next pulse, so that pulse of 2000 for 3 samples gives exactly 4 x 6000 >> 3 = 3000.
+  // next pulse, so the energy of that pulse of 2000 for 3 samples is the specification's on the true
+  // baseline, about 4 x 6000 >> 3 = 3000. The early point of the trapezoid still reaches the last
+  // samples of the swell, so the exact value comes from the bench's own formula, for each decimation
+  // phase.
   task automatic sync_at(longint n_sync);
     while (smp_edge < n_sync - 1) @(negedge clk_smp);
     sync_preset = preset_written;
@@ -2115,6 +2118,7 @@ module event_builder_tb;
     bit [63:0] found[$];
     longint n_sync;
     int index;
+    item predicted;
     foreach (s[c]) s[c] = standard_setting();
     s[0].threshold = 200;
     s[0].gap = 1;
@@ -2164,8 +2168,14 @@ module event_builder_tb;
     sync_at(n_sync);
     wait_samples(560 + 1200);
     channel_records(0, index, found);
+    predicted = new;
+    stimulus::predict_energy(0, n_sync + 560, applied[0], predicted);
     if (found.size() != 1) fail($sformatf("[baseline] %0d records of channel 0 after the flush, expected 1", found.size()));
-    else expect_equal("[baseline] energy of the pulse after the swell", found[0][55:40], 3000);
+    else if (!(int'(found[0][55:40]) inside {predicted.energy})) begin
+      string owed = "";
+      foreach (predicted.energy[i]) owed = {owed, $sformatf(" %0d", predicted.energy[i])};
+      fail($sformatf("[baseline] energy of the pulse after the swell is %0d, expected by decimation phase:%s", found[0][55:40], owed));
+    end
   endtask
 
   // Five channels each trigger every 17 samples on steps of two samples, 3 or 4 samples apart, into
