@@ -1519,7 +1519,7 @@ module event_builder_tb;
     int total = 0;
     int link_index;
     int cycles;
-    real rate, figure;
+    real rate, figure, behind;
     realtime link_up, first_at, second_at;
     bit [31:0] hits_start[CHANNELS];
     bit [31:0] lost_start[CHANNELS];
@@ -1616,15 +1616,16 @@ module event_builder_tb;
     second_at = u_rx.received_at[link_index + 2];
 
     // the second pair still waited behind the backlog, so no watermark held the merge between them
-    if (second_at - (n_second - smp_edge) * smp_period - $realtime < (WATERMARK_LAG + 352 + 64) * smp_period)
-      fail($sformatf("[merge] the backlog ran out before the second pair, taken at %0t", second_at));
+    behind = (second_at - $realtime) / smp_period - (n_second - smp_edge);
+    if (behind < WATERMARK_LAG + 352 + 64)
+      fail($sformatf("[merge] the backlog ran out before the second pair, taken %0.0f cycles after its sample", behind));
 
     // from the first pair's commit to the second's the merge takes the records between them and the second pair
     cycles = int'((second_at - first_at) / 7.999);
     rate = real'(between + 2) / cycles;
     figure = rate * 1000.0 / 7.999;
-    $display("merge: %0d records in %0d link cycles between the pairs, taken at %0t and %0t, link up at %0t",
-             between + 2, cycles, first_at, second_at, link_up);
+    $display("merge: %0d records in %0d link cycles between the pairs, taken at %0t and %0t, link up at %0t, the second pair %0.0f cycles after its sample",
+             between + 2, cycles, first_at, second_at, link_up, behind);
     $display("FIGURE merge_mrecords_per_s %0.2f", figure);
     if (figure < 62.4) fail($sformatf("[merge] the merge takes %0.4f records per link cycle, %0.2f M records/s against 62.4",
                                       rate, figure));
