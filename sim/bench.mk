@@ -17,8 +17,7 @@ BENCH_FILES := model/event_model.sv tb/bench_pkg.sv tb/adc_source.sv tb/trigger_
 	tb/link_receiver.sv tb/ahb_master.sv tb/event_builder_tb.sv
 
 # One entry per run; commas separate the plusargs of a run. counter_carry simulates 10.9 ms and
-# takes about a minute. copy_age fails on the released RTL: in the first 37 hclk cycles after
-# hresetn alone its counter reads are up to 32 hclk cycles old, against the interface's 16.
+# takes about a minute.
 BENCH_RUNS := test=workload test=registers test=resets test=reset_random,seed=1 \
 	test=reset_random,seed=2 test=backpressure test=link_timeout test=link_stall \
 	test=ts_sync test=coincidence test=filters test=pulses \
