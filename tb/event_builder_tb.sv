@@ -658,6 +658,7 @@ module event_builder_tb;
   // strobes and RECORDS_SENT by the records taken on the link, and a count may move up to two sample
   // cycles or five link cycles away from its pin. RECORDS lies below the hits of its channel.
   int strobe_base[CHANNELS];
+  int longest_wait = 0;
 
   task automatic start_strobe_watch();
     @(negedge clk_smp);
@@ -690,6 +691,7 @@ module event_builder_tb;
       bus(t, r);
       value = r[0].data;
       at = r[0].sampled_at;
+      if (r[0].waits > longest_wait) longest_wait = r[0].waits;
       if (addresses[i] == RECORDS_SENT) begin
         low = records_until(at - age - 5 * 7.999) - rx_base;
         high = records_until(at) - rx_base;
@@ -1486,6 +1488,147 @@ module event_builder_tb;
     check_channel_counters(1);
     check_link_counters();
     check_conservation();
+    merge_throughput();
+  endtask
+
+  // The merge's rate with every FIFO backlogged by events of one record, which WINDOW 1 and
+  // MULTIPLICITY.MIN 2 reject. Each channel triggers every 17 samples, 0.294 records per cycle in all,
+  // which is less than the merge takes, so the backlog is built first: with link_ready low and every
+  // event accepted the event buffer fills and the merge stalls, while the FIFOs fill to about 200
+  // records each. MIN then goes to 2 and a timeout of one cycle discards the committed records.
+  // Channels 0 and 1 share a sample twice in the backlog, and these two accepted pairs are the only
+  // records on the link afterwards. Their commits lie exactly as far apart as their arrivals, so the
+  // records between them over those link cycles give the rate without the copy age of a counter.
+  localparam int MERGE_SPACING = 17;
+  localparam int MERGE_RELEASE = 413;
+  localparam int MERGE_FIRST_PAIR = 350;
+  localparam int MERGE_SECOND_PAIR = 560;
+  localparam int MERGE_LAST = 563;
+
+  task automatic merge_counts(output bit [31:0] accepted, output bit [31:0] rejected, output bit [31:0] expired);
+    read(EVENTS_ACCEPTED, accepted);
+    read(EVENTS_REJECTED, rejected);
+    read(RECORDS_EXPIRED, expired);
+  endtask
+
+  task automatic merge_throughput();
+    longint n0, n_first, n_second;
+    int place[CHANNELS];
+    int scheduled[CHANNELS];
+    int between = 0;
+    int total = 0;
+    int link_index;
+    int cycles;
+    real rate, figure, behind;
+    realtime link_up, first_at, second_at;
+    bit [31:0] hits_start[CHANNELS];
+    bit [31:0] lost_start[CHANNELS];
+    bit [31:0] accepted_start, rejected_start, expired_start;
+    bit [31:0] accepted_stall, rejected_stall, expired_stall;
+    bit [31:0] accepted_end, rejected_end, expired_end;
+    bit [31:0] value, again;
+    bit [63:0] pairs[$];
+
+    set_builder_registers(1, 1, 15, 0, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, HITS), hits_start[c]);
+      read(channel_register(c, LOST), lost_start[c]);
+      place[c] = (MERGE_SPACING * c) / CHANNELS;
+      scheduled[c] = 0;
+    end
+    merge_counts(accepted_start, rejected_start, expired_start);
+
+    // pulses, channel 1 moved onto channel 0's sample for the two pairs
+    n0 = smp_edge + 100;
+    n_first = n0 + MERGE_SPACING * MERGE_FIRST_PAIR;
+    n_second = n0 + MERGE_SPACING * MERGE_SECOND_PAIR;
+    for (int k = 0; k <= MERGE_LAST; k++) begin
+      bit pair = k == MERGE_FIRST_PAIR || k == MERGE_SECOND_PAIR;
+      for (int c = 0; c < CHANNELS; c++) begin
+        longint n = n0 + MERGE_SPACING * k + place[c];
+        if (c == 1 && (k == MERGE_FIRST_PAIR - 1 || k == MERGE_SECOND_PAIR - 1)) continue;
+        if (c == 1 && pair) n = n0 + MERGE_SPACING * k;
+        stimulus::add_pulse(c, n, 1500);
+        scheduled[c]++;
+        total++;
+        if (n > n_first && n < n_second) between++;
+      end
+    end
+
+    // the event buffer fills behind link_ready low and the merge stalls
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b0;
+    wait_samples(n0 + MERGE_SPACING * MERGE_RELEASE + 80 - smp_edge);
+    merge_counts(accepted_stall, rejected_stall, expired_stall);
+    #400;
+    read(EVENTS_ACCEPTED, again);
+    if (again != accepted_stall || accepted_stall - accepted_start < 1000)
+      fail($sformatf("[merge] the merge did not stall behind the full event buffer: %0d then %0d events accepted",
+                     accepted_stall - accepted_start, again - accepted_start));
+
+    // rejected from here on, and the committed records expire
+    write(MULTIPLICITY, 32'h0F02);
+    write(LINK_TIMEOUT, 1);
+    for (int i = 0; i < 100; i++) begin
+      read(RECORDS_EXPIRED, value);
+      if (value - expired_start == again - accepted_start) break;
+      #400;
+    end
+    if (value - expired_start != again - accepted_start)
+      fail($sformatf("[merge] %0d of %0d committed records expired", value - expired_start, again - accepted_start));
+    link_index = u_rx.received.size();
+    @(posedge clk_link);
+    #0.5;
+    link_ready = 1'b1;
+    link_up = $realtime;
+    write(LINK_TIMEOUT, 32'h10_0000);
+
+    // both pairs on the link, then the backlog is gone
+    for (int i = 0; i < 400 && u_rx.received.size() < link_index + 4; i++) #200;
+    wait_samples(n0 + MERGE_SPACING * MERGE_LAST + 600 - smp_edge);
+    #6000;
+    merge_counts(accepted_end, rejected_end, expired_end);
+    #400;
+    read(EVENTS_REJECTED, again);
+    if (again != rejected_end) fail("[merge] the merge still took records at the end of the phase");
+
+    // every hit written and merged once, no record lost
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, HITS), value);
+      expect_equal($sformatf("[merge] HITS of channel %0d", c), value - hits_start[c], scheduled[c]);
+      read(channel_register(c, LOST), value);
+      expect_equal($sformatf("[merge] LOST of channel %0d", c), value - lost_start[c], 0);
+    end
+    expect_equal("[merge] events accepted after the switch", accepted_end - accepted_stall, 2);
+    expect_equal("[merge] events rejected after the switch", rejected_end - rejected_stall,
+                 total - (accepted_stall - accepted_start) - 4);
+
+    // the pairs are the only records on the link since it came up
+    for (int g = link_index; g < u_rx.received.size(); g++) pairs.push_back(u_rx.received[g]);
+    if (pairs.size() != 4 || pairs[0][59:56] != 0 || pairs[1][59:56] != 1 || pairs[2][59:56] != 0 || pairs[3][59:56] != 1
+        || !pairs[0][63] || !pairs[2][63] || pairs[0][31:0] != pairs[1][31:0] || pairs[2][31:0] != pairs[3][31:0]) begin
+      fail($sformatf("[merge] %0d records on the link after it came up, expected the two pairs", pairs.size()));
+      foreach (pairs[i]) $display("  %s", model::describe(pairs[i]));
+      return;
+    end
+    first_at = u_rx.received_at[link_index];
+    second_at = u_rx.received_at[link_index + 2];
+
+    // the second pair still waited behind the backlog, so no watermark held the merge between them
+    behind = (second_at - $realtime) / smp_period - (n_second - smp_edge);
+    if (behind < WATERMARK_LAG + 352 + 64)
+      fail($sformatf("[merge] the backlog ran out before the second pair, taken %0.0f cycles after its sample", behind));
+
+    // from the first pair's commit to the second's the merge takes the records between them and the second pair
+    cycles = int'((second_at - first_at) / 7.999);
+    rate = real'(between + 2) / cycles;
+    figure = rate * 1000.0 / 7.999;
+    $display("merge: %0d records in %0d link cycles between the pairs, taken at %0t and %0t, link up at %0t, the second pair %0.0f cycles after its sample",
+             between + 2, cycles, first_at, second_at, link_up, behind);
+    $display("FIGURE merge_mrecords_per_s %0.2f", figure);
+    if (figure < 62.4) fail($sformatf("[merge] the merge takes %0.4f records per link cycle, %0.2f M records/s against 62.4",
+                                      rate, figure));
   endtask
 
   task automatic disable_channel(int c);
@@ -1762,31 +1905,51 @@ module event_builder_tb;
     check_conservation();
   endtask
 
-  // Counter copies through an hclk reset alone while hits keep arriving, read one after another from
-  // the first transfer after the release, each held to the same rule as in steady traffic.
+  // Counter copies through hclk resets alone of two and three cycles while every channel triggers
+  // every 17 samples, read one after another from the first cycle after each release, each held to
+  // the same rule as in steady traffic.
   task automatic test_copy_age();
     bit [11:0] addresses[$];
     int reads;
-    configure_standard();
-    set_builder_registers(16, 1, 15, 0, 0);
-    sync_timestamp(48'h0000_0D00_0000);
+    int longest = 0;
     for (int c = 0; c < CHANNELS; c++) addresses.push_back(channel_register(c, HITS));
     addresses.push_back(RECORDS_SENT);
-    start_strobe_watch();
-    void'(traffic(ALL, 40, 1200, 17, 30, 300, 2500));
-    wait_samples(300);
-    all_loose();
-    model::add_zone(smp_edge - 1500, smp_edge + 1500);
-    h_reset_pulse();
-    after_h_reset();
-    $display("hresetn released at %0t", $realtime);
+    for (int low = 2; low <= 3; low++) begin
+      configure_standard();
+      set_builder_registers(16, 1, 15, 0, 0);
+      sync_timestamp(48'h0000_0D00_0000 + 48'h10_0000 * low);
+      start_strobe_watch();
+      void'(traffic(ALL, 40, 1200, 17, 17, 300, 2500));
+      wait_samples(300);
+      all_loose();
+      model::add_zone(smp_edge - 1500, smp_edge + 1500);
 
-    // the pulses end before the defaults disable the channels, whose baselines would track them
-    stimulus::mute(smp_edge + 60, MAX_SAMPLES - 1);
-    read_copies(addresses, 3000.0, reads);
-    strobe_watch = 0;
-    $display("counter copies after hresetn: %0d reads", reads);
-    wait_ready();
+      // the pulses end before the defaults disable the channels, whose baselines would track them
+      stimulus::mute(smp_edge + 80, MAX_SAMPLES - 1);
+
+      // The first read is handed over while hresetn is low, so its address phase is in the first
+      // cycle after the release. hresetn rises just after the edge, as from a flip-flop of the bus,
+      // so that the edge itself still sees it low.
+      longest_wait = 0;
+      @(posedge hclk);
+      hresetn <= 1'b0;
+      repeat (low - 1) @(posedge hclk);
+      fork
+        begin
+          @(posedge hclk);
+          #0.5;
+          hresetn = 1'b1;
+          after_h_reset();
+          $display("hresetn released at %0t after %0d cycles low", $realtime, low);
+        end
+        read_copies(addresses, 3000.0, reads);
+      join
+      strobe_watch = 0;
+      $display("counter copies after hresetn: %0d reads, longest wait %0d hclk cycles", reads, longest_wait);
+      if (longest_wait > longest) longest = longest_wait;
+      wait_ready();
+    end
+    $display("longest wait of a counter read after hresetn: %0d hclk cycles", longest);
     configure_standard();
     sync_timestamp(48'h0000_0D10_0000);
     check_traffic();
@@ -1795,6 +1958,285 @@ module event_builder_tb;
     compare_stream();
     check_channel_counters();
     check_link_counters(0);
+  endtask
+
+  // Every channel enabled on a sharp trigger, then sample resets at 40 phases against hclk, with
+  // pulses in the first 25 cycles after each release. The hclk side has made an odd number of
+  // handshakes, so its request toggle stands at 1 when each reset starts. Until the domain is ready
+  // the channels hold their reset settings: no strobe, and every offset code at 0x20.
+  longint early_from = -1;
+  longint early_to = -1;
+  int early_trial = 0;
+
+  bit early_strobe = 0;
+  bit early_offset = 0;
+
+  always @(posedge clk_smp) begin
+    if (smp_edge > early_from && smp_edge <= early_to) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (adc_trigger[c] && !early_strobe)
+          fail($sformatf("[trial %0d] channel %0d strobe for sample %0d, %0d cycles after the release of rst_smp_n and before the domain was ready",
+                         early_trial, c, smp_edge - 5, smp_edge - 5 - early_from));
+        if (adc_trigger[c]) early_strobe = 1;
+      end
+      if (adc_offset !== {CHANNELS{6'h20}} && !early_offset)
+        fail($sformatf("[trial %0d] adc_offset %h %0d cycles after the release of rst_smp_n, before the domain was ready",
+                       early_trial, adc_offset, smp_edge - early_from));
+      if (adc_offset !== {CHANNELS{6'h20}}) early_offset = 1;
+    end
+  end
+
+  task automatic test_smp_reset_settings();
+    channel_setting_t s[CHANNELS];
+    int missed = 0;
+    foreach (s[c]) begin
+      s[c] = standard_setting();
+      s[c].threshold = 300;
+      s[c].gap = 1;
+      offset[c] = 8 + 3 * c;
+    end
+
+    // the handshake after power-up, then five TRIGGER and five CONTROL writes
+    configure(s, ALL);
+    set_builder_registers(16, 1, 15, 0, 0);
+    wait_samples(200);
+
+    for (int trial = 0; trial < 40; trial++) begin
+      int errors_before = errors;
+      realtime start, released_at;
+      longint n_release, n;
+      all_loose();
+
+      // hclk and clk_smp repeat their phases every 40 ns
+      start = 40.0 * $ceil(($realtime + 100.0) / 40.0) + 1.0 * trial + 0.2;
+      #(start - $realtime);
+      smp_reset_pulse();
+      n_release = smp_edge;
+      released_at = $realtime;
+      after_smp_reset(n_release);
+      early_trial = trial;
+      early_strobe = 0;
+      early_offset = 0;
+      early_from = n_release;
+      early_to = n_release + 33;
+      for (int c = 0; c < CHANNELS; c++) begin
+        stimulus::add_step(c, n_release + 3, 2000, 2);
+        stimulus::add_step(c, n_release + 13, 2000, 2);
+        stimulus::add_step(c, n_release + 23, 2000, 2);
+      end
+      wait_samples(40);
+      wait_ready();
+      #600;
+
+      // once the settings are back, a pulse strobes every channel
+      for (int c = 0; c < CHANNELS; c++) strict[c] = 1;
+      n = smp_edge + 20;
+      for (int c = 0; c < CHANNELS; c++) stimulus::add_step(c, n + 2 * c, 2000, 2);
+      wait_samples(60);
+      for (int c = 0; c < CHANNELS; c++)
+        if (strobes[c] == 0) fail($sformatf("[trial %0d] channel %0d gave no strobe once ready", trial, c));
+      if (errors != errors_before) begin
+        missed++;
+        $display("trial %0d: released at %0t, early strobe %0d, early offset %0d", trial, released_at, early_strobe, early_offset);
+      end
+    end
+    early_to = -1;
+    $display("sample resets with a channel out of its reset settings before ready: %0d of 40", missed);
+  endtask
+
+  // Marker 0 leaves about 384 cycles after a sample reset alone. A link reset alone 0 to 7 link cycles
+  // after its fourth word was taken must not send it again, and RECORDS_SENT counts what the link takes.
+  task automatic test_marker_link_reset();
+    localparam bit [63:0] MARKER_ZERO = 64'h0F00_0000_0000_0000;
+    for (int trial = 0; trial < 8; trial++) begin
+      int index, first, repeats;
+      int waited = 0;
+      bit [31:0] sent;
+      realtime again_at = 0;
+      index = u_rx.received.size();
+      first = -1;
+      smp_reset_pulse();
+      after_smp_reset(smp_edge);
+
+      // the edge at which the fourth word is taken
+      while (first < 0) begin
+        @(posedge clk_link);
+        #0.1;
+        for (int g = index; g < u_rx.received.size(); g++) if (u_rx.received[g] == MARKER_ZERO) first = g;
+        if (++waited > 3000) break;
+      end
+      if (first < 0) begin
+        fail($sformatf("[trial %0d] marker 0 did not leave after the sample reset", trial));
+        continue;
+      end
+      repeat (trial) @(posedge clk_link);
+      #1.3;
+      rx_base = u_rx.received.size();
+      link_reset_seen = 1;
+      link_reset_pulse();
+      wait_ready();
+      #3000;
+
+      repeats = 0;
+      for (int g = first + 1; g < u_rx.received.size(); g++) begin
+        if (u_rx.received[g] == MARKER_ZERO) begin
+          if (repeats == 0) again_at = u_rx.received_at[g];
+          repeats++;
+        end
+      end
+      if (repeats != 0)
+        fail($sformatf("[trial %0d] marker 0, taken at %0t, sent again at %0t after a link reset %0d link cycles later",
+                       trial, u_rx.received_at[first], again_at, trial));
+      read(RECORDS_SENT, sent);
+      expect_equal($sformatf("[trial %0d] RECORDS_SENT after the link reset", trial), sent, u_rx.received.size() - rx_base);
+    end
+  endtask
+
+  // Pile-up and baseline through a flush. A: the trigger after the flush lies 70 samples after the one
+  // before it, inside a PILEUP of 300, so its record carries pileup and PILEUPS counts it. B: a trigger
+  // 20 samples before the flush holds the baseline for 500 samples, past a swell that ends before the
+  // next pulse, so the energy of that pulse of 2000 for 3 samples is the specification's on the true
+  // baseline, about 4 x 6000 >> 3 = 3000. The early point of the trapezoid still reaches the last
+  // samples of the swell, so the exact value comes from the bench's own formula, for each decimation
+  // phase.
+  task automatic sync_at(longint n_sync);
+    while (smp_edge < n_sync - 1) @(negedge clk_smp);
+    sync_preset = preset_written;
+    sync_cycles = 1;
+    sync_done = 0;
+    sync_request = 1;
+    while (!sync_done) @(posedge clk_smp);
+  endtask
+
+  task automatic channel_records(int c, int index, output bit [63:0] found[$]);
+    found.delete();
+    for (int g = index; g < u_rx.received.size(); g++) if (u_rx.received[g][59:56] == 4'(c)) found.push_back(u_rx.received[g]);
+  endtask
+
+  task automatic test_pileup_flush();
+    channel_setting_t s[CHANNELS];
+    bit [31:0] counted_before, counted_after;
+    bit [63:0] found[$];
+    longint n_sync;
+    int index;
+    item predicted;
+    foreach (s[c]) s[c] = standard_setting();
+    s[0].threshold = 200;
+    s[0].gap = 1;
+    s[0].holdoff = 16;
+    s[0].pileup = 300;
+    s[0].rise = 2;
+    s[0].flat = 0;
+    configure(s, 1);
+    set_builder_registers(16, 1, 15, 0, 0);
+    sync_timestamp(48'h0000_0A00_0000);
+
+    // case a
+    read(channel_register(0, PILEUPS), counted_before);
+    n_sync = smp_edge + 100;
+    stimulus::add_step(0, n_sync - 10, 1000, 3);
+    stimulus::add_step(0, n_sync + 60, 1000, 3);
+    index = u_rx.received.size();
+    sync_at(n_sync);
+    wait_samples(60 + 1200);
+    channel_records(0, index, found);
+    read(channel_register(0, PILEUPS), counted_after);
+    if (found.size() != 1) fail($sformatf("[pile-up] %0d records of channel 0 after the flush, expected 1", found.size()));
+    else if (!found[0][62]) fail($sformatf("[pile-up] record 70 samples after the trigger before the flush has pileup clear: %s",
+                                           model::describe(found[0])));
+    expect_equal("[pile-up] PILEUPS of channel 0 over the flush", counted_after - counted_before, 1);
+
+    // case b
+    disable_channel(0);
+    s[0].pileup = 500;
+    s[0].rise = 4;
+    s[0].flat = 4;
+    s[0].shift = 3;
+    s[0].baseline_shift = 8;
+    write_setting(0, s[0]);
+    wait_drained(0);
+    enable(1);
+    wait_samples(300);
+    n_sync = smp_edge + 100;
+    stimulus::add_step(0, n_sync - 20, 1500, 3);
+    for (int i = 0; i < 150; i++) begin
+      samples[0][n_sync + 100 + i] += 4 * (i + 1);
+      samples[0][n_sync + 310 + i] += 596 - 4 * i;
+    end
+    for (int i = 250; i < 310; i++) samples[0][n_sync + i] += 600;
+    stimulus::add_step(0, n_sync + 560, 2000, 3);
+    index = u_rx.received.size();
+    sync_at(n_sync);
+    wait_samples(560 + 1200);
+    channel_records(0, index, found);
+    predicted = new;
+    stimulus::predict_energy(0, n_sync + 560, applied[0], predicted);
+    if (found.size() != 1) fail($sformatf("[baseline] %0d records of channel 0 after the flush, expected 1", found.size()));
+    else if (!(int'(found[0][55:40]) inside {predicted.energy})) begin
+      string owed = "";
+      foreach (predicted.energy[i]) owed = {owed, $sformatf(" %0d", predicted.energy[i])};
+      fail($sformatf("[baseline] energy of the pulse after the swell is %0d, expected by decimation phase:%s", found[0][55:40], owed));
+    end
+  endtask
+
+  // Five channels each trigger every 17 samples on steps of two samples, 3 or 4 samples apart, into
+  // events of one record that MULTIPLICITY.MIN 2 rejects: 0.294 records per link cycle, which the merge
+  // must take with no FIFO filling. EVENTS_REJECTED is read 42,000 cycles apart, and a final pair
+  // gives the link a record to compare.
+  localparam int RATE_SAMPLES = 44000;
+
+  task automatic test_merge_rate();
+    channel_setting_t s[CHANNELS];
+    longint n0;
+    bit [31:0] first, last, value;
+    realtime first_at, last_at;
+    real offered, taken;
+    transfer_t t[$];
+    response_t r[$];
+    foreach (s[c]) begin
+      s[c] = standard_setting();
+      s[c].threshold = 150;
+      s[c].gap = 1;
+      s[c].holdoff = 16;
+      s[c].rise = 1;
+      s[c].flat = 0;
+    end
+    configure(s, ALL);
+    set_builder_registers(1, 2, 15, 0, 0);
+    sync_timestamp(48'h0000_1100_0000);
+    n0 = smp_edge + 40;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (longint n = n0 + (17 * c) / CHANNELS; n < n0 + RATE_SAMPLES; n += 17) stimulus::add_step(c, n, 600, 2);
+    end
+
+    t.push_back(stimulus::make(0, EVENTS_REJECTED));
+    wait_samples(n0 + 1500 - smp_edge);
+    bus(t, r);
+    first = r[0].data;
+    first_at = r[0].sampled_at;
+    wait_samples(n0 + RATE_SAMPLES - 500 - smp_edge);
+    bus(t, r);
+    last = r[0].data;
+    last_at = r[0].sampled_at;
+    offered = real'(CHANNELS) / 17.0 * 7.999 / smp_period;
+    taken = real'(last - first) / ((last_at - first_at) / 7.999);
+    $display("merge rate: EVENTS_REJECTED rose by %0d in %0.1f link cycles, %0.4f records per link cycle, %0.4f offered",
+             last - first, (last_at - first_at) / 7.999, taken, offered);
+    if (taken < 0.995 * offered || taken > 1.005 * offered)
+      fail($sformatf("the merge took %0.4f records per link cycle against the %0.4f offered", taken, offered));
+    for (int c = 0; c < CHANNELS; c++) begin
+      read(channel_register(c, LOST), value);
+      expect_equal($sformatf("LOST of channel %0d", c), value, 0);
+    end
+
+    n0 += RATE_SAMPLES + 100;
+    stimulus::add_pulse(0, n0, 1500);
+    stimulus::add_pulse(2, n0, 1500);
+    wait_samples(n0 + 1200 - smp_edge);
+    #4000;
+    compare_stream();
+    check_channel_counters();
+    check_link_counters();
   endtask
 
   // reset sweep over the transfers between clocks
@@ -2591,7 +3033,40 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
-    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age"})) begin
+    if (test_name == "smp_reset_settings") begin
+      test_smp_reset_settings();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "merge_rate") begin
+      test_merge_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "marker_link_reset") begin
+      test_marker_link_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "pileup_flush") begin
+      test_pileup_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age",
+                               "smp_reset_settings", "merge_rate", "marker_link_reset", "pileup_flush"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
