@@ -34,6 +34,7 @@ signoff: final
 	$(MAKE) check-exceptions
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
+	$(MAKE) settings-hold
 
 # clock power by part, hold buffers by class and adc output slack, from the sign-off's reports
 SIGNOFF_OUT ?= $(BUILD)/signoff/event_builder
@@ -58,6 +59,7 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/event_builder.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci
+	$(MAKE) settings-hold
 	$(MAKE) synth
 	$(MAKE) place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early

@@ -4,8 +4,7 @@
 
 MUTANT_BENCH_DIR ?= build/mutant_bench
 MUTANT ?=
-# copy_age fails on the RTL itself, so it kills nothing
-MUTANT_RUNS ?= $(filter-out test=copy_age,$(BENCH_RUNS))
+MUTANT_RUNS ?= $(BENCH_RUNS)
 
 # mutants and the runs of the project's own list that kill them beyond the sign-off's twelve
 MUTANT_KILLS := 98:test=counter_carry
