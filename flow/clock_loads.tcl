@@ -244,17 +244,18 @@ foreach inst $macros {
 puts "clock_loads: $macro_drivers SRAM clock pins on drivers of their own"
 
 # A tap can pass the limit once its SRAM driver is added, and a slice's tap takes its adc port
-# branch later on: its other loads are split again, so that the SRAM and the port branch keep
-# their early clocks.
+# branch later on. Half of its other loads then move to a twin of the tap beside it, on the same
+# feed, so that no register gains a level: split buffers there had ended slices 0 and 2 at 2.06
+# and 2.07 ns, whose trees were then sized up, and the clock network rose from 41.1 to 48.6 mW
+# (run signoff-r21).
 foreach inst [$block getInsts] {
-  if { ![regexp {^clock_tap_} [$inst getName]] } {
+  if { ![regexp {^clock_tap_(.*)$} [$inst getName] -> group] } {
     continue
   }
   set net [[$inst findITerm X] getNet]
   set loads {}
   set kept 0
-  if { [regexp {^clock_tap_smp_slice([0-9]+)$} [$inst getName] -> channel]
-       && [$block findInst clock_tap_smp_port$channel] != "NULL" } {
+  if { [regexp {^smp_slice([0-9]+)$} $group -> channel] && [$block findInst clock_tap_smp_port$channel] != "NULL" } {
     incr kept
   }
   foreach iterm [$net getITerms] {
@@ -266,23 +267,27 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    lappend loads [list $x $y $iterm]
   }
   if { [llength $loads] + $kept <= 8 } {
     continue
   }
   set ordered [lsort -integer -index 0 $loads]
-  set parts [expr { int(ceil([llength $ordered] / double(8 - $kept))) }]
-  set size [expr { int(ceil([llength $ordered] / double($parts))) }]
-  for { set first 0 } { $first < [llength $ordered] } { incr first $size } {
-    set chunk [lrange $ordered $first [expr { $first + $size - 1 }]]
-    set x [expr { [tcl::mathop::+ {*}[lmap load $chunk { lindex $load 0 }]] / double([llength $chunk]) / $units }]
-    set y [expr { [tcl::mathop::+ {*}[lmap load $chunk { lindex $load 1 }]] / double([llength $chunk]) / $units }]
-    set name clock_split_[incr splits]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $chunk { lindex $load 2 }] \
-      -buffer_name $name -net_name ${name}_net -location [list $x $y]
+  set moved [lrange $ordered [expr { [llength $ordered] / 2 }] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block [$inst getName]_twin_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  foreach load $moved {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $twin_net
   }
-  puts "clock_loads: [$inst getName] drove [llength $loads] loads besides $kept kept, now $parts buffers"
+  puts "clock_loads: [$inst getName] drove [llength $loads] loads besides $kept kept, [llength $moved] moved to [$twin getName]"
 }
 estimate_parasitics -placement
 
