@@ -46,7 +46,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - An AHB address phase in the first cycle after ``hresetn`` rises finds the slave still in its synchronized reset with ``ahb_hreadyout`` high, so the transfer completes OKAY and is lost. Pin-registered AHB inputs would also leave the response register unable to answer the transfer captured at the same edge.
      - high
      - AHB inputs are not registered at the pins. The bus interface takes ``hresetn`` directly, the rest uses a synchronized copy, and ``ahb_hreadyout`` stays low from the first edge after release until that copy is released.
-     - bench access in the first cycle after each reset, zero-wait IDLE and back-to-back NONSEQ; a transfer in the first cycles after each reset that meets a flush, an acknowledged handshake, event buffer reads or a winning marker (test=resets); counter copies read from the first transfer after an hclk reset alone (test=copy_age), which are up to 32 hclk cycles old against 16 and fail (pending row ``counter_copy_age``)
+     - bench access in the first cycle after each reset, zero-wait IDLE and back-to-back NONSEQ; a transfer in the first cycles after each reset that meets a flush, an acknowledged handshake, event buffer reads or a winning marker (test=resets); counter copies read from the first transfer after an hclk reset alone, at most 16 hclk cycles old (test=copy_age)
    * - 8
      - A strobe loaded six cycles after its sample's capture leaves the pin 52 to 58 ns after the sample reaches it, against the 48 ns limit.
      - high

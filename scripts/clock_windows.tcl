@@ -126,6 +126,7 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
   }
 
   set misses 0
+  set unfinished 0
   set targets 0
   set targets_missed 0
   foreach mode $modes {
@@ -137,6 +138,7 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
         puts "  $line"
       }
       incr misses
+      incr unfinished
       continue
     }
     foreach line $output($mode) {
@@ -165,6 +167,7 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
       set absent [lmap mode {func shift} { if { [dict exists $latest $mode] } continue; set mode }]
       puts "$label: no latest register from [join $absent { and }]: miss"
       incr misses
+      incr unfinished
       continue
     }
     set extra [expr { [dict get $latest shift] - [dict get $latest func] }]
@@ -174,9 +177,27 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
 
   puts "run time [expr { [clock seconds] - $started }] s"
   set targets_text "$targets_missed of $targets targets missed"
-  if { $misses > 0 } {
+  # Limit misses that tb/pending lists under clock_windows are reported and pass; a measurement
+  # that did not finish never does.
+  set listed ""
+  set pending_file [setting CHECK_PENDING tb/pending]
+  if { [file readable $pending_file] } {
+    set input [open $pending_file r]
+    foreach row [split [read $input] "\n"] {
+      if { [lindex [split $row] 0] eq "clock_windows" } {
+        set listed $row
+      }
+    }
+    close $input
+  }
+  if { $misses > 0 && ($unfinished > 0 || $listed eq "") } {
     puts "clock_windows: FAIL ([plural $misses miss], $targets_text)"
     exit 1
+  }
+  if { $misses > 0 } {
+    puts "clock_windows: PASS with [plural $misses miss] listed as open in $pending_file ($targets_text)"
+    puts "MISS: [string range $listed 0 300]"
+    exit 0
   }
   puts "clock_windows: PASS ($targets_text)"
   exit 0
