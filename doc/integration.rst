@@ -3,7 +3,7 @@ Event builder integration
 
 ``event_builder`` is delivered as a hard block for the readout chip in IHP SG13G2. It is one flat level with ``CHANNELS`` = 5 and seven SRAM macros, and it connects to the chip through its signal pins on the north, east and south edges and its supply straps at the east and west edges. Its behaviour at the ports is given in the event builder interface manual, and its internal design in the event builder specification.
 
-The measured figures in this manual come from the routed design of release 1.4 on the frozen outline and its whole sign-off run signoff-r19, unless a figure names another run.
+The measured figures in this manual come from the routed design of release 1.4 on the frozen outline and its whole sign-off run signoff-r19, unless a figure names another run. Release 1.6 has a new RTL and layout: the clock windows and the open targets below are those of its run signoff-r23, and the hand-off views, their arcs and the other figures of release 1.4 were not measured again on it.
 
 Outline
 -------
@@ -461,23 +461,23 @@ The insertion delay of each tree lies inside the block and is already counted in
      - registers, nominal
      - derated
    * - clk_smp, func and capture
-     - latest register at the derived end of 2.143 ns at most
-     - 1.781 to 2.226 ns (adc port registers 1.781 to 1.871 ns)
-     - 1.692 to 2.337 ns, skew 0.587 ns
+     - latest register at the derived end of 2.026 ns at most
+     - 1.736 to 2.391 ns (adc port registers 1.736 to 1.843 ns)
+     - 1.649 to 2.511 ns, skew 0.783 ns
    * - clk_link, func and capture
-     - latest register at the derived end of 2.270 ns at most
-     - 2.047 to 2.268 ns (SRAM read capture registers 2.047 to 2.268 ns)
-     - 1.944 to 2.381 ns, skew 0.378 ns
+     - latest register at the derived end of 2.153 ns at most
+     - 2.137 to 2.348 ns (SRAM read capture registers 2.140 to 2.297 ns)
+     - 2.030 to 2.465 ns, skew 0.374 ns
    * - hclk, func
      - latest register in shift at 2.57 ns at most
-     - 1.539 to 1.690 ns
-     - 1.462 to 1.774 ns, skew 0.280 ns
+     - 1.429 to 1.625 ns
+     - 1.357 to 1.707 ns, skew 0.316 ns
    * - scan_clk, shift, over all three trees
      - each tree's latest register at 2.57 ns at most, derated skew 0.6 ns
-     - 2.208 to 2.653 ns
-     - 2.097 to 2.786 ns, skew 0.599 ns
+     - 2.280 to 2.936 ns
+     - 2.166 to 3.083 ns, skew 0.783 ns
 
-Every limit is met. The sample domain's latest register ends 0.083 ns past its derived end and 0.083 ns past 2.57 ns in shift, the derated insertion in shift is 2.786 ns against the 2.70 ns target, and the sample domain's derated skew and the shift skew lie 0.037 and 0.049 ns over the 0.55 ns target that the specification derives, because the ``adc_`` port registers stand early for their outputs' setup slack. The registers' arrivals are also in the Liberty models, since the models are written with propagated clocks. The SRAM clock pins are driven from their groups' feeds ahead of the registers, at 1.135 to 1.320 ns (sample side) and 0.945 to 1.423 ns (link side). Release 1.3's layout, measured in the same way on the sign-off's parasitics, had a derated sample-domain skew of 0.706 ns and 0.799 ns in shift, over the limit, which its own measurement on the flow's parasitics had read at 0.576 ns. Release 1.0's trees reached 3.037 ns in shift with the late derate, over the 3.0 ns limit, on the flow's own parasitics, in which vias had a tenth of the sign-off's resistance.
+These are the figures of run signoff-r23. The sample domain misses its skew limit of 0.6 ns in func, capture and shift (0.783 ns) and the shift insertion its limit of 3.0 ns (3.083 ns): the 645 hold registers of the counter handshake end at about 2.35 ns behind a delay stage that the tree stage chose on the placement estimate, and one settings shadow register with a clock buffer of its own at 2.391 ns, while the adc port registers stay at 1.736 to 1.843 ns for their outputs' setup slack. The link and bus domains meet their limits. The registers' arrivals are also in the Liberty models of release 1.4, since the models are written with propagated clocks.
 
 Resets
 ------
@@ -759,4 +759,4 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - test
      - test patterns and fault coverage
 
-Several of the project's targets stay open on this design. The sample domain's derated skew and the shift skew are 0.587 and 0.599 ns against a 0.55 ns target, within the 0.6 ns limit, and the derated shift insertion is 2.786 ns against 2.70 ns. The worst ``adc_`` output has +0.013 ns of setup slack against a +0.05 ns target. The clock network takes 37.54 mW against 36.8 mW and the block 108.84 mW against 108.59 mW (bench workload, typical corner, estimates). Global routing ends with 1 track of overflow on 1 gcell edge before detailed routing, which ends with no violations. Counter reads in the first 37 hclk cycles after an hclk reset alone return copies up to 32 hclk cycles old, against the 16 cycles of the interface manual (section Registers), which a parent that reads counters right after ``hresetn`` should allow for until a functional ECO mends it. Nine mutants survive the sign-off's mutant check, of which two are proved equivalent and one is caught by a longer bench run, and the gated RTL is proved against release 1.2's RTL only as far as an enable form.
+Several of the project's targets stay open on this design (run signoff-r23). The sample domain's derated skew and the shift skew are 0.783 ns against the 0.6 ns limit, and the derated shift insertion is 3.083 ns against 3.0 ns. The clock network takes 41.28 mW against 36.8 mW and the block 112.59 mW against 108.59 mW (bench workload, typical corner, estimates). Global routing ends with 1 track of overflow on 1 gcell edge before detailed routing, which ends with no violations. Nine mutants survive the sign-off's mutant check, of which one is caught by a longer bench run, and the gated RTL of releases 1.3 to 1.5 is proved against release 1.2's RTL only as far as an enable form.
