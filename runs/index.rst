@@ -431,6 +431,36 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 1 track on 1 gcell edge
      - 0
      - 6.397 die
+   * - mended-1 (release 1.6's RTL, commit ebd6029, sign-off without the function checks)
+     - GDS, sign-off FAIL on electrical only: two sample taps with a fanout of 9
+     - 5
+     - 97,972 synthesized
+     - +0.027 at sign-off
+     - 0 (sign-off)
+     - +0.099
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
+   * - signoff-r21 (commit 0d6482f, split buffers below the two taps, make signoff with --record)
+     - GDS, whole sign-off, SIGNOFF FAIL on clocks: one clock pin at 183.6 ps against 150 ps; clock network 48.59 mW
+     - 5
+     - 97,972 synthesized
+     - +0.026 at sign-off
+     - 0 (sign-off)
+     - +0.061
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
+   * - signoff-r23 (commit 80e3f1d, twin taps and the far register ECO, make signoff with --record from an empty folder)
+     - GDS, whole sign-off, SIGNOFF PASS, 28 passed; own clock windows over the 0.6 ns skew limit (listed)
+     - 5
+     - 97,972 synthesized, 123,736 placed
+     - +0.054 at sign-off
+     - 0 (sign-off)
+     - +0.056
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
 
 Releases
 --------
@@ -498,3 +528,4 @@ Records:
    release_1_4
    mutants
    release_1_5
+   release_1_6
