@@ -461,6 +461,16 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 1 track on 1 gcell edge
      - 0
      - 6.397 die
+   * - release-1.6 (commit ed27b93, make signoff from a fresh clone, then the sign-off's release mode)
+     - GDS, whole sign-off and own checks, SIGNOFF PASS; release mode SIGNOFF PASS; the same netlist and final DEF as signoff-r23
+     - 5
+     - 97,972 synthesized, 123,736 placed
+     - +0.054 at sign-off
+     - 0 (sign-off)
+     - +0.056
+     - 1 track on 1 gcell edge
+     - 0
+     - 6.397 die
 
 Releases
 --------
@@ -499,6 +509,10 @@ Each release was built by one ``make signoff`` from a fresh clone of its commit.
      - 2a8e967
      - signoff-r20, release-1.5
      - SIGNOFF PASS in both; release mode SIGNOFF PASS
+   * - 1.6
+     - ed27b93
+     - signoff-r23, release-1.6
+     - SIGNOFF PASS in both; release mode SIGNOFF PASS; own clock windows with listed limit misses
 
 The clock measurements of releases 1.0 to 1.3 read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance. Release 1.3's were taken again on the sign-off's parasitics and release 1.4's were taken on them.
 

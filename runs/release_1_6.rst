@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 mends six faults that release 1.5's RTL had against the interface manual, the specification and the requirements, and adds a check for each to the testbench. The RTL change went into a new layout run with the flow of release 1.5, which needed two changes to the clock trees and one to the routed-design ECO before the whole sign-off passed. The merge rate became a target of its own, held by the limits at 62.4 M records/s.
+Release 1.6 is commit ed27b93. It mends six faults that release 1.5's RTL had against the interface manual, the specification and the requirements, and adds a check for each to the testbench. The RTL change went into a new layout run with the flow of release 1.5, which needed two changes to the clock trees and one to the routed-design ECO before the whole sign-off passed. The merge rate became a target of its own, held by the limits at 62.4 M records/s.
 
 Faults
 ------
@@ -117,3 +117,20 @@ Not run
 -------
 
 The hand-off views and their arcs, the flow's parasitics against the sign-off's, the tree stage's estimate against the routed layout, the mutant proofs and the gated RTL's comparison with release 1.2's RTL were not run on release 1.6. The measurements of release 1.4's layout in the integration manual stand as they were, marked as such.
+
+Release run
+-----------
+
+Run release-1.6 is one ``make signoff`` from a fresh clone of commit ed27b93 with an empty ``build/`` folder, on the 15-core development machine with the thread counts that the Makefile fixes (synthesis 8, layout 12), followed by the sign-off's ``--release`` mode in the same clone on the same layout. The clone stood beside the locked limits, so the lock check applied. The commits after ed27b93 change documents only: this record, the runs index, the layout picture and the README of ``tools/``.
+
+The run synthesized the same netlist and built the same final DEF as run signoff-r23, byte for byte. ``make signoff`` ended in 50 min 14 s (3,014 s), the sign-off's longest check being DRC (2,186 s)::
+
+    SIGNOFF PASS event_builder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed its 17 figures against ``runs/signoff.csv`` from run signoff-r23. Every project check after it passed: ``clock_network: done``, ``check_floorplan: all checks passed on build/flow/final.def``, ``clock_windows: PASS with 4 misses listed as open in tb/pending (13 of 28 targets missed)``, the gate enables, ``exception_endpoints: PASS (4 flags)``, ``shift_exception_proof: PASS (1705 endpoints in 46 exceptions)``, the seven gate-level simulation runs (four of them on seeded faults, which were caught), the proof of the routed netlist's equivalence with the RTL, and ``settings-hold: pass``.
+
+The sign-off's release mode, which fails any open item, ran next in the same clone with its own output folder (``build/signoff/release``) and ended in SIGNOFF PASS with the same figures in 35 min 32 s (2,132 s)::
+
+    SIGNOFF PASS event_builder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own open targets in ``tb/pending`` are not sign-off items, so the release mode does not judge them, and they stay open as listed in the README.
