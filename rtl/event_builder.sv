@@ -93,6 +93,7 @@ module event_builder #(
   logic fifo_clear;
   logic flush_request;
   logic flush_request_on_link;
+  logic flush_request_on_marker;
   logic flush_acknowledge;
   logic flush_acknowledge_on_smp;
 
@@ -274,6 +275,18 @@ module event_builder #(
     .q(flush_request_on_link)
   );
 
+  // The flush request also crosses through stages that only a sample-domain reset clears, so that
+  // the time-marker source sees a flush that begins and ends while the link domain is in reset.
+  sync_cell #(
+    .WIDTH(1),
+    .STAGES(SYNC_STAGES)
+  ) u_flush_marker_sync (
+    .clk(clk_link_tree),
+    .rst_n(rst_marker_n),
+    .d(flush_request),
+    .q(flush_request_on_marker)
+  );
+
   sync_cell #(
     .WIDTH(1),
     .STAGES(SYNC_STAGES)
@@ -429,6 +442,7 @@ module event_builder #(
     .scan_en(scan_en),
     .sample_ready(ready_smp_on_link),
     .flush_request(flush_request_on_link),
+    .flush_seen(flush_request_on_marker),
     .flush_acknowledge(flush_acknowledge),
     .head_record(head_record),
     .head_valid(head_valid),

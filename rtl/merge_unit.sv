@@ -9,6 +9,7 @@ module merge_unit
   input  logic                scan_en,
   input  logic                sample_ready,
   input  logic                flush_request,
+  input  logic                flush_seen,
   output logic                flush_acknowledge,
   input  record_t             head_record [CHANNELS],
   input  logic [CHANNELS-1:0] head_valid,
@@ -64,6 +65,11 @@ module merge_unit
   logic         boundary_kept;
   logic         boundary_load;
   logic         kept_boundary_clk;
+  logic [16:0]  taken_boundary;
+  logic         taken_boundary_clk;
+  logic [2:0]   taken_delay;
+  logic         link_running;
+  logic         kept_commit;
   logic [16:0]  boundary_start;
   logic [1:0]   boundary_distance;
   logic         marker_valid;
@@ -284,9 +290,52 @@ module merge_unit
     end
   end
 
-  clock_gate u_kept_boundary_gate (
+  // The kept state survives a link-domain reset, so nothing that the reset clears may load it: an
+  // assertion in mid-cycle could catch a load between two values. The boundary after a marker taken
+  // at edge k is staged at k, and committed at edge k+3 only if the link domain's reset was still
+  // high at edge k+1, as two stages that only a sample-domain reset clears sample it, and no flush
+  // is seen. A reset that cuts the stage's load is low at edge k+1, so a stage it may have caught is
+  // never committed; a marker taken so shortly before the reset was discarded with the event buffer
+  // and is sent again. Merging cannot resume within three cycles of a marker taken, so the boundary
+  // load never reads a kept boundary with a commit still pending.
+  clock_gate u_taken_boundary_gate (
     .clk(clk_link),
     .enable(marker_advance),
+    .test_enable(scan_en),
+    .gated_clk(taken_boundary_clk)
+  );
+
+  always_ff @(posedge taken_boundary_clk or negedge rst_marker_n) begin
+    if (!rst_marker_n) begin
+      taken_boundary <= '0;
+    end else begin
+      taken_boundary <= boundary + 17'd1;
+    end
+  end
+
+  always_ff @(posedge clk_link or negedge rst_marker_n) begin
+    if (!rst_marker_n) begin
+      taken_delay <= '0;
+    end else begin
+      taken_delay <= {taken_delay[1:0], marker_advance};
+    end
+  end
+
+  sync_cell #(
+    .WIDTH(1),
+    .STAGES(2)
+  ) u_link_reset_sync (
+    .clk(clk_link),
+    .rst_n(rst_marker_n),
+    .d(rst_link_n),
+    .q(link_running)
+  );
+
+  assign kept_commit = taken_delay[2] && link_running && !flush_seen;
+
+  clock_gate u_kept_boundary_gate (
+    .clk(clk_link),
+    .enable(kept_commit),
     .test_enable(scan_en),
     .gated_clk(kept_boundary_clk)
   );
@@ -295,17 +344,19 @@ module merge_unit
     if (!rst_marker_n) begin
       kept_boundary <= '0;
     end else begin
-      kept_boundary <= boundary + 17'd1;
+      kept_boundary <= taken_boundary;
     end
   end
 
-  // a flush restarts the time base, so the next start is taken from the watermark
+  // A flush restarts the time base, so the next start is taken from the watermark. The flush is
+  // seen through stages that only a sample-domain reset clears, also while the link domain is in
+  // reset and the flush ends without the acknowledge.
   always_ff @(posedge clk_link or negedge rst_marker_n) begin
     if (!rst_marker_n) begin
       boundary_kept <= 1'b0;
-    end else if (flush_acknowledge) begin
+    end else if (flush_seen) begin
       boundary_kept <= 1'b0;
-    end else if (marker_advance) begin
+    end else if (kept_commit) begin
       boundary_kept <= 1'b1;
     end
   end
