@@ -177,27 +177,9 @@ if { ![info exists ::env(CLOCK_WINDOWS_MODE)] } {
 
   puts "run time [expr { [clock seconds] - $started }] s"
   set targets_text "$targets_missed of $targets targets missed"
-  # Limit misses that tb/pending lists under clock_windows are reported and pass; a measurement
-  # that did not finish never does.
-  set listed ""
-  set pending_file [setting CHECK_PENDING tb/pending]
-  if { [file readable $pending_file] } {
-    set input [open $pending_file r]
-    foreach row [split [read $input] "\n"] {
-      if { [lindex [split $row] 0] eq "clock_windows" } {
-        set listed $row
-      }
-    }
-    close $input
-  }
-  if { $misses > 0 && ($unfinished > 0 || $listed eq "") } {
+  if { $misses > 0 } {
     puts "clock_windows: FAIL ([plural $misses miss], $targets_text)"
     exit 1
-  }
-  if { $misses > 0 } {
-    puts "clock_windows: PASS with [plural $misses miss] listed as open in $pending_file ($targets_text)"
-    puts "MISS: [string range $listed 0 300]"
-    exit 0
   }
   puts "clock_windows: PASS ($targets_text)"
   exit 0
