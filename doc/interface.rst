@@ -383,18 +383,20 @@ The slave responds with zero wait states, except as listed below. A read returns
      - OKAY, zero wait states, nothing changes
    * - transfer with ``ahb_hsel`` low
      - ignored
-   * - address phase in the first hclk cycle after ``hresetn`` rises
-     - the transfer is taken; ``ahb_hreadyout`` stays low until the hclk logic has left reset (three hclk cycles), then it completes normally
+   * - address phase in the first three hclk cycles after ``hresetn`` rises
+     - the transfer is taken; ``ahb_hreadyout`` stays low until the hclk logic has left reset, at the end of the third cycle, then it completes normally
    * - write to a sample or link register in the first 35 hclk cycles after ``hresetn`` rises
      - wait states until the defaults have been sent, at most 37
-   * - read of a counter or STATUS in the first 37 hclk cycles after ``hresetn`` rises, with the counter's domain ready (the sample domain for STATUS)
-     - wait states until that domain's first counter copy after the reset, at most 38
+   * - read of a counter or STATUS after ``hresetn`` rises, while the counter's domain (the sample domain for STATUS) is ready and has not sent its first counter copy since
+     - wait states until that copy, at most 38
    * - write to a read-only register
      - OKAY, nothing changes
    * - hclk reset alone
      - registers return to their reset values, which are sent to both domains; counters keep counting in their domains
    * - read-back of a write to the same address in the next transfer
      - returns the new value
+
+While ``clk_smp`` or ``clk_link`` is stopped with its domain ready, a write to that domain's registers during its handshake, and a read that waits for that domain's first counter copy, wait until the clock runs again.
 
 Resets
 ------

@@ -93,7 +93,7 @@ The strobe path has three register stages between the input and output port regi
 Baseline restorer
 ~~~~~~~~~~~~~~~~~
 
-The baseline b is an average with 8 fraction bits, updated while no pulse is present as b += ((x << 8) - b) >> SHIFT. A pulse is present from the trigger sample n_t through n_t + max(HOLDOFF, PILEUP) - 1, and a flush does not end it. After a reset, b is loaded with the sample captured at the third clk_smp edge after ``rst_smp_n`` rises, the first that the port register takes. After a flush, it is loaded with the sample captured three edges before the flush ends. The output is y[n] = x[n] - round(b), with b as updated through sample n - 2, a signed 16-bit value.
+The baseline b is an average with 8 fraction bits, updated while no pulse is present as b += ((x << 8) - b) >> SHIFT. A pulse is present from the trigger sample n_t through n_t + max(HOLDOFF, PILEUP) - 1, and a flush does not end it. After a reset, b is loaded with the sample captured at the third clk_smp edge after ``rst_smp_n`` rises, the first that the port register takes. It is then held through the sample of the fourteenth edge, while the trigger's hold-off after reset runs. After a flush, it is loaded with the sample captured three edges before the flush ends. The output is y[n] = x[n] - round(b), with b as updated through sample n - 2, a signed 16-bit value.
 
 Decimator and energy filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
