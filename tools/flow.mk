@@ -166,3 +166,8 @@ check-exceptions:
 	  REPORT=$(BUILD)/exceptions/tables.rst ENDPOINT_LIST=$(BUILD)/exceptions/endpoints.tsv \
 	  $(LAYPNR) -threads 3 -exit -no_init scripts/exception_endpoints.tcl
 	python3 scripts/shift_exception_proof.py $(FLOW_DIR)/final.v $(BUILD)/exceptions/endpoints.tsv
+
+# registers kept through a link-domain reset load from nothing that the reset clears
+.PHONY: check-kept-state
+check-kept-state: $(FLOW_NETLIST)
+	NETLIST=$(FLOW_NETLIST) $(LAYPNR) -threads 1 -exit -no_init scripts/kept_state_cone.tcl
