@@ -35,6 +35,7 @@ signoff: final
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
 	$(MAKE) settings-hold
+	$(MAKE) check-kept-state
 
 # clock power by part, hold buffers by class and adc output slack, from the sign-off's reports
 SIGNOFF_OUT ?= $(BUILD)/signoff/event_builder
@@ -61,6 +62,7 @@ ci:
 	signoff run signoff/event_builder.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci
 	$(MAKE) settings-hold
 	$(MAKE) synth
+	$(MAKE) check-kept-state
 	$(MAKE) place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan
