@@ -25,7 +25,8 @@ BENCH_RUNS := test=workload test=registers test=resets test=reset_random,seed=1 
 	test=reset_sweep,transfer=counters_smp test=reset_sweep,transfer=counters_link \
 	test=reset_sweep,transfer=flush test=reset_sweep,transfer=fifo test=reset_sweep,transfer=watermark \
 	test=reset_sweep,transfer=counters_smp,kind=0,dense test=copy_age test=counter_carry \
-	test=smp_reset_settings test=marker_link_reset test=pileup_flush test=merge_rate
+	test=smp_reset_settings test=marker_link_reset test=pileup_flush test=merge_rate \
+	test=flush_link_reset
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vevent_builder_tb
 

@@ -2239,6 +2239,157 @@ module event_builder_tb;
     check_link_counters();
   endtask
 
+  // Marker 0 of a new time base after a ts_sync flush that begins and ends while rst_link_n is low.
+  // Every trial starts with a sample reset, so the link has just taken marker 0 of the old time base
+  // and the kept boundary lies one above the start that the next time base gives. Pulses on channels
+  // 0 and 1 of the new time base must follow the marker in stream order, on coarse timestamps that
+  // count from TS_PRESET 0.
+  localparam int FLUSH_PULSES = 6;
+  localparam int FLUSH_PULSE_CHANNEL[FLUSH_PULSES] = '{0, 1, 0, 1, 0, 1};
+  localparam int FLUSH_PULSE_TS[FLUSH_PULSES] = '{180, 260, 330, 420, 520, 700};
+  localparam int FLUSH_WATCH = 1500;
+
+  real marker_delay_owed = -1.0;
+  int flush_trials_wrong = 0;
+
+  task automatic flush_trial(string name, bit link_reset, int after_marker, int link_cycles, int high_cycles,
+                             int release_cycle, realtime phase);
+    localparam bit [63:0] MARKER_ZERO = 64'h0F00_0000_0000_0000;
+    int index, first, waited, markers, position;
+    longint first_high;
+    realtime zero_at;
+    real delay;
+    bit [63:0] owed[$];
+    bit [31:0] sent;
+    int errors_before = errors;
+
+    // sample reset and the old time base's marker 0
+    index = u_rx.received.size();
+    smp_reset_pulse();
+    after_smp_reset(smp_edge);
+    first = -1;
+    waited = 0;
+    while (first < 0 && waited < 3000) begin
+      @(posedge clk_link);
+      #0.1;
+      for (int g = index; g < u_rx.received.size(); g++) if (u_rx.received[g] == MARKER_ZERO) first = g;
+      waited++;
+    end
+    if (first < 0) begin
+      fail($sformatf("%s marker 0 did not leave after the sample reset", name));
+      if (link_reset) flush_trials_wrong++;
+      return;
+    end
+    wait_samples(after_marker);
+
+    // link reset, then ts_sync while the link domain is held
+    if (link_reset) begin
+      @(posedge clk_link);
+      #(phase);
+      rx_base = u_rx.received.size();
+      link_reset_seen = 1;
+      rst_link_n = 1'b0;
+      repeat (link_cycles) @(posedge clk_link);
+    end
+    index = u_rx.received.size();
+    sync_preset = 0;
+    sync_cycles = high_cycles;
+    sync_done = 0;
+    sync_request = 1;
+    while (!sync_done) @(posedge clk_smp);
+    stimulus::forget_history();
+    first_high = sync_edge - high_cycles + 1;
+    zero_at = $realtime + (sync_edge + 1 - smp_edge) * smp_period;
+    // the standard CFD setting puts coarse two samples into the pulse
+    for (int i = 0; i < FLUSH_PULSES; i++)
+      stimulus::add_pulse(FLUSH_PULSE_CHANNEL[i], epochs[epochs.size() - 1].n_start + FLUSH_PULSE_TS[i] - 2, 1500);
+
+    // release after the flush has ended without the acknowledge
+    while (smp_edge < first_high + release_cycle) @(posedge clk_smp);
+    if (link_reset) begin
+      #(phase);
+      rst_link_n = 1'b1;
+    end
+    wait_samples(FLUSH_WATCH);
+
+    // marker 0 first, then the pulses by timestamp
+    owed.push_back(MARKER_ZERO);
+    for (int i = 0; i < FLUSH_PULSES; i++)
+      owed.push_back({4'h0, 4'(FLUSH_PULSE_CHANNEL[i]), 24'h0, 32'(FLUSH_PULSE_TS[i])});
+    markers = 0;
+    position = -1;
+    for (int g = index; g < u_rx.received.size(); g++) begin
+      if (u_rx.received[g] == MARKER_ZERO) begin
+        markers++;
+        if (position < 0) position = g;
+      end
+    end
+    for (int g = index; g < u_rx.received.size() || g - index < owed.size(); g++) begin
+      int k = g - index;
+      bit [63:0] got = (g < u_rx.received.size()) ? u_rx.received[g] : '0;
+      bit match;
+      if (k >= owed.size()) match = 0;
+      else if (k == 0) match = (got == MARKER_ZERO);
+      else match = (got[59:56] == owed[k][59:56] && got[31:0] == owed[k][31:0]);
+      if (g >= u_rx.received.size()) begin
+        fail($sformatf("%s record %0d of the new time base never came, expected %s", name, k,
+                       k == 0 ? "marker 0" : $sformatf("ch %0d coarse %08h", owed[k][59:56], owed[k][31:0])));
+        break;
+      end
+      if (!match) begin
+        fail($sformatf("%s record %0d of the new time base, taken at %0.1f ns, is %s, expected %s", name, k,
+                       u_rx.received_at[g], model::describe(got),
+                       k >= owed.size() ? "nothing" :
+                       k == 0 ? "marker 0" : $sformatf("ch %0d coarse %08h", owed[k][59:56], owed[k][31:0])));
+        break;
+      end
+    end
+    if (markers != 1)
+      fail($sformatf("%s marker 0 of the new time base came %0d times in %0d sample cycles after the release",
+                     name, markers, FLUSH_WATCH));
+
+    // as early as the watermark allows, and as late as with the link domain ready
+    delay = (position < 0) ? -1.0 : (u_rx.received_at[position] - zero_at) / smp_period;
+    if (position >= 0 && delay < real'(WATERMARK_LAG))
+      fail($sformatf("%s marker 0 taken %0.1f sample cycles after timestamp 0, before the watermark passed it", name, delay));
+    if (!link_reset) marker_delay_owed = delay;
+    else if (position >= 0 && delay > marker_delay_owed + 4.0)
+      fail($sformatf("%s marker 0 taken %0.1f sample cycles after timestamp 0, %0.1f with the link domain ready",
+                     name, delay, marker_delay_owed));
+
+    read(RECORDS_SENT, sent);
+    expect_equal($sformatf("%s RECORDS_SENT", name), sent, u_rx.received.size() - rx_base);
+    if (link_reset && errors != errors_before) flush_trials_wrong++;
+    $display("%s %0d cycles after marker 0, %s, ts_sync high %0d, release at %0d, phase %0.1f ns: %0d records, marker 0 %0d time(s)%s, %s",
+             name, after_marker, link_reset ? $sformatf("link reset %0d link cycles before ts_sync", link_cycles) : "no link reset",
+             high_cycles, release_cycle, phase, u_rx.received.size() - index, markers,
+             position < 0 ? string'("") : $sformatf(" at %0.1f sample cycles after timestamp 0", delay),
+             errors == errors_before ? string'("pass") : string'("wrong"));
+  endtask
+
+  task automatic test_flush_link_reset();
+    int after_marker, link_cycles, high_cycles, release_cycle;
+    realtime phase;
+    configure_standard(3);
+    write_preset(0);
+
+    flush_trial("[control]", 0, 200, 0, 2, 60, 0.0);
+    flush_trial("[trial 0]", 1, 50, 4, 1, 40, 1.3);
+    flush_trial("[trial 1]", 1, 170, 6, 2, 53, 3.1);
+    flush_trial("[trial 2]", 1, 290, 8, 3, 67, 5.5);
+    flush_trial("[trial 3]", 1, 400, 5, 2, 80, 7.2);
+    for (int trial = 4; trial < 12; trial++) begin
+      after_marker = stimulus::random_range(50, 400);
+      link_cycles = stimulus::random_range(4, 8);
+      high_cycles = stimulus::random_range(1, 3);
+      release_cycle = stimulus::random_range(40, 80);
+      phase = 0.1 * stimulus::random_range(1, 78);
+      flush_trial($sformatf("[trial %0d]", trial), 1, after_marker, link_cycles, high_cycles, release_cycle, phase);
+    end
+    $display("flush with the link domain in reset: %0d of 12 trials wrong", flush_trials_wrong);
+    check_channel_counters();
+  endtask
+
   // reset sweep over the transfers between clocks
 
   localparam int KINDS = 4;
@@ -3065,8 +3216,17 @@ module event_builder_tb;
 
   initial begin
     wait (powered);
+    if (test_name == "flush_link_reset") begin
+      test_flush_link_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (powered);
     if (!(test_name inside {"workload", "registers", "resets", "reset_random", "backpressure", "link_timeout", "link_stall", "ts_sync", "coincidence", "filters", "pulses", "reset_sweep", "counter_carry", "copy_age",
-                               "smp_reset_settings", "merge_rate", "marker_link_reset", "pileup_flush"})) begin
+                               "smp_reset_settings", "merge_rate", "marker_link_reset", "pileup_flush",
+                               "flush_link_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
