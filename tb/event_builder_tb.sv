@@ -2348,12 +2348,13 @@ module event_builder_tb;
       fail($sformatf("%s marker 0 of the new time base came %0d times in %0d sample cycles after the release",
                      name, markers, FLUSH_WATCH));
 
-    // as early as the watermark allows, and as late as with the link domain ready
+    // Not before the watermark passes it, and within 4 cycles of the control, to allow for the
+    // crossings, the even pop cycles and clk_link drifting against clk_smp over the run.
     delay = (position < 0) ? -1.0 : (u_rx.received_at[position] - zero_at) / smp_period;
     if (position >= 0 && delay < real'(WATERMARK_LAG))
       fail($sformatf("%s marker 0 taken %0.1f sample cycles after timestamp 0, before the watermark passed it", name, delay));
     if (!link_reset) marker_delay_owed = delay;
-    else if (position >= 0 && delay > marker_delay_owed + 4.0)
+    else if (position >= 0 && (delay > marker_delay_owed + 4.0 || delay < marker_delay_owed - 4.0))
       fail($sformatf("%s marker 0 taken %0.1f sample cycles after timestamp 0, %0.1f with the link domain ready",
                      name, delay, marker_delay_owed));
 
