@@ -48,6 +48,10 @@ set_false_path -hold -from [get_cells u_reset_link.ready*] -to [get_pins {u_read
 set_max_delay 7.999 -ignore_clock_latency -from [get_cells u_timestamp.flush_request*] -to [get_pins {u_flush_request_sync.stage[0]*/D}]
 # flush request, no hold check across the clocks
 set_false_path -hold -from [get_cells u_timestamp.flush_request*] -to [get_pins {u_flush_request_sync.stage[0]*/D}]
+# flush request to the time-marker source's kept state in clk_link
+set_max_delay 7.999 -ignore_clock_latency -from [get_cells u_timestamp.flush_request*] -to [get_pins {u_flush_marker_sync.stage[0]*/D}]
+# flush request to the kept state, no hold check across the clocks
+set_false_path -hold -from [get_cells u_timestamp.flush_request*] -to [get_pins {u_flush_marker_sync.stage[0]*/D}]
 
 # flush acknowledge to clk_smp
 set_max_delay 7.999 -ignore_clock_latency -from [get_cells u_event_assembly.*flush_acknowledge*] -to [get_pins {u_flush_acknowledge_sync.stage[0]*/D}]
