@@ -167,8 +167,35 @@ proc report_groups { windows label } {
   }
 }
 
+# Half of a tap's loads, the eastern half, move to a twin of the tap beside it on the same feed, so
+# that no register gains a level.
+proc twin_tap { inst loads } {
+  set name [$inst getName]_twin
+  while { [$::block findInst $name] != "NULL" } {
+    append name _
+  }
+  set ordered [lsort -integer -index 0 $loads]
+  set moved [lrange $ordered [expr { [llength $ordered] / 2 }] end]
+  set twin [odb::dbInst_create $::block [$inst getMaster] $name]
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $::block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  foreach load $moved {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  return [list $twin [llength $moved]]
+}
+
 # The tree builder leaves some tap nets with more loads than the Liberty fanout limit of eight.
-# Their loads are split by location under buffers of their own.
+# Their loads are split by location under buffers of their own, or, up to sixteen loads on a tap,
+# shared with a twin: a split buffer below the link merge tap, at nine loads, had put a level
+# ahead of its 501 registers, 0.2 ns, which the rest of the domain then took in stages.
 set splits 0
 foreach inst [$block getInsts] {
   if { ![regexp {^(clock_tap_|clkbuf_)} [$inst getName]] } {
@@ -176,13 +203,20 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm X] getNet]
   set loads {}
+  set iterms {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isOutputSignal] } {
       lassign [[$iterm getInst] getLocation] x y
       lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      lappend iterms [list $x $y $iterm]
     }
   }
   if { [llength $loads] <= 8 } {
+    continue
+  }
+  if { [regexp {^clock_tap_} [$inst getName]] && [llength $loads] <= 16 } {
+    lassign [twin_tap $inst $iterms] twin count
+    puts "clock_loads: [$inst getName] drove [llength $loads] loads, $count moved to [$twin getName]"
     continue
   }
   set ordered [lsort -integer -index 0 $loads]
@@ -272,22 +306,8 @@ foreach inst [$block getInsts] {
   if { [llength $loads] + $kept <= 8 } {
     continue
   }
-  set ordered [lsort -integer -index 0 $loads]
-  set moved [lrange $ordered [expr { [llength $ordered] / 2 }] end]
-  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
-  lassign [$inst getLocation] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block [$inst getName]_twin_net]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm X] connect $twin_net
-  foreach load $moved {
-    set iterm [lindex $load 2]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  puts "clock_loads: [$inst getName] drove [llength $loads] loads besides $kept kept, [llength $moved] moved to [$twin getName]"
+  lassign [twin_tap $inst $loads] twin count
+  puts "clock_loads: [$inst getName] drove [llength $loads] loads besides $kept kept, $count moved to [$twin getName]"
 }
 estimate_parasitics -placement
 
@@ -297,7 +317,10 @@ report_groups $windows before
 
 # A group that ends later than the domain's end has its tree's buffers sized up, one size a round,
 # before the others are brought up to it by stages. Three rounds to 1.92 ns took the clock network
-# from 41 to 58 mW (run loaded-c9), so only the slices past 2.02 ns take a round.
+# from 41 to 58 mW (run loaded-c9), and three rounds on a whole slice of 1,445 registers, for
+# 0.06 ns, took the sample domain's leaves from 5.9 to 8.7 mW (release 1.6), so only groups past
+# 2.12 ns take a round. Against the adc port registers at 1.74 ns the skew limit leaves the domain
+# room to end at about 2.2 ns.
 proc group_buffers { group } {
   set cells {}
   foreach inst [$::block getInsts] {
@@ -308,7 +331,7 @@ proc group_buffers { group } {
   return $cells
 }
 set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-foreach {domain end} [list smp [loads_setting CLOCK_END_SMP 2.00] link [loads_setting CLOCK_END_LINK 2.06]] {
+foreach {domain end} [list smp [loads_setting CLOCK_END_SMP 2.10] link [loads_setting CLOCK_END_LINK 2.06]] {
   for { set round 0 } { $round < 3 } { incr round } {
     set resized 0
     dict for {group window} $windows {

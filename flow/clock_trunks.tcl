@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] pre_cts.tcl]
 # hooks are sourced inside a procedure, and the procedures below share these
 unset -nocomplain block
 global block units trunk_cell delay_cell trunk_step trunk_nets tap_nets leaf_nets stack_top forced_group macro_drivers
-global gate_buffers built_gates
+global gate_buffers built_gates macros
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
@@ -55,8 +55,10 @@ proc centre_of { inst } {
     [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-# a point inside a macro moves to the nearer of its south and north edges
-proc clear_of_macros { x y } {
+# A point inside a macro moves to the nearer of its south and north edges, or, given the heights of
+# the registers that it serves, to the side where most of them lie. A read tap moved to the nearer
+# edge had stood north of its SRAM with most of its registers at the pins south of it (release 1.6).
+proc clear_of_macros { x y {heights {}} } {
   foreach inst [$::block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
@@ -64,7 +66,12 @@ proc clear_of_macros { x y } {
     set box [$inst getBBox]
     lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
     if { $x > $x0 - 4 && $x < $x1 + 4 && $y > $y0 - 4 && $y < $y1 + 4 } {
-      set y [expr { $y - $y0 < $y1 - $y ? $y0 - 8 : $y1 + 8 }]
+      set south [expr { $y - $y0 < $y1 - $y }]
+      if { [llength $heights] > 0 } {
+        set below [llength [lmap height $heights { if { $height < ($y0 + $y1) / 2 } { set height } else continue }]]
+        set south [expr { 2 * $below >= [llength $heights] }]
+      }
+      set y [expr { $south ? $y0 - 8 : $y1 + 8 }]
     }
   }
   set core [$::block getCoreArea]
@@ -110,6 +117,53 @@ proc clear_column { x y0 y1 } {
     }
   }
   return $best
+}
+
+# The placement estimate routes a net straight across a macro that the router has to go round: a
+# gate feed that crossed a channel SRAM was routed 2.7 times its half perimeter and put a delay stage
+# of 0.36 ns in the wrong place (release 1.6). A pair of points is blocked when both L-shaped paths
+# between them cross a macro.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+proc segment_blocked { x0 y0 x1 y1 } {
+  foreach box $::macros {
+    lassign $box left bottom right top
+    if { max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc macro_between { first second } {
+  lassign $first x0 y0
+  lassign $second x1 y1
+  if { ![segment_blocked $x0 $y0 $x1 $y0] && ![segment_blocked $x1 $y0 $x1 $y1] } {
+    return 0
+  }
+  return [expr { [segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1] }]
+}
+
+# gates north of a macro in their column are kept apart from those south of it
+proc macro_side { iterm } {
+  lassign [centre_of [$iterm getInst]] x y
+  set side 0
+  foreach box $::macros {
+    lassign $box left bottom right top
+    if { $x > $left && $x < $right && $y > $top } {
+      incr side
+    }
+  }
+  return $side
 }
 
 proc add_buffer { name master location input_net } {
@@ -211,14 +265,17 @@ proc group_for { inst rules } {
 # The settings shadows lie in all five slices. A group's registers of one gate are split further
 # into parts of at most 256 registers and 600 um half perimeter; a tree of a thousand registers
 # below one gate (an energy line) had ended 0.15 ns after the slices' own. Finer parts gave a
-# slice over a hundred gates, which took another level to reach. Parts of the common group that
-# spread along the channel band, as the counter holds do, join the slice whose centre is nearest.
+# slice over a hundred gates, which took another level to reach, so a part of fewer than eight
+# registers joins the nearest larger part of its gate; left on the gate itself, a settings shadow
+# ended 1,009 um from its leaf buffer (release 1.6). Parts of the common group that spread along the
+# channel band, as the counter holds do, join the slice whose centre is nearest, unless a macro
+# stands between them.
 proc split_spread { sinks } {
   set xs [lmap sink $sinks { lindex [centre_of [$sink getInst]] 0 }]
   set ys [lmap sink $sinks { lindex [centre_of [$sink getInst]] 1 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] <= 16 || ($width + $height <= 600 && [llength $sinks] <= 256) } {
+  if { [llength $sinks] == 1 || ($width + $height <= 600 && [llength $sinks] <= 256) } {
     return [list $sinks]
   }
   set axis [expr { $width > $height ? 0 : 1 }]
@@ -278,8 +335,42 @@ proc clone_spread_gates { domain net rules } {
             set nearest $distance
           }
         }
+        if { [macro_between [centroid $piece] [dict get $centres $best]] } {
+          set best $group
+        }
         lappend pieces [list $best $piece]
       }
+    }
+    set large {}
+    set small {}
+    foreach piece $pieces {
+      if { [llength [lindex $piece 1]] >= 8 } {
+        lappend large $piece
+      } else {
+        lappend small $piece
+      }
+    }
+    if { [llength $large] > 0 } {
+      foreach piece $small {
+        set centre [centroid [lindex $piece 1]]
+        set best 0
+        set nearest 1e9
+        set index 0
+        foreach other $large {
+          set other_centre [centroid [lindex $other 1]]
+          set distance [expr { abs([lindex $centre 0] - [lindex $other_centre 0]) + abs([lindex $centre 1] - [lindex $other_centre 1]) }]
+          if { [macro_between $centre $other_centre] } {
+            set distance [expr { $distance + 1e6 }]
+          }
+          if { $distance < $nearest } {
+            set best $index
+            set nearest $distance
+          }
+          incr index
+        }
+        lset large $best 1 [concat [lindex $large $best 1] [lindex $piece 1]]
+      }
+      set pieces $large
     }
     set pieces [lsort -integer -decreasing -index 0 [lmap piece $pieces { list [llength [lindex $piece 1]] {*}$piece }]]
     dict set ::forced_group [$gate getId] [lindex $pieces 0 1]
@@ -377,6 +468,14 @@ proc centroid { iterms } {
 # A group's sinks move to its tap buffer. The clock gates among them stand at the centre of their
 # registers and are fed from the tap's feed, level with the tap, through a buffer for each cluster
 # of at most eight gates, so that a gate is the root of its own tree and not a leaf of the tap's.
+proc side_clusters { iterms } {
+  set sides [dict create]
+  foreach iterm $iterms {
+    dict lappend sides [macro_side $iterm] $iterm
+  }
+  return [lmap side [lsort -integer [dict keys $sides]] { gate_clusters [dict get $sides $side] }]
+}
+
 proc gate_clusters { iterms } {
   if { [llength $iterms] <= 8 } {
     return [list $iterms]
@@ -491,15 +590,18 @@ proc make_tap { domain group iterms feed_net location } {
   # take a driver of their own from the nearest root, away from the tree builder, which had
   # stretched a slice's tree towards its SRAM and ended it up to 0.4 ns later than the others.
   set cluster 0
-  set chunks [expr { [llength $gates] > 0 ? [gate_clusters $gates] : {} }]
+  set sides [expr { [llength $gates] > 0 ? [side_clusters $gates] : {} }]
+  set chunks [concat {*}$sides]
   set roots {}
   if { [llength $chunks] > 2 } {
-    for { set first 0 } { $first < [llength $chunks] } { incr first 4 } {
-      set members [concat {*}[lrange $chunks $first [expr { $first + 3 }]]]
-      set root [add_buffer clock_gate_feed_${domain}_${group}_root[llength $roots] sg13g2_buf_16 [centroid $members] $feed_net]
-      set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-      lappend ::leaf_nets $root
-      lappend roots [list $root [lrange $chunks $first [expr { $first + 3 }]] [centroid $members]]
+    foreach side $sides {
+      for { set first 0 } { $first < [llength $side] } { incr first 4 } {
+        set members [concat {*}[lrange $side $first [expr { $first + 3 }]]]
+        set root [add_buffer clock_gate_feed_${domain}_${group}_root[llength $roots] sg13g2_buf_16 [centroid $members] $feed_net]
+        set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+        lappend ::leaf_nets $root
+        lappend roots [list $root [lrange $side $first [expr { $first + 3 }]] [centroid $members]]
+      }
     }
   } elseif { [llength $chunks] > 0 } {
     lappend roots [list $feed_net $chunks {}]
@@ -571,6 +673,8 @@ proc port_branch { domain group iterms feed_net } {
   return $net
 }
 
+set macros [macro_boxes]
+
 # sample domain
 set sample_root [output_net u_clock_smp.u_clock_or.u_cell]
 set sample_rules {}
@@ -604,7 +708,7 @@ proc attach_taps { domain groups hubs } {
         lappend registers $iterm
       }
     }
-    lassign [clear_of_macros {*}[centroid $registers]] tap_x tap_y
+    lassign [clear_of_macros {*}[centroid $registers] [lmap iterm $registers { lindex [centre_of [$iterm getInst]] 1 }]] tap_x tap_y
     # the common tap's centroid falls at the top corner of a stack, where the router is short of
     # tracks, so the tap moves into the north band
     if { $group == "common" } {
@@ -662,7 +766,7 @@ lappend link_rules nearest {^g_channel\[[0-9]+\]\.}
 lappend link_rules head {^u_event_assembly\.u_merge\.head_buffer}
 lappend link_rules merge {^u_event_assembly\.(u_merge|u_coincidence)\.}
 lappend link_rules formatter {^u_event_assembly\.}
-lappend link_rules control {^(u_link_config|u_link_status|u_reset_link|u_reset_marker|u_ready_[a-z]+_on_link|u_flush_request_sync)[.$]}
+lappend link_rules control {^(u_link_config|u_link_status|u_reset_link|u_reset_marker|u_ready_[a-z]+_on_link|u_flush_request_sync|u_flush_marker_sync)[.$]}
 clone_spread_gates link $link_root $link_rules
 set link_groups [assign_groups link $link_root $link_rules]
 

@@ -131,6 +131,7 @@ proc eco_drop_stage { stage } {
   set output [[$stage findITerm X] getNet]
   set held [$input isDoNotTouch]
   $input setDoNotTouch 0
+  $output setDoNotTouch 0
   foreach iterm [$output getITerms] {
     if { ![$iterm isOutputSignal] } {
       $iterm disconnect
@@ -192,7 +193,8 @@ if { $scan_skew > 0.55 } {
 # first, then those that keep the domain's derated skew under 0.58 ns against its limit of 0.6 ns,
 # and among them the latest mean arrival that leaves the outputs port_margin of slack, or failing
 # that the most slack. A size-1 and a size-2 driver put a branch 0.15 to 0.2 ns apart (run
-# parasitics-p6), so these aims often pull against each other.
+# parasitics-p6), so these aims often pull against each other, and the leaves are then sized one
+# at a time for the finer steps between.
 set port_margin 0.05
 set port_slew 0.22
 set ::eco_resized {}
@@ -219,7 +221,8 @@ proc eco_rise_slew { pin } {
   error "eco: no slew at [get_full_name $pin]"
 }
 
-# nominal mean arrival of a branch's registers, and the worst slew at their clock pins
+# nominal mean arrival of a branch's registers, the worst slew at their clock pins and the
+# earliest arrival
 proc eco_port_figure { leaves } {
   set values {}
   set slew 0
@@ -229,7 +232,7 @@ proc eco_port_figure { leaves } {
       set slew [expr { max($slew, [eco_rise_slew $pin]) }]
     }
   }
-  return [list [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] $slew]
+  return [list [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] $slew [tcl::mathfunc::min {*}$values]]
 }
 
 # the adc outputs of each channel, by the register that drives them through the port buffers
@@ -253,18 +256,138 @@ proc eco_port_slack { ports } {
   return [tcl::mathfunc::min {*}[lmap port $ports { get_property [get_ports $port] slack_max }]]
 }
 
-# the earliest port mean that keeps the derated skew at 0.58 ns with the latest register of the
-# domain, a common path credit of 0.06 ns and 0.02 ns between a branch's mean and its earliest
-set sample_latest 0
-foreach pin [get_pins -of_objects [all_registers -clock clk_smp] -filter "is_clock == true"] {
-  set cell [get_cells -of_objects $pin]
-  if { [get_property $cell is_memory] || [string match u_clock_* [get_full_name $cell]] } {
-    continue
-  }
-  set sample_latest [expr { max($sample_latest, [eco_late_arrival $pin clk_smp] / 1.05) }]
+# A branch first keeps its outputs' setup slack at 0.01 ns, then its earliest register above the
+# floor, then the margin. Below the floor the latest mean ranks first, and with the floor met, the
+# latest mean that keeps the margin, else the most slack. Ranking the margin ahead of the floor had
+# left a branch at 1.666 ns, 0.19 ns under it, where a leaf size nearer it kept the slack.
+proc port_rank { mean slack floor margin earliest } {
+  set above [expr { $earliest >= $floor }]
+  set met [expr { ($slack >= 0.01) * 4 + $above * 2 + ($above && $slack >= $margin) }]
+  set score [expr { $above && $slack < $margin ? $slack : $mean }]
+  return [list $met $score]
 }
-set port_floor [expr { (1.05 * $sample_latest - 0.06 - 0.58) / 0.95 + 0.02 }]
-puts [format "eco: sample domain's latest register at %.3f ns, port branches' mean kept above %.3f ns" $sample_latest $port_floor]
+
+proc port_better { rank best } {
+  return [expr { [lindex $rank 0] > [lindex $best 0] || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] > [lindex $best 1] + 0.002) }]
+}
+set port_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# late arrival of each register of a clock, by clock pin
+proc eco_register_arrivals { clock } {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == true"] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell is_memory] || [string match u_clock_* [get_full_name $cell]] } {
+      continue
+    }
+    dict set arrivals [get_full_name $pin] [eco_late_arrival $pin $clock]
+  }
+  return $arrivals
+}
+
+# the delay stage nearest above a clock pin, or none, walking the tree up to the controller
+proc eco_stage_above { pin domain } {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set walked {}
+  while { 1 } {
+    set name [get_full_name $net]
+    if { [dict exists $::eco_stage_memo $name] } {
+      set stage [dict get $::eco_stage_memo $name]
+      break
+    }
+    lappend walked $name
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      set stage ""
+      break
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if { [regexp "^clock_stage_${domain}_\[0-9\]+\$" $cell] } {
+      set stage $cell
+      break
+    }
+    set input [get_pins -quiet $cell/CLK]
+    if { [llength $input] == 0 } {
+      set input [get_pins -quiet $cell/A]
+    }
+    if { [string match u_clock_* $cell] || [llength $input] != 1 } {
+      set stage ""
+      break
+    }
+    set net [get_nets -of_objects $input]
+  }
+  foreach name $walked {
+    dict set ::eco_stage_memo $name $stage
+  }
+  return $stage
+}
+
+# The tree stage brings each domain's early groups up to its latest by delay stages chosen on the
+# placement estimate. Extracted, a group behind a chain of stages can end well past the groups
+# without any, which set the domain's end: a hit assembler gate behind five stages ended 0.08 ns
+# past the sample taps' own registers and set the domain's skew (release 1.7, first layout). Such
+# a group loses the stage nearest to it while its latest register is over stage_tolerance past
+# the unstaged ones, as long as every path into its registers keeps eco_margin of setup slack.
+set stage_tolerance 0.03
+set trim_margin 0.1
+set ::eco_trimmed 0
+foreach {domain clock} {smp clk_smp link clk_link} {
+  for { set round 0 } { $round < 3 } { incr round } {
+    set ::eco_stage_memo [dict create]
+    set arrivals [eco_register_arrivals $clock]
+    set groups [dict create]
+    set anchor 0
+    dict for {pin arrival} $arrivals {
+      set stage [eco_stage_above $pin $domain]
+      if { $stage == "" } {
+        set anchor [expr { max($anchor, $arrival) }]
+      } else {
+        dict lappend groups $stage $pin
+      }
+    }
+    set dropped 0
+    dict for {stage pins} $groups {
+      set late [tcl::mathfunc::max {*}[lmap pin $pins { dict get $arrivals $pin }]]
+      if { $late <= $anchor + $stage_tolerance } {
+        continue
+      }
+      set delay [expr { [eco_late_arrival [get_pins $stage/X] $clock] - [eco_late_arrival [get_pins $stage/A] $clock] }]
+      set slack 1e9
+      foreach pin $pins {
+        foreach data [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $pin]]]/D] {
+          set value [get_property $data slack_max]
+          if { $value != "" && $value < $slack } {
+            set slack $value
+          }
+        }
+      }
+      if { $slack - $delay < $trim_margin } {
+        puts [format "eco: %s ends at %.3f ns, %.3f ns past the unstaged registers, kept for setup (%+.3f ns)" \
+          $stage $late [expr { $late - $anchor }] $slack]
+        continue
+      }
+      set loads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $stage/X]] -filter "direction == input"]]
+      eco_drop_stage [[ord::get_db_block] findInst $stage]
+      foreach load $loads {
+        lappend ::eco_resized [get_full_name $load]
+      }
+      incr dropped
+      incr ::eco_trimmed
+      puts [format "eco: %s dropped, its %d registers ended at %.3f ns, %.3f ns past the unstaged ones, with %+.3f ns of setup slack" \
+        $stage [llength $pins] $late [expr { $late - $anchor }] $slack]
+    }
+    if { $dropped == 0 } {
+      break
+    }
+  }
+}
+puts "eco: $::eco_trimmed delay stages dropped"
+
+# the earliest port register that keeps the derated skew at 0.58 ns with the latest register of
+# the domain and a common path credit of 0.06 ns
+set sample_latest [expr { [tcl::mathfunc::max {*}[dict values [eco_register_arrivals clk_smp]]] / 1.05 }]
+set port_floor [expr { (1.05 * $sample_latest - 0.06 - 0.58) / 0.95 }]
+puts [format "eco: sample domain's latest register at %.3f ns, port registers kept above %.3f ns" $sample_latest $port_floor]
 
 foreach tap [$block getInsts] {
   if { ![regexp {^clock_tap_smp_port([0-9]+)$} [$tap getName] -> channel] } {
@@ -282,40 +405,70 @@ foreach tap [$block getInsts] {
   set outputs [dict get $port_outputs $channel]
   set driver_before [[$tap getMaster] getName]
   set leaf_before [[[$block findInst [lindex $leaves 0]] getMaster] getName]
-  lassign [eco_port_figure $leaves] before_mean before_slew
+  lassign [eco_port_figure $leaves] before_mean before_slew before_earliest
   set before_slack [eco_port_slack $outputs]
   # A size may not raise the slew past the limit or past the tree stage's own, whichever is higher.
   set slew_bound [expr { max($port_slew, $before_slew) }]
-  set best [list [expr { ($before_slack >= 0.01) * 4 + ($before_mean >= $port_floor) * 2 + ($before_slack >= $port_margin) }] \
-    [expr { $before_slack >= $port_margin ? $before_mean : $before_slack }] $driver_before $leaf_before $before_mean $before_slack]
+  set before_leaves [lmap leaf $leaves { [[$block findInst $leaf] getMaster] getName }]
+  set best [concat [port_rank $before_mean $before_slack $port_floor $port_margin $before_earliest] \
+    [list $driver_before $before_leaves $before_mean $before_slack]]
   foreach driver {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     replace_cell [get_cells [$tap getName]] $driver
-    foreach leaf_cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    foreach leaf_cell $port_leaf_cells {
       foreach leaf $leaves {
         replace_cell [get_cells $leaf] $leaf_cell
       }
-      lassign [eco_port_figure $leaves] mean slew
+      lassign [eco_port_figure $leaves] mean slew earliest
       if { $slew > $slew_bound } {
         continue
       }
       set slack [eco_port_slack $outputs]
-      set met [expr { ($slack >= 0.01) * 4 + ($mean >= $port_floor) * 2 + ($slack >= $port_margin) }]
-      set score [expr { $slack >= $port_margin ? $mean : $slack }]
-      if { $met > [lindex $best 0] || ($met == [lindex $best 0] && $score > [lindex $best 1] + 0.002) } {
-        set best [list $met $score $driver $leaf_cell $mean $slack]
+      set rank [port_rank $mean $slack $port_floor $port_margin $earliest]
+      if { [port_better $rank $best] } {
+        set best [concat $rank [list $driver [lrepeat [llength $leaves] $leaf_cell] $mean $slack]]
       }
     }
   }
-  lassign $best met score driver leaf_cell mean slack
+  # one leaf at a time, a size up or down, while the branch gains
+  lassign $best met score driver sizes mean slack
   replace_cell [get_cells [$tap getName]] $driver
-  foreach leaf $leaves {
-    replace_cell [get_cells $leaf] $leaf_cell
+  foreach leaf $leaves size $sizes {
+    replace_cell [get_cells $leaf] $size
   }
-  if { $driver != $driver_before || $leaf_cell != $leaf_before } {
+  for { set round 0 } { $round < 2 * [llength $leaves] } { incr round } {
+    set trial_best $best
+    foreach leaf $leaves index [lsearch -all $leaves *] {
+      set current [lsearch -exact $port_leaf_cells [lindex $sizes $index]]
+      foreach step {-1 1} {
+        set other [lindex $port_leaf_cells [expr { $current + $step }]]
+        if { $current + $step < 0 || $other == "" } {
+          continue
+        }
+        replace_cell [get_cells $leaf] $other
+        lassign [eco_port_figure $leaves] trial_mean slew trial_earliest
+        set trial_slack [eco_port_slack $outputs]
+        set rank [port_rank $trial_mean $trial_slack $port_floor $port_margin $trial_earliest]
+        if { $slew <= $slew_bound && [port_better $rank $trial_best] } {
+          set trial_best [concat $rank [list $driver [lreplace $sizes $index $index $other] $trial_mean $trial_slack]]
+        }
+        replace_cell [get_cells $leaf] [lindex $sizes $index]
+      }
+    }
+    if { $trial_best == $best } {
+      break
+    }
+    set best $trial_best
+    lassign $best met score driver sizes mean slack
+    foreach leaf $leaves size $sizes {
+      replace_cell [get_cells $leaf] $size
+    }
+  }
+  if { $driver != $driver_before || $sizes != $before_leaves } {
     lappend ::eco_resized [$tap getName] {*}$leaves
   }
+  set size_text [join [lmap size $sizes { string map {sg13g2_ {}} $size }] " "]
   puts [format "eco: port branch %s, driver %s leaves %s: mean %.3f ns, adc setup slack %+.3f ns; before %s and %s, %.3f ns, %+.3f ns" \
-    $channel $driver $leaf_cell $mean $slack $driver_before $leaf_before $before_mean $before_slack]
+    $channel $driver $size_text $mean $slack $driver_before $leaf_before $before_mean $before_slack]
 }
 
 # The gate trees split their registers by place, and a part can hold one register far from the
