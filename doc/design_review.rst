@@ -26,7 +26,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - ``ts_sync`` at timestamp 0x2000_0000 makes every watermark jump by many Gray bits, and the open window reads as unpassed for 2^29 cycles, so all later records pile into it. A change of k + m on a live channel moves its watermark by up to 224 cycles.
      - high
      - The watermark lags by the longest latency of any setting. Settings apply only to a disabled, drained channel. ``ts_sync`` runs a flush handshake that clears pipelines, FIFOs, head buffers, the open window and the crossings on both sides, and counts what it discards.
-     - bench ``ts_sync`` runs below and above 2^31, and a setting change on a disabled channel; pulses at 40 offsets around eight flushes, with every hit accounted for in RECORDS, LOST and RECORDS_FLUSHED; watermark protocol model
+     - bench ``ts_sync`` runs below and above 2^31, and a setting change on a disabled channel; pulses at 40 offsets around eight flushes, with every hit accounted for in RECORDS, LOST and RECORDS_FLUSHED; a flush that begins and ends while ``rst_link_n`` is low, followed by marker 0 of the new time base (test=flush_link_reset); watermark protocol model
    * - 4
      - ``link_ready`` falls while word 1 of a record is on the pins. It reaches the word choice two cycles late, words 1 and 2 are lost, and the receiver stays two words out of step.
      - medium
