@@ -199,9 +199,9 @@ set port_margin 0.05
 set port_slew 0.22
 set ::eco_resized {}
 
-proc eco_late_arrival { pin clock } {
+proc eco_late_arrival { pin clock {scene slow} } {
   sta::redirect_string_begin
-  report_arrival -scene slow -digits 4 $pin
+  report_arrival -scene $scene -digits 4 $pin
   set report [sta::redirect_string_end]
   foreach line [split $report "\n"] {
     if { [regexp "^\\($clock \\^\\) r \\S+:(\\S+) f" $line -> late] && $late != "---" } {
@@ -329,6 +329,7 @@ proc eco_stage_above { pin domain } {
 # a group loses the stage nearest to it while its latest register is over stage_tolerance past
 # the unstaged ones, as long as every path into its registers keeps eco_margin of setup slack.
 set stage_tolerance 0.03
+set hold_margin 0.05
 set trim_margin 0.1
 set ::eco_trimmed 0
 foreach {domain clock} {smp clk_smp link clk_link} {
@@ -366,11 +367,27 @@ foreach {domain clock} {smp clk_smp link clk_link} {
           $stage $late [expr { $late - $anchor }] $slack]
         continue
       }
-      set loads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $stage/X]] -filter "direction == input"]]
-      eco_drop_stage [[ord::get_db_block] findInst $stage]
-      foreach load $loads {
-        lappend ::eco_resized [get_full_name $load]
+      # Its registers then launch earlier by the stage's fast delay. Without this bound the repair
+      # after the ECO added 540 hold buffers behind the groups that had lost a stage (run
+      # signoff-r24), mostly between gated groups at the fast corner.
+      set fast_delay [expr { [eco_late_arrival [get_pins $stage/X] $clock fast] - [eco_late_arrival [get_pins $stage/A] $clock fast] }]
+      set hold 1e9
+      foreach path [find_timing_paths -from [get_cells -of_objects [get_pins $pins]] -path_delay min -group_path_count 1] {
+        set hold [expr { min($hold, [get_property $path slack]) }]
       }
+      if { $hold - $fast_delay < $hold_margin } {
+        puts [format "eco: %s ends at %.3f ns, %.3f ns past the unstaged registers, kept for hold (%+.3f ns)" \
+          $stage $late [expr { $late - $anchor }] $hold]
+        continue
+      }
+      # the loads keep the database's names, which the routing step below matches
+      set stage_inst [[ord::get_db_block] findInst $stage]
+      foreach iterm [[[$stage_inst findITerm X] getNet] getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          lappend ::eco_resized [[$iterm getInst] getName]
+        }
+      }
+      eco_drop_stage $stage_inst
       incr dropped
       incr ::eco_trimmed
       puts [format "eco: %s dropped, its %d registers ended at %.3f ns, %.3f ns past the unstaged ones, with %+.3f ns of setup slack" \
@@ -487,7 +504,6 @@ puts "eco: $cap_misses pins over their capacitance limit after extraction"
 # hold below its margin after extraction starts the repair too. A margin of 0.15 ns on the nominal
 # extraction added 4,361 hold buffers (run gated-g18), and 0.10 ns with the scaled resistance
 # about 2,900 (run gated-g24).
-set hold_margin 0.05
 set hold_before [expr { [sta::worst_slack_cmd min] * 1e9 }]
 puts [format "eco: worst hold slack %.3f ns after extraction" $hold_before]
 if { $eco_before < $eco_margin || $slew_misses > 0 || $cap_misses > 0 || $hold_before < $hold_margin || $scan_stages > 0
