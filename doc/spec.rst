@@ -336,7 +336,7 @@ Insertion delay is held to 3.0 ns and skew to 0.6 ns over each domain in every m
    * - scan_clk
      - routes of sized buffers on the same rule from the scan pin on the north edge to the three controllers' scan inputs
 
-The taps of one trunk lie from a few hundred microns to 2.8 mm from its controller, so the trunk is balanced by delay, not by length: the near taps get delay stages ahead of them and the drivers of their routes are sized, until every tap of the trunk arrives within 0.10 ns of the others at both corners. The local trees then differ in depth. A group that ends late has its tree's buffers sized up, and the other groups of its domain are brought to it by stages of the smallest buffer between the tap and its local tree, so the taps keep their balance. Each SRAM clock pin has a driver of its own on its group's tap, ahead of the registers below that tap.
+The taps of one trunk lie from a few hundred microns to 2.8 mm from its controller, so the trunk is balanced by delay, not by length: the near taps get delay stages ahead of them and the drivers of their routes are sized, until every tap of the trunk arrives within 0.10 ns of the others at both corners. The local trees then differ in depth. A group that ends past 2.12 ns has its tree's buffers sized up, and the other groups of its domain are brought to the latest by stages of the smallest buffer between the tap and its local tree, so the taps keep their balance. The stages are chosen on the placement estimate, so on the routed layout a group whose extracted arrival ends more than 0.03 ns past the domain's registers without a stage loses the stage nearest to it, as long as the paths into its registers keep 0.1 ns of setup slack and the paths out of them 0.05 ns of hold slack. Each SRAM clock pin has a driver of its own on its group's tap, ahead of the registers below that tap.
 
 The windows follow from the limits, at the slow corner. With a later register at L, an earlier one at E and a common clock path C, all nominal, the derated skew is 0.95 (L - E) + 0.10 (L - C), and it is held to 0.55 ns against the 0.6 ns limit. In shift, scan_clk reaches the sample and link registers through their controller's scan route and then the same controller, trunk and local tree as in the functional mode. The latest register of each tree in shift is therefore held to 2.57 ns (2.70 ns with the late derate, against the 3.0 ns limit), and a fast domain's latest register in the functional mode to 2.57 ns less the extra delay of its scan route over the functional pin, about 2.25 ns for clk_smp. The three trees' scan routes part at the scan pin, so between trees in shift C is nil, and at L = 2.57 ns the three trees' registers must lie within (0.55 - 0.257) / 0.95 = 0.31 ns. In the functional mode two slices share about 0.7 ns of controller and trunk, which allows about 0.42 ns between their registers. The scan routes take stages after the local trees are built, so that the three trees meet these spans in shift.
 
@@ -372,7 +372,7 @@ From release 1.3 the registers that load in fewer than one cycle in four of the 
      - 4
      - the channel, builder and preset settings on a write to one of their words; the held address in the address phase
 
-A gate is the root of its group's tree. The layout copies a gate whose registers lie in more than one group or spread over more than 600 um, so that each copy stands at the centre of its registers. Before the trees are built the gates of a group are clustered by eight under buffers that hang, in fours, on roots at the group's feed, level with the tap, and the tree below each gate is built by script, a root and leaves of at most eight registers. The bus clock's gates come off its root ahead of the tree builder's tree in the same way. Every group is then balanced with the others of its domain by the stages described above, the gate's own delay counted, and the ``adc_`` port branches and the SRAM clock pins stay ungated. An enable is timed against its gate's clock pin in the func and capture modes at every corner, and no exception covers a gate.
+A gate is the root of its group's tree. The layout copies a gate whose registers lie in more than one group or spread over more than 600 um, so that each copy stands at the centre of its registers. A part of a gate's registers with fewer than eight registers joins the nearest larger part. Before the trees are built the gates of a group are clustered by eight under buffers that hang, in fours, on roots at the group's feed, level with the tap, and the tree below each gate is built by script, a root and leaves of at most eight registers. No clock net that the script builds crosses a macro, since the placement estimate would route it straight over one: gates north and south of an SRAM take separate buffers and roots, and a part of the common group across an SRAM from its nearest slice stays on the common tap. The bus clock's gates come off its root ahead of the tree builder's tree in the same way. Every group is then balanced with the others of its domain by the stages described above, the gate's own delay counted, and the ``adc_`` port branches and the SRAM clock pins stay ungated. An enable is timed against its gate's clock pin in the func and capture modes at every corner, and no exception covers a gate.
 
 The trunk script lists every clock pin of the sample and link domains and stops if one falls in no group, so a register left out of every group can never hang on a trunk net unbalanced. ``make clock-windows`` reports the arrivals of every register per tap and per tree in each mode, with and without the derates, the spread of the taps at both corners and the scan route's delay to each controller.
 
