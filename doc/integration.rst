@@ -3,7 +3,7 @@ Event builder integration
 
 ``event_builder`` is delivered as a hard block for the readout chip in IHP SG13G2. It is one flat level with ``CHANNELS`` = 5 and seven SRAM macros, and it connects to the chip through its signal pins on the north, east and south edges and its supply straps at the east and west edges. Its behaviour at the ports is given in the event builder interface manual, and its internal design in the event builder specification.
 
-The measured figures in this manual come from the routed design of release 1.4 on the frozen outline and its whole sign-off run signoff-r19, unless a figure names another run. Release 1.6 has a new RTL and layout: the clock windows and the open targets below are those of its run signoff-r23, and the hand-off views, their arcs and the other figures of release 1.4 were not measured again on it.
+The measured figures in this manual come from the routed design of release 1.4 on the frozen outline and its whole sign-off run signoff-r19, unless a figure names another run. Releases 1.6 and 1.7 have a new RTL and layout: the clock windows and the open targets below are those of release 1.7's run signoff-r25, and the hand-off views, their arcs and the other figures of release 1.4 were not measured again on them.
 
 Outline
 -------
@@ -461,23 +461,23 @@ The insertion delay of each tree lies inside the block and is already counted in
      - registers, nominal
      - derated
    * - clk_smp, func and capture
-     - latest register at the derived end of 2.026 ns at most
-     - 1.736 to 2.391 ns (adc port registers 1.736 to 1.843 ns)
-     - 1.649 to 2.511 ns, skew 0.783 ns
+     - latest register at the derived end of 2.086 ns at most
+     - 1.800 to 2.226 ns (adc port registers 1.800 to 1.868 ns)
+     - 1.710 to 2.337 ns, skew 0.568 ns
    * - clk_link, func and capture
-     - latest register at the derived end of 2.153 ns at most
-     - 2.137 to 2.348 ns (SRAM read capture registers 2.140 to 2.297 ns)
-     - 2.030 to 2.465 ns, skew 0.374 ns
+     - latest register at the derived end of 2.242 ns at most
+     - 2.116 to 2.293 ns (SRAM read capture registers 2.116 to 2.286 ns)
+     - 2.010 to 2.408 ns, skew 0.340 ns
    * - hclk, func
      - latest register in shift at 2.57 ns at most
-     - 1.429 to 1.625 ns
-     - 1.357 to 1.707 ns, skew 0.316 ns
+     - 1.723 to 1.886 ns
+     - 1.637 to 1.981 ns, skew 0.311 ns
    * - scan_clk, shift, over all three trees
      - each tree's latest register at 2.57 ns at most, derated skew 0.6 ns
-     - 2.280 to 2.936 ns
-     - 2.166 to 3.083 ns, skew 0.783 ns
+     - 2.285 to 2.710 ns
+     - 2.171 to 2.846 ns, skew 0.582 ns
 
-These are the figures of run signoff-r23. The sample domain misses its skew limit of 0.6 ns in func, capture and shift (0.783 ns) and the shift insertion its limit of 3.0 ns (3.083 ns): the 645 hold registers of the counter handshake end at about 2.35 ns behind a delay stage that the tree stage chose on the placement estimate, and one settings shadow register with a clock buffer of its own at 2.391 ns, while the adc port registers stay at 1.736 to 1.843 ns for their outputs' setup slack. The link and bus domains meet their limits. The registers' arrivals are also in the Liberty models of release 1.4, since the models are written with propagated clocks.
+These are the figures of run signoff-r25. Every domain meets its skew limit of 0.6 ns and its insertion limit of 3.0 ns in every mode. The sample domain's derated skew (0.568 ns) and the shift skew (0.582 ns) miss the design's own window of 0.55 ns, and its latest registers end past the derived end, behind delay stages that the routed-design repair keeps for the hold of the paths they launch, while the adc port registers stay early for their outputs' setup slack. The registers' arrivals are also in the Liberty models of release 1.4, since the models are written with propagated clocks.
 
 Resets
 ------
@@ -759,4 +759,4 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - test
      - test patterns and fault coverage
 
-Several of the project's targets stay open on this design (run signoff-r23). The sample domain's derated skew and the shift skew are 0.783 ns against the 0.6 ns limit, and the derated shift insertion is 3.083 ns against 3.0 ns. The clock network takes 41.28 mW against 36.8 mW and the block 112.59 mW against 108.59 mW (bench workload, typical corner, estimates). Global routing ends with 1 track of overflow on 1 gcell edge before detailed routing, which ends with no violations. Nine mutants survive the sign-off's mutant check, of which one is caught by a longer bench run, and the gated RTL of releases 1.3 to 1.5 is proved against release 1.2's RTL only as far as an enable form.
+Several of the project's own targets stay open on this design (run signoff-r25), every limit being met. The adc outputs keep +0.014 ns of setup slack against the own target of +0.05 ns. The sample domain's derated skew and the shift skew are 0.568 and 0.582 ns against the window of 0.55 ns, and the derated shift insertion is 2.846 ns against 2.70 ns. Global routing ends with 2 tracks of overflow on 2 gcell edges before detailed routing, which ends with no violations. Nine mutants survive the sign-off's mutant check, of which one is caught by a longer bench run, and the gated RTL of releases 1.3 to 1.5 is proved against release 1.2's RTL only as far as an enable form.
