@@ -471,6 +471,76 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 1 track on 1 gcell edge
      - 0
      - 6.397 die
+   * - c17-2 (release 1.7's RTL, macro-aware gate feeds, flow's extraction)
+     - GDS; sample skew 0.738 ns, port branch 2 under its floor
+     - 5
+     - \-
+     - +0.021 after the ECO
+     - \-
+     - +0.103
+     - \-
+     - \-
+     - 6.397 die
+   * - c17-3 (twin taps up to 16 loads, port ranking on the floor)
+     - GDS; sample skew 0.666 ns, a gate behind five stages 0.08 ns late
+     - 5
+     - 98,032 synthesized
+     - +0.004 after the ECO
+     - \-
+     - +0.078
+     - 2 tracks on 2 gcell edges
+     - \-
+     - 6.397 die
+   * - c17-5 (stage trim in the ECO)
+     - GDS, sign-off's parasitics, slack and power only; sample skew 0.538 ns, 35.52 mW
+     - 5
+     - 98,032 synthesized
+     - +0.014 at sign-off
+     - 0 (sign-off)
+     - +0.099
+     - 2 tracks on 2 gcell edges
+     - \-
+     - 6.397 die
+   * - signoff-r24 (commit 113599a, make signoff with --record from an empty folder)
+     - GDS, whole sign-off, SIGNOFF PASS, 29 passed; 1,613 hold buffers, 540 added by the routed repair
+     - 5
+     - 98,032 synthesized, 123,573 placed
+     - +0.014 at sign-off
+     - 0 (sign-off)
+     - +0.099
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 6.397 die
+   * - c17-8 (hold bound on the stage trim)
+     - GDS; sample skew 0.568 ns, shift 0.582 ns, on the flow's extraction
+     - 5
+     - 98,032 synthesized
+     - +0.013 after the ECO
+     - \-
+     - +0.079
+     - 2 tracks on 2 gcell edges
+     - \-
+     - 6.397 die
+   * - signoff-r25 (commit 8dfac5d, make signoff with --record from an empty folder)
+     - GDS, whole sign-off, SIGNOFF PASS, 29 passed; every project check passed, every clock limit met
+     - 5
+     - 98,032 synthesized, 123,038 placed
+     - +0.014 at sign-off
+     - 0 (sign-off)
+     - +0.078
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 6.397 die
+   * - release-1.7 (commit 7707248, make signoff from a fresh clone)
+     - GDS, whole sign-off and own checks, SIGNOFF PASS, 30 passed; the same netlist and final DEF as signoff-r25
+     - 5
+     - 98,032 synthesized, 123,038 placed
+     - +0.014 at sign-off
+     - 0 (sign-off)
+     - +0.078
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 6.397 die
 
 Releases
 --------
@@ -513,6 +583,10 @@ Each release was built by one ``make signoff`` from a fresh clone of its commit.
      - ed27b93
      - signoff-r23, release-1.6
      - SIGNOFF PASS in both; release mode SIGNOFF PASS; own clock windows with listed limit misses
+   * - 1.7
+     - 7707248
+     - signoff-r25, release-1.7
+     - SIGNOFF PASS in both; release mode not run
 
 The clock measurements of releases 1.0 to 1.3 read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance. Release 1.3's were taken again on the sign-off's parasitics and release 1.4's were taken on them.
 
@@ -543,3 +617,4 @@ Records:
    mutants
    release_1_5
    release_1_6
+   release_1_7
