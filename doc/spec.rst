@@ -149,7 +149,7 @@ Keys and selection
 
 The merge unit keeps a head buffer of HEAD_DEPTH = 4 records for each channel, filled by the credit loop. Every channel offers a key while both domains are ready and no flush runs. The key is its oldest head's coarse timestamp. With an empty head buffer it is the low 32 bits of the channel's crossed watermark, but only while the channel is empty as seen on clk_link; otherwise the channel offers no key and the selection waits. The enable bit does not remove a channel from the merge: a disabled channel delivers what it holds and then offers its watermark, which advances like every other.
 
-A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After a reset or flush B is set, on the first merging cycle, to the first multiple of 2^31 above channel 0's crossed watermark minus 64, so that a boundary that channel 0 has only just passed, while another channel's watermark may still lie below it, is not skipped. The boundary after the last marker taken is also kept in registers that only a sample-domain reset clears, and a flush invalidates. The flush request reaches them through a synchronizer of its own under the sample-domain reset, so a flush that begins and ends while the link domain is in reset also invalidates them. A marker taken at link edge k is committed to them at edge k+3, and only if ``rst_link_n`` was still high at edge k+1, so nothing that a link reset clears loads them. A marker taken so shortly before a link reset is discarded with the event buffer and sent again. After a link-domain reset alone, when the kept boundary lies one above that start, the start was sent already and B continues from the kept boundary, so no marker is sent twice. The marker source is a candidate only while B minus channel 0's watermark, modulo 2^32, lies in [-2^30, 2^30), that is, while bits 31 and 30 of the difference agree. Every other key then lies within 2^30 + 2^20 of B (a head is never older than the link timeout), so no two keys are ever 2^31 apart, where the modulo compare would be ambiguous.
+A time-marker source offers a key as a further head: the next boundary B at which bit 31 of the watermark changes. Its record carries bits 47 to 32 of B. After a marker leaves, B advances by 2^31. After a reset or flush B is set, on the first merging cycle, to the first multiple of 2^31 above channel 0's crossed watermark minus 64, so that a boundary that channel 0 has only just passed, while another channel's watermark may still lie below it, is not skipped. The boundary after the last marker taken is also kept in registers that only a sample-domain reset clears, and a flush invalidates. The flush request reaches them through a synchronizer of its own under the sample-domain reset, so a flush that begins and ends while the link domain is in reset also invalidates them. A marker taken at link edge k is committed to them at edge k+3, and only if ``rst_link_n`` was still high at edge k+1, so nothing that a link reset clears loads them. A marker taken so shortly before a link reset is not kept, and is sent again if its boundary is still the start when merging resumes. After a link-domain reset alone, when the kept boundary lies one above that start, the start was taken already and B continues from the kept boundary, so no marker is sent twice, and a marker that the reset discarded from the event buffer is not sent. The marker source is a candidate only while B minus channel 0's watermark, modulo 2^32, lies in [-2^30, 2^30), that is, while bits 31 and 30 of the difference agree. Every other key then lies within 2^30 + 2^20 of B (a head is never older than the link timeout), so no two keys are ever 2^31 apart, where the modulo compare would be ambiguous.
 
 The selection compares every pair of keys modulo 2^32 at once (a < b when bit 31 of a - b is set), breaks ties by the lower source with the marker lowest, and registers the winner. In the next cycle it pops the winner if it is a head. A selection and its pop take two link cycles, which gives one record every two cycles. Pops fall on even cycles of a free-running phase bit, matching the event buffer's write slots.
 

@@ -267,7 +267,7 @@ module merge_unit
   assign boundary_distance = {boundary[0], 1'b0} - watermark[0][31:30] - 2'(watermark[0][29:0] != '0);
 
   // The boundary after the last marker taken is kept through a reset of this domain alone. When
-  // merging resumes, a kept boundary one above the start means that the start was sent already.
+  // merging resumes, a kept boundary one above the start means that the start was taken already.
   // It is read only then, long after a sample-domain reset has cleared it.
   assign boundary_load = merging && !marker_valid;
 
@@ -295,9 +295,10 @@ module merge_unit
   // at edge k is staged at k, and committed at edge k+3 only if the link domain's reset was still
   // high at edge k+1, as two stages that only a sample-domain reset clears sample it, and no flush
   // is seen. A reset that cuts the stage's load is low at edge k+1, so a stage it may have caught is
-  // never committed; a marker taken so shortly before the reset was discarded with the event buffer
-  // and is sent again. Merging cannot resume within three cycles of a marker taken, so the boundary
-  // load never reads a kept boundary with a commit still pending.
+  // never committed; a marker taken so shortly before the reset is not kept, and is sent again if
+  // its boundary is still the start when merging resumes. Merging cannot resume within three
+  // cycles of a marker taken, so the boundary load never reads a kept boundary with a commit still
+  // pending.
   clock_gate u_taken_boundary_gate (
     .clk(clk_link),
     .enable(marker_advance),
