@@ -419,17 +419,17 @@ The outline is a 2:1 rectangle with the long edge to the south, sized for 62% st
    * - ``adc_port`` strips
      - along the south edge under each slice, with the pins of channel c inside its slice
    * - channel SRAMs
-     - one stack for each pair of channels (2p, 2p+1) above the pair's slices. Channel 2p's SRAM is R0 with its pins facing south onto the channel band, and channel 2p+1's is MX with its pins facing north onto the north band, so the two stand back to back with no pins in the gap between them
+     - one stack for each pair of channels (2p, 2p+1) above the pair's slices. Channel 2p's SRAM is R0 with its pins facing south onto the channel band, and channel 2p+1's is MX with its pins facing north onto the north band, so the two stand back to back, one row (3.78 um) apart, with no pins in the gap between them
    * - head buffers, merge, coincidence
      - the north band, about 430 um high above the row of stacks, centred
    * - event SRAMs
-     - north-east corner, side by side, flush with the north edge, with pins facing south. The macro has its pins on its lower edge when unturned, so the event SRAMs are R0. A mirrored (MX) event SRAM would face its pins into the die edge, and its wires would have to cross it, where only Metal5 runs
+     - north-east corner, side by side and four sites (1.92 um) apart, flush with the north edge, with pins facing south. The macro has its pins on its lower edge when unturned, so the event SRAMs are R0. A mirrored (MX) event SRAM would face its pins into the die edge, and its wires would have to cross it, where only Metal5 runs
    * - formatter and link registers
      - east end of the north band, below the event SRAMs, pins on the east edge
    * - ``ahb_regs``
      - north band, west of centre, below the AHB pins
 
-Macros that face each other's pins stand at least 40 um apart, with soft blockages in those spacings. The stacks close most of the edge between the bands, so every wire between the channel band and the north band passes beside them. The gaps between the stacks, and a 30 um square beside each stack corner, therefore carry soft blockages and hold only repair buffers. With logic in the gaps, global routing overflowed by 66,565 tracks at five channels. The SRAM read capture registers stand in strips of five rows along their SRAM's pins, and the ``adc_port`` registers in strips of four rows along the south edge.
+Macros that face each other's pins stand at least 40 um apart, with soft blockages in those spacings. No two macros abut: the kit's SRAMs draw NWell up to their outline, and metal within 0.03 to 0.06 um of some edges, so any two stand at least 1.8 um apart (the kit's PWell width between NWells of different nets), and the rows are cut in the gaps between them. The stacks close most of the edge between the bands, so every wire between the channel band and the north band passes beside them. The gaps between the stacks, and a 30 um square beside each stack corner, therefore carry soft blockages and hold only repair buffers. With logic in the gaps, global routing overflowed by 66,565 tracks at five channels. The SRAM read capture registers stand in strips of five rows along their SRAM's pins, and the ``adc_port`` registers in strips of four rows along the south edge.
 
 Cells belong to a channel's fence when every register that they drive lies in that channel's sample domain. The channel's link-domain registers, and logic that feeds two channels or the top, are placed freely. The event buffer and formatter are held in a band 120 um deep under the event SRAMs.
 

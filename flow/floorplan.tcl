@@ -52,10 +52,19 @@ set macro_spacing 40.0
 set sram_master [[lindex $channel_srams 0 1] getMaster]
 set sram_width [to_um [$sram_master getWidth]]
 set sram_height [to_um [$sram_master getHeight]]
+# The kit's SRAMs draw NWell up to their outline, the two-port SRAM its Metal2 within 0.03 um of its
+# upper edge and the 512x64 SRAM its Metal1 within 0.06 um of its side edges, so two that abut break
+# the kit's NWell and metal spacing rules (NW.b, M2.b, M1.b) inside their layouts, where the
+# sign-off's black-box view of them does not look. The two SRAMs of a stack stand
+# one row apart, which keeps the upper one and the band above on the same rows and tracks as
+# before; the event SRAMs stand four sites apart, above the kit's 1.8 um well spacing between
+# nets (NW.b1). The rows are cut in both gaps, so they hold no cells.
+set stack_gap $row_height
+set event_gap [expr { 4 * $site_width }]
 set stack_bottom [expr { $core_bottom + round($channel_band_height / $row_height) * $row_height }]
-set stack_top [expr { $stack_bottom + 2 * $sram_height }]
+set stack_top [expr { $stack_bottom + 2 * $sram_height + $stack_gap }]
 
-# channel stacks, 2p with pins south and 2p+1 with pins north, back to back
+# channel stacks, 2p with pins south and 2p+1 with pins north, back to back one row apart
 foreach entry $channel_srams {
   lassign $entry channel inst
   set pair [expr { $channel / 2 }]
@@ -68,8 +77,8 @@ foreach entry $channel_srams {
   if { $channel % 2 == 0 } {
     place_macro -macro_name [$inst getName] -location [list $x $stack_bottom] -orientation R0 -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x [expr { $stack_bottom + $sram_height }]] \
-      -orientation MX -exact
+    place_macro -macro_name [$inst getName] \
+      -location [list $x [expr { $stack_bottom + $sram_height + $stack_gap }]] -orientation MX -exact
   }
 }
 
@@ -79,12 +88,12 @@ set event_master [[lindex $event_srams 0 1] getMaster]
 set event_width [to_um [$event_master getWidth]]
 set event_height [to_um [$event_master getHeight]]
 set event_bottom [expr { $core_top - $event_height }]
-set event_left [expr { $core_right - 2 * $event_width }]
+set event_left [expr { $core_right - 2 * $event_width - $event_gap }]
 set event_left [expr { $core_left + floor(($event_left - $core_left) / $site_width) * $site_width }]
 foreach entry $event_srams {
   lassign $entry name inst
   place_macro -macro_name $name -location [list $event_left $event_bottom] -orientation R0 -exact
-  set event_left [expr { $event_left + $event_width }]
+  set event_left [expr { $event_left + $event_width + $event_gap }]
 }
 
 foreach inst [$block getInsts] {
@@ -166,7 +175,7 @@ foreach entry $channel_srams {
       set x0 [expr { max($x, $core_left) }]
       set x1 [expr { min($x + $width, $core_right) }]
       set y1 [expr { $y + $corner_size }]
-      # the reach along an edge where two srams of a stack abut would stand over the other sram
+      # the reach along an edge that faces the other sram of its stack would stand over that sram
       set clear 1
       foreach other [$block getInsts] {
         if { [$other isBlock] } {

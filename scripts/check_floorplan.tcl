@@ -14,6 +14,9 @@ set site_width 0.48
 set row_height 3.78
 set region_limit 70.0
 set macro_spacing 40.0
+# The kit's SRAMs draw NWell up to their outline, so two macros closer than the kit's PWell width
+# between NWells of different nets (NW.b1, 1.80 um) break its rules inside their layouts.
+set macro_clearance 1.80
 set chain_count 16
 set chain_spread 0.10
 set fanout_limit 8
@@ -162,11 +165,12 @@ foreach entry $channel_srams {
   }
 }
 
-# overlaps, and spacing where pins face each other
+# overlaps, clearance between any two, and spacing where pins face each other
 proc pin_side { inst } {
   return [expr { [$inst getOrient] == "MX" ? "north" : "south" }]
 }
 set facing_pairs 0
+set closest {}
 foreach lower $macros {
   foreach upper $macros {
     if { $lower == $upper } {
@@ -177,6 +181,15 @@ foreach lower $macros {
     if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
       fail "[plain [$lower getName]] overlaps [plain [$upper getName]]"
       continue
+    }
+    set clearance [um [tcl::mathfunc::max [expr { [$b xMin] - [$a xMax] }] [expr { [$a xMin] - [$b xMax] }] \
+      [expr { [$b yMin] - [$a yMax] }] [expr { [$a yMin] - [$b yMax] }]]]
+    if { $closest eq {} || $clearance < $closest } {
+      set closest $clearance
+    }
+    if { $clearance < $macro_clearance && [$lower getId] < [$upper getId] } {
+      fail [format "%s and %s stand %.2f um apart, under %.2f" \
+        [plain [$lower getName]] [plain [$upper getName]] $clearance $macro_clearance]
     }
     if { [pin_side $lower] != "north" || [pin_side $upper] != "south" } {
       continue
@@ -192,7 +205,8 @@ foreach lower $macros {
     }
   }
 }
-pass "[llength $macros] macros: orientations, grid and $facing_pairs facing pairs checked"
+pass [format "%d macros: orientations, grid, clearance (closest pair %.2f um apart) and %d facing pairs checked" \
+  [llength $macros] $closest $facing_pairs]
 
 # Soft blockages stand only between macros whose pins face each other, or in the row of the channel
 # stacks beside them (the gaps and the corners, within 30 um of a stack), where they hold no macro.
