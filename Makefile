@@ -1,7 +1,7 @@
 CHANNELS ?= 5
 BUILD := build
 
-.PHONY: all ci handoff signoff signoff-early clock-network picture clean
+.PHONY: all ci handoff signoff signoff-early clock-network check-macro-drc picture clean
 
 all: handoff
 
@@ -28,6 +28,7 @@ signoff: final
 	signoff run signoff/event_builder.toml $(SIGNOFF_FLAGS)
 	$(MAKE) clock-network
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
+	$(MAKE) check-macro-drc
 	$(MAKE) clock-windows SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) gate-enables
@@ -49,6 +50,14 @@ clock-network: hold-buffer-names
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --power $(SIGNOFF_OUT)/power --activity $(SIGNOFF_OUT)/activity/activity.tcl --out $(BUILD)/clock_network
 
+# the kit's DRC decks, main and extra rules, on strips around every SRAM edge of the final GDS,
+# SRAM layouts included, which the sign-off reads as black boxes
+MACRO_DRC_GDS ?= $(BUILD)/flow/final.gds
+MACRO_DRC_THREADS ?= 8
+check-macro-drc:
+	python3 scripts/macro_edge_drc.py --gds $(MACRO_DRC_GDS) --top event_builder \
+	  --out $(BUILD)/macro_edge_drc --threads $(MACRO_DRC_THREADS)
+
 signoff-early: place
 	signoff run signoff/event_builder.toml --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
@@ -68,6 +77,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) final
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/flow/final.def
+	$(MAKE) check-macro-drc
 	$(MAKE) sim-netlist SCAN_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/final.v SCAN=1
 	$(MAKE) check-exceptions
