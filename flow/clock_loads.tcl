@@ -182,7 +182,12 @@ proc twin_tap { inst loads } {
   $twin setPlacementStatus PLACED
   set twin_net [odb::dbNet_create $::block ${name}_net]
   $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  # the feed may be a trunk net, which stays held against the resizer
+  set input [[$inst findITerm A] getNet]
+  set held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  [$twin findITerm A] connect $input
+  $input setDoNotTouch $held
   [$twin findITerm X] connect $twin_net
   foreach load $moved {
     set iterm [lindex $load 2]

@@ -144,48 +144,6 @@ proc eco_drop_stage { stage } {
   odb::dbNet_destroy $output
 }
 
-set ::eco_scan_count 0
-set scan_stages 0
-set windows [eco_scan_windows $eco_scan_inputs]
-set scan_skew [eco_derated_skew $windows]
-puts [format "eco: shift derated skew %.3f ns after extraction, windows %s" $scan_skew $windows]
-if { $scan_skew > 0.55 } {
-  set steps [dict create]
-  foreach tree [dict keys $eco_scan_inputs] {
-    set stage [eco_scan_stage $eco_scan_inputs $tree]
-    dict set steps $tree [expr { [eco_scan_arrival [get_pins [lindex [dict get $eco_scan_inputs $tree] 1]]] - \
-      [lindex [dict get $windows $tree] 2] }]
-    eco_drop_stage $stage
-  }
-  set best [list $scan_skew {smp 0 link 0 hclk 0}]
-  for { set smp_count 0 } { $smp_count <= 3 } { incr smp_count } {
-    for { set link_count 0 } { $link_count <= 3 } { incr link_count } {
-      for { set hclk_count 0 } { $hclk_count <= 3 } { incr hclk_count } {
-        set counts [dict create smp $smp_count link $link_count hclk $hclk_count]
-        set trial [dict create]
-        dict for {tree window} $windows {
-          set delta [expr { [dict get $counts $tree] * [dict get $steps $tree] }]
-          dict set trial $tree [lmap value $window { expr { $value + $delta } }]
-        }
-        set value [eco_derated_skew $trial]
-        if { $value < [lindex $best 0] - 0.005 } {
-          set best [list $value $counts]
-        }
-      }
-    }
-  }
-  puts [format "eco: shift stages %s expected to give %.3f ns, steps %s" [lindex $best 1] [lindex $best 0] $steps]
-  dict for {tree count} [lindex $best 1] {
-    for { set index 0 } { $index < $count } { incr index } {
-      eco_scan_stage $eco_scan_inputs $tree
-      incr scan_stages
-    }
-  }
-  if { $scan_stages > 0 } {
-    puts [format "eco: shift derated skew %.3f ns with %d stages" [eco_derated_skew [eco_scan_windows $eco_scan_inputs]] $scan_stages]
-  }
-}
-
 # The tree stage places each adc port branch for its goal from the placement estimate, which left
 # the branches 0.16 ns apart once extracted (1.620 to 1.807 ns, run parasitics-p2), and the port
 # registers are the sample domain's earliest. Each branch's driver and leaves are sized again
@@ -487,6 +445,127 @@ foreach tap [$block getInsts] {
   puts [format "eco: port branch %s, driver %s leaves %s: mean %.3f ns, adc setup slack %+.3f ns; before %s and %s, %.3f ns, %+.3f ns" \
     $channel $driver $size_text $mean $slack $driver_before $leaf_before $before_mean $before_slack]
 }
+
+# The tree stage brings a link group up to the domain by delay stages chosen on the placement
+# estimate, and extracted, the group can still end well before the rest of the domain. In shift
+# the link tree's earliest register meets the sample tree's latest, so such an early group sets the
+# shift skew: 84 registers of channels 3 and 4 behind delay stages ended at 2.119 to 2.127 ns,
+# 0.036 ns before the next link registers, and the shift skew was 0.640 ns against the 0.6 ns limit,
+# with no count of scan stages under 0.62 ns (run signoff-r26). When the domain's earliest registers
+# end over stage_tolerance before all the rest, each group behind the stage nearest above one of
+# them gains a stage, as long as its latest register stays under the domain's latest and every path
+# into its registers keeps hold_margin of hold slack at the fast corner. The sample domain's early end is its port registers, which the branch sizing above sets.
+proc eco_lift_stage { stage } {
+  set output [get_nets -of_objects [get_pins $stage/X]]
+  unset_dont_touch $output
+  set name clock_stage_link_lift_[incr ::eco_lift_count]
+  set loads [get_pins -of_objects $output -filter "direction == input"]
+  set lifted [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -buffer_name $name -net_name ${name}_net]
+  set_dont_touch $output
+  return $lifted
+}
+set ::eco_lift_count 0
+set ::eco_stage_memo [dict create]
+set arrivals [eco_register_arrivals clk_link]
+set ordered [lsort -real [dict values $arrivals]]
+set domain_late [lindex $ordered end]
+# the early cluster: the registers below the first gap of over stage_tolerance from the bottom,
+# within the earliest tenth of the domain
+set cluster_end ""
+for { set index 1 } { $index < [llength $ordered] / 10 } { incr index } {
+  if { [lindex $ordered $index] - [lindex $ordered [expr { $index - 1 }]] > $stage_tolerance } {
+    set cluster_end [lindex $ordered [expr { $index - 1 }]]
+    set rest_early [lindex $ordered $index]
+    break
+  }
+}
+if { $cluster_end == "" } {
+  puts [format "eco: the link domain has no early group more than %.2f ns before the rest" $stage_tolerance]
+} else {
+  set stages [dict create]
+  set bare 0
+  dict for {pin arrival} $arrivals {
+    if { $arrival <= $cluster_end } {
+      set stage [eco_stage_above $pin link]
+      if { $stage == "" } {
+        incr bare
+      } else {
+        dict set stages $stage {}
+      }
+    }
+  }
+  if { $bare > 0 } {
+    puts "eco: $bare of the link domain's earliest registers have no delay stage above them, none lifted"
+  }
+  foreach stage [expr { $bare > 0 ? {} : [dict keys $stages] }] {
+    set group [dict keys [dict filter $arrivals script {pin arrival} { expr { [eco_stage_above $pin link] == $stage } }]]
+    set group_early [tcl::mathfunc::min {*}[lmap pin $group { dict get $arrivals $pin }]]
+    set group_late [tcl::mathfunc::max {*}[lmap pin $group { dict get $arrivals $pin }]]
+    set hold 1e9
+    foreach path [find_timing_paths -to [get_cells -of_objects [get_pins $group]] -path_delay min -group_path_count 1] {
+      set hold [expr { min($hold, [get_property $path slack]) }]
+    }
+    set lifted [eco_lift_stage $stage]
+    set lifted_name [$lifted getName]
+    set fast_delay [expr { [eco_late_arrival [get_pins $lifted_name/X] clk_link fast] - [eco_late_arrival [get_pins $lifted_name/A] clk_link fast] }]
+    set new_late [tcl::mathfunc::max {*}[lmap pin $group { eco_late_arrival [get_pins $pin] clk_link }]]
+    set new_early [tcl::mathfunc::min {*}[lmap pin $group { eco_late_arrival [get_pins $pin] clk_link }]]
+    if { $new_late > $domain_late || $hold - $fast_delay < $hold_margin } {
+      puts [format "eco: link group behind %s not lifted: it would end at %.3f ns against the domain's %.3f ns, with %+.3f ns of hold slack less %.3f ns" \
+        $stage $new_late $domain_late $hold $fast_delay]
+      eco_drop_stage $lifted
+      continue
+    }
+    lappend ::eco_resized $lifted_name
+    puts [format "eco: link group behind %s, %d registers at %.3f to %.3f ns, the domain's next register at %.3f ns, lifted to %.3f to %.3f ns" \
+      $stage [llength $group] $group_early $group_late $rest_early $new_early $new_late]
+  }
+}
+
+# In shift the three trees meet at the scan pin, and the stages ahead of the controllers' scan
+# inputs are chosen last, on the windows that the steps above leave.
+set ::eco_scan_count 0
+set scan_stages 0
+set windows [eco_scan_windows $eco_scan_inputs]
+set scan_skew [eco_derated_skew $windows]
+puts [format "eco: shift derated skew %.3f ns after extraction, windows %s" $scan_skew $windows]
+if { $scan_skew > 0.55 } {
+  set steps [dict create]
+  foreach tree [dict keys $eco_scan_inputs] {
+    set stage [eco_scan_stage $eco_scan_inputs $tree]
+    dict set steps $tree [expr { [eco_scan_arrival [get_pins [lindex [dict get $eco_scan_inputs $tree] 1]]] - \
+      [lindex [dict get $windows $tree] 2] }]
+    eco_drop_stage $stage
+  }
+  set best [list $scan_skew {smp 0 link 0 hclk 0}]
+  for { set smp_count 0 } { $smp_count <= 3 } { incr smp_count } {
+    for { set link_count 0 } { $link_count <= 3 } { incr link_count } {
+      for { set hclk_count 0 } { $hclk_count <= 3 } { incr hclk_count } {
+        set counts [dict create smp $smp_count link $link_count hclk $hclk_count]
+        set trial [dict create]
+        dict for {tree window} $windows {
+          set delta [expr { [dict get $counts $tree] * [dict get $steps $tree] }]
+          dict set trial $tree [lmap value $window { expr { $value + $delta } }]
+        }
+        set value [eco_derated_skew $trial]
+        if { $value < [lindex $best 0] - 0.005 } {
+          set best [list $value $counts]
+        }
+      }
+    }
+  }
+  puts [format "eco: shift stages %s expected to give %.3f ns, steps %s" [lindex $best 1] [lindex $best 0] $steps]
+  dict for {tree count} [lindex $best 1] {
+    for { set index 0 } { $index < $count } { incr index } {
+      eco_scan_stage $eco_scan_inputs $tree
+      incr scan_stages
+    }
+  }
+  if { $scan_stages > 0 } {
+    puts [format "eco: shift derated skew %.3f ns with %d stages" [eco_derated_skew [eco_scan_windows $eco_scan_inputs]] $scan_stages]
+  }
+}
+
 
 # Sign-off read an adc output path 0.05 ns worse than this extraction (+0.045 here, -0.006 there),
 # so the repair runs whenever the margin that it keeps is not met, not only on a miss.
