@@ -3,7 +3,7 @@ Event builder integration
 
 ``event_builder`` is delivered as a hard block for the readout chip in IHP SG13G2. It is one flat level with ``CHANNELS`` = 5 and seven SRAM macros, and it connects to the chip through its signal pins on the north, east and south edges and its supply straps at the east and west edges. Its behaviour at the ports is given in the event builder interface manual, and its internal design in the event builder specification.
 
-The measured figures in this manual come from the routed design of release 1.4 on the frozen outline and its whole sign-off run signoff-r19, unless a figure names another run. Releases 1.6 and 1.7 have a new RTL and layout: the clock windows and the open targets below are those of release 1.7's run signoff-r25, and the hand-off views, their arcs and the other figures of release 1.4 were not measured again on them.
+The measured figures in this manual come from the routed design of release 1.4 on the frozen outline and its whole sign-off run signoff-r19, unless a figure names another run. Releases 1.6 and 1.7 have a new RTL and layout, and the layout after release 1.7 leaves gaps between the SRAMs (record SRAM spacing): the clock windows and the open targets below are those of that layout's run signoff-r27, and the hand-off views, their arcs and the other figures of release 1.4 were not measured again on them.
 
 Outline
 -------
@@ -461,23 +461,23 @@ The insertion delay of each tree lies inside the block and is already counted in
      - registers, nominal
      - derated
    * - clk_smp, func and capture
-     - latest register at the derived end of 2.086 ns at most
-     - 1.800 to 2.226 ns (adc port registers 1.800 to 1.868 ns)
-     - 1.710 to 2.337 ns, skew 0.568 ns
+     - latest register at the derived end of 1.986 ns at most
+     - 1.800 to 2.230 ns (adc port registers 1.800 to 1.933 ns)
+     - 1.710 to 2.341 ns, skew 0.573 ns
    * - clk_link, func and capture
-     - latest register at the derived end of 2.242 ns at most
-     - 2.116 to 2.293 ns (SRAM read capture registers 2.116 to 2.286 ns)
-     - 2.010 to 2.408 ns, skew 0.340 ns
+     - latest register at the derived end of 2.234 ns at most
+     - 2.163 to 2.381 ns (SRAM read capture registers 2.163 to 2.341 ns)
+     - 2.055 to 2.500 ns, skew 0.387 ns
    * - hclk, func
      - latest register in shift at 2.57 ns at most
-     - 1.723 to 1.886 ns
-     - 1.637 to 1.981 ns, skew 0.311 ns
+     - 1.550 to 1.707 ns
+     - 1.473 to 1.792 ns, skew 0.286 ns
    * - scan_clk, shift, over all three trees
      - each tree's latest register at 2.57 ns at most, derated skew 0.6 ns
-     - 2.285 to 2.710 ns
-     - 2.171 to 2.846 ns, skew 0.582 ns
+     - 2.384 to 2.814 ns
+     - 2.265 to 2.955 ns, skew 0.589 ns
 
-These are the figures of run signoff-r25. Every domain meets its skew limit of 0.6 ns and its insertion limit of 3.0 ns in every mode. The sample domain's derated skew (0.568 ns) and the shift skew (0.582 ns) miss the design's own window of 0.55 ns, and its latest registers end past the derived end, behind delay stages that the routed-design repair keeps for the hold of the paths they launch, while the adc port registers stay early for their outputs' setup slack. The registers' arrivals are also in the Liberty models of release 1.4, since the models are written with propagated clocks.
+These are the figures of run signoff-r27. Every domain meets its skew limit of 0.6 ns and its insertion limit of 3.0 ns in every mode. The sample domain's derated skew (0.573 ns) and the shift skew (0.589 ns) miss the design's own window of 0.55 ns, and its latest registers end past the derived end, behind delay stages that the routed-design repair keeps for the hold of the paths they launch, while the adc port registers stay early for their outputs' setup slack. The registers' arrivals are also in the Liberty models of release 1.4, since the models are written with propagated clocks.
 
 Resets
 ------
@@ -741,7 +741,7 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - area
      - left out
    * - DRC
-     - the kit's optional extra rules (turned off, since they take over an hour on this die) and density. The SRAMs were black boxes.
+     - the kit's optional extra rules (turned off, since they take over an hour on this die) and density. The SRAMs were black boxes. On the current layout the project's own check runs the kit's main deck and extra rules on the SRAM layouts and their surroundings within 4 um of every SRAM edge (``make check-macro-drc``, run macro-drc-2).
    * - LVS
      - the SRAMs, checked as black boxes
    * - routing
@@ -759,4 +759,4 @@ The table lists what the run left out or took from a simpler model, as its repor
    * - test
      - test patterns and fault coverage
 
-Several of the project's own targets stay open on this design (run signoff-r25), every limit being met. The adc outputs keep +0.014 ns of setup slack against the own target of +0.05 ns. The sample domain's derated skew and the shift skew are 0.568 and 0.582 ns against the window of 0.55 ns, and the derated shift insertion is 2.846 ns against 2.70 ns. Global routing ends with 2 tracks of overflow on 2 gcell edges before detailed routing, which ends with no violations. Nine mutants survive the sign-off's mutant check, of which one is caught by a longer bench run, and the gated RTL of releases 1.3 to 1.5 is proved against release 1.2's RTL only as far as an enable form.
+Several of the project's own targets stay open on this design (run signoff-r27), every limit being met. The adc outputs keep +0.028 ns of setup slack against the own target of +0.05 ns. The sample domain's derated skew and the shift skew are 0.573 and 0.589 ns against the window of 0.55 ns, and the derated shift insertion is 2.955 ns against 2.70 ns. The layout has 1,789 hold buffers against the own target of 1,346, and its power estimate reads 41.86 mW in the clock network and 113.31 mW in the block against 36.8 and 108.59 mW. Global routing ends with 2 tracks of overflow on 2 gcell edges before detailed routing, which ends with no violations. Nine mutants survive the sign-off's mutant check, of which one is caught by a longer bench run, and the gated RTL of releases 1.3 to 1.5 is proved against release 1.2's RTL only as far as an enable form.

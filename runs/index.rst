@@ -541,6 +541,46 @@ Each row is one run of the flow or of synthesis, with the commit of the RTL and 
      - 2 tracks on 2 gcell edges
      - 0
      - 6.397 die
+   * - macro-drc-1 (layout of commit 3c3c571, make check-macro-drc of commit 12bb854)
+     - the kit's main deck and extra rules within 4 um of the SRAM edges: FAIL, NW.b 8, M2.b 2,068, M1.b 201 where SRAMs abut
+     - 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,277 (own check)
+     - 6.397 die
+   * - signoff-r26 (commit 111f191's floorplan with the twin fix of 1f518cd, make final and signoff with --record)
+     - GDS, whole sign-off, SIGNOFF PASS, 29 passed; own clock measurement: shift skew 0.640 ns against the 0.6 ns limit
+     - 5
+     - 98,032 synthesized, 124,081 placed
+     - +0.028 at sign-off
+     - 0 (sign-off)
+     - +0.096
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 6.397 die
+   * - signoff-r27 (commit 1f518cd, route and finish again from the tree of signoff-r26, signoff with --record)
+     - GDS, whole sign-off, SIGNOFF PASS, 29 passed; every project check passed, every clock limit met (shift skew 0.589 ns)
+     - 5
+     - 98,032 synthesized, 124,114 placed
+     - +0.028 at sign-off
+     - 0 (sign-off)
+     - +0.096
+     - 2 tracks on 2 gcell edges
+     - 0
+     - 6.397 die
+   * - macro-drc-2 (layout of signoff-r27)
+     - the kit's main deck and extra rules within 4 um of the SRAM edges: PASS
+     - 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (own check)
+     - 6.397 die
 
 Releases
 --------
@@ -586,7 +626,7 @@ Each release was built by one ``make signoff`` from a fresh clone of its commit.
    * - 1.7
      - 7707248
      - signoff-r25, release-1.7
-     - SIGNOFF PASS in both; release mode not run
+     - SIGNOFF PASS in both; release mode not run. Its GDS breaks the kit's NW.b, M2.b and M1.b where SRAMs abut, which the sign-off did not see (run macro-drc-1, record SRAM spacing)
 
 The clock measurements of releases 1.0 to 1.3 read the flow's own parasitics, in which vias had a tenth of the sign-off's resistance. Release 1.3's were taken again on the sign-off's parasitics and release 1.4's were taken on them.
 
@@ -618,3 +658,4 @@ Records:
    release_1_5
    release_1_6
    release_1_7
+   sram_spacing
