@@ -123,7 +123,9 @@ the ECO's margin of 0.05 ns, so the repair after it ran and added 720), the cloc
 against 36.8 mW; 4.55 mW of the rise are the sample domain's local tree leaves, which came out of
 the clock tree stage at buf_8 in slices 1 to 4, against buf_2 and buf_4 in release 1.7) and the
 block's power (113.31 against 108.59 mW). They are listed in ``tb/pending`` with the open targets
-that remain. Run power-r25q took the sign-off's parasitics and power again on release 1.7's layout
+that remain. Run signoff-r27 routed again from the tree stage of run signoff-r26; ``.ci/run`` on a
+clean clone of commit 72489fb built the same netlist and final DEF from an empty folder (31 min,
+1,853 s) and passed. Run power-r25q took the sign-off's parasitics and power again on release 1.7's layout
 (``--only parasitics,power``) and ``make clock-network`` on it, for the comparison by part.
 
 What was not run
@@ -132,8 +134,6 @@ What was not run
 * The kit's extra rules on the whole GDS: the sign-off leaves them out at this size
   (``extra_rules = false`` in its configuration), and the own check runs them only within 4 um of
   the SRAM edges.
-* A build of this layout from an empty folder: run signoff-r27 routed again from the tree stage
-  of run signoff-r26, whose floorplan, placement and tree are those of this commit.
 * The sign-off's release mode, the hand-off views and their arcs, and the comparison of the flow's
   parasitics with the sign-off's.
 * The kit's decks on the SRAM layouts away from their edges, which the sign-off reads as black
